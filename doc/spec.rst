@@ -47,9 +47,10 @@ Parameters
      - 32
      - orders a replay bank holds (8 beats a slot)
 
-``sgr_top`` passes ``AM_INTERVAL`` to its lanes as a parameter of its own, so
-that the short-marker build can set it to 256. The sign-off bench uses the
-defaults.
+``sgr_top`` instantiates its lanes with no parameter override, because the
+hardened lane is the same block in every place. The short-marker build sets
+``AM_INTERVAL`` to 256 in each lane instance by ``defparam`` in its own
+testbench. The sign-off bench uses the defaults.
 
 Clocks
 ------

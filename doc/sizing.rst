@@ -1,0 +1,156 @@
+Sizes and margins
+=================
+
+This page derives the sizes that the RTL and the floorplan use. One
+``rx_clk`` cycle is 5.12 ns at the nominal 195.3125 MHz, and one ``core_clk``
+cycle is 0.889 ns, so an ``rx_clk`` cycle lasts 5.76 core cycles.
+
+Lane buffer reserve and skew tolerance
+--------------------------------------
+
+Each lane writes one word every ``rx_clk`` cycle. The lane that is furthest
+behind decides when the merge can pop, so the other lanes hold their skew in
+their buffers. Four entries of every buffer are kept back, and the rest holds
+skew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry
+     - Covers
+     - Time it must cover
+   * - marker alignment
+     - the one-block delay that puts every marker at block 0 of a word
+     - up to 2.56 ns, one entry at most
+   * - pointer crossing and pop
+     - a written word is seen by the read side after the Gray pointer's two
+       synchronizer flops and the pop register
+     - up to 3 core cycles plus one pop cycle, 3.6 ns, under one ``rx_clk``
+       cycle
+   * - guard
+     - the entry that the writer may be changing is never read
+     - one entry by rule
+   * - drift
+     - frequency difference between lanes after deskew
+     - one word every 5,000 ``rx_clk`` cycles (below)
+
+The skew tolerance is therefore ``(LANE_DEPTH - 4) x 5.12 ns``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANE_DEPTH``
+     - Skew entries
+     - Tolerance
+     - In core cycles
+   * - 10
+     - 6
+     - 30.72 ns
+     - 34.6
+   * - 12
+     - 8
+     - 40.96 ns
+     - 46.1
+   * - 14
+     - 10
+     - 51.20 ns
+     - 57.6
+
+The returned read pointer is used only for the flush handshake and status. It
+never gates a write, so its two ``rx_clk`` cycles of latency are not part of the
+reserve.
+
+Drift entry and test time
+-------------------------
+
+The four lanes come from one far-end transmitter, so their long-term block
+rates are equal. The recovered clocks may still differ by up to 200 ppm for a
+while, with one lane at +100 ppm and another at -100 ppm. A difference of
+200 ppm moves one word (one ``rx_clk`` cycle) every
+``1 / 200e-6 = 5,000`` cycles, which is 25.6 us. Nothing re-centres the buffers
+at markers, so after that time the drift entry is used up and the next word
+shows as a counted overrun, which drops deskew until the next markers.
+
+The short-marker test runs its lanes at four distinct offsets within
++/-100 ppm and with skew at the depth's tolerance, so its traffic must stay
+within 25.6 us of deskew. It sends 20 us of traffic after deskew, which leaves
+5.6 us of margin. The overrun run holds the lanes apart for 40 us and must show
+the overrun counted and deskew regained. With ``AM_INTERVAL`` at 256 blocks, one
+marker period is 128 words, 655 ns, so 20 us covers about 30 marker periods.
+
+Replay depth and slot size
+--------------------------
+
+The longest order frame is 128 bytes, eight beats of 16 bytes. Each replay slot
+holds eight beats, so that a sequence number selects a slot by itself. A bank of
+256 beats holds ``256 / 8 = 32`` slots, and the replay depth is 32 orders a
+session. A session that sends an order every 7 core cycles reuses a slot after
+``32 x 7 = 224`` cycles (199 ns), so a replay compares the stored sequence
+number with the requested one and checks that no write touched the slot while
+it was read.
+
+Close latency and the SRAM slot schedule
+----------------------------------------
+
+A close is counted from cycle 0, the cycle in which the merge pops the group
+that completes the message:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - 1
+     - group register
+   * - 2
+     - fields, session match and hash from the group register
+   * - 3
+     - SRAM address and read
+   * - 4
+     - four-way compare, hit and free-way select, with bypass
+   * - 5
+     - write-back of the cleared way, latency subtraction
+   * - 6
+     - record queued
+
+The count is 6 without contention. A close can wait at most two cycles for the
+SRAM port, so the count is at most 8, against the limit of 10.
+
+Every way is a single-port SRAM. A lookup uses the port twice: a read of all
+four ways at cycle t and a write of one way at t+2. At the rated load of one
+inbound message and one order every 7 core cycles, one close and one insert
+fall in every 7-cycle window, which uses 4 of its 7 port cycles. Restores follow
+bad frames only and use one port cycle each.
+
+Outlines
+--------
+
+Lane
+    About 2,700 scan flops (0.36 um2 each) and 16,300 other cells give about
+    2,550 um2 of cells with the tree and repair. At 58% utilization the core is
+    4,400 um2, and a rectangle of 1:1.7 is 51 um wide and 86 um tall.
+
+Top
+    Four lanes of 51 um with three 12 um channels make a row 240 um wide on the
+    south edge. Twelve SRAMs of 16.72 by 84 um take 16,850 um2. The top's own
+    logic of about 18,000 cells and about 3,300 SRAM hold cells sit between and
+    north of them. The first outline is 270 um by 290 um.
+
+The figures measured at the first synthesis and placement are in
+``runs/``, and :doc:`floorplan` gives the outlines that the flow uses.
+
+M7 budget
+---------
+
+The chip keeps a third of the M7 tracks over the block for host buses that
+cross it. These are modelled as M7 routing obstructions in north-south stripes.
+M6 and M8 are both horizontal, so the grid reaches the lanes' M6 pins and the
+SRAM grids only through M7 straps, which take about 11% of the tracks between
+the stripes. The remaining 56% of M7 carries the top's signals.
+
+IR drop
+-------
+
+The static IR drop limit of 3% a rail is shared between the levels, because
+their drops add: 1.0% inside the lane and 2.0% in the top. Each SRAM is counted
+at 2.5 mW.

@@ -1,0 +1,54 @@
+# Lane partition RTL checks
+
+LANE_RTL_BUILD := $(BUILD)/lane_rtl
+LANE_RTL_SOURCES := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv))
+LANE_SIM_MODELS := tests/models/ICGx1_ASAP7_75t_L.v
+LANE_SEEDS := 1 2 3 4
+LANE_VERILATOR := verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN
+LANE_ICARUS := iverilog -g2012 -gsupported-assertions
+LANE_SEQ_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+
+.PHONY: lane-test lane-lint lane-common-test lane-unit-test lane-four-state-test
+
+lane-test: lane-lint lane-common-test lane-unit-test lane-four-state-test
+
+# Lint in Verilator, then elaborate in Yosys
+lane-lint:
+	@test -n "$(FLOW_HOME)" || { echo "lane-lint: FLOW_HOME is not set"; exit 1; }
+	@mkdir -p $(LANE_RTL_BUILD)
+	verilator --lint-only -Wall --top-module sgr_lane tests/lane/lint.vlt $(LANE_RTL_SOURCES) $(LANE_SIM_MODELS)
+	yosys -q -l $(LANE_RTL_BUILD)/read.log -p "read_liberty -lib $(LANE_SEQ_LIB); read_slang $(LANE_RTL_SOURCES) --top sgr_lane; hierarchy -check -top sgr_lane; proc; opt; check -assert"
+	@echo "lane-lint: clean"
+
+# Wrappers, with the corrected SRAM model
+$(LANE_RTL_BUILD)/models/fakeram_256x128.v: scripts/fakeram_model.sh
+	scripts/fakeram_model.sh $(LANE_RTL_BUILD)/models
+
+$(LANE_RTL_BUILD)/common/Vcommon_tb: tests/lane/common_tb.sv $(wildcard rtl/common/*.sv) $(LANE_SIM_MODELS) $(LANE_RTL_BUILD)/models/fakeram_256x128.v
+	@mkdir -p $(@D)
+	$(LANE_VERILATOR) --top-module common_tb -Mdir $(@D) $^ > $(@D).log 2>&1 || { tail -20 $(@D).log; exit 1; }
+
+lane-common-test: $(LANE_RTL_BUILD)/common/Vcommon_tb
+	$< | tee $(LANE_RTL_BUILD)/common_tb.log; \
+	test $${PIPESTATUS[0]} -eq 0 && grep -q '^[0-9]* passed, 0 failed$$' $(LANE_RTL_BUILD)/common_tb.log
+
+# Lane testbench, two seeds in Verilator and one four-state run in Icarus
+$(LANE_RTL_BUILD)/lane/Vlane_tb: tests/lane/lane_tb.sv $(LANE_RTL_SOURCES) $(LANE_SIM_MODELS)
+	@mkdir -p $(@D)
+	$(LANE_VERILATOR) --top-module lane_tb -Mdir $(@D) $^ > $(@D).log 2>&1 || { tail -20 $(@D).log; exit 1; }
+
+lane-unit-test: $(LANE_RTL_BUILD)/lane/Vlane_tb
+	@for seed in $(LANE_SEEDS); do \
+	    echo "lane_tb seed $$seed"; \
+	    $< +seed=$$seed | tee $(LANE_RTL_BUILD)/lane_tb_$$seed.log; \
+	    test $${PIPESTATUS[0]} -eq 0 || { echo "lane_tb seed $$seed stopped"; exit 1; }; \
+	    grep -q '^[0-9]* passed, 0 failed$$' $(LANE_RTL_BUILD)/lane_tb_$$seed.log || { echo "lane_tb seed $$seed failed"; exit 1; }; \
+	done
+
+$(LANE_RTL_BUILD)/lane_tb.vvp: tests/lane/lane_tb.sv $(LANE_RTL_SOURCES) $(LANE_SIM_MODELS)
+	@mkdir -p $(@D)
+	$(LANE_ICARUS) -s lane_tb -o $@ $^ 2> $(LANE_RTL_BUILD)/lane_tb_iverilog.log || { cat $(LANE_RTL_BUILD)/lane_tb_iverilog.log; exit 1; }
+
+lane-four-state-test: $(LANE_RTL_BUILD)/lane_tb.vvp
+	vvp -n $< +seed=1 | tee $(LANE_RTL_BUILD)/lane_tb_icarus.log; \
+	test $${PIPESTATUS[0]} -eq 0 && grep -q '^[0-9]* passed, 0 failed$$' $(LANE_RTL_BUILD)/lane_tb_icarus.log
