@@ -1,0 +1,90 @@
+// Resend stream output
+
+module sgr_rsd_out (
+    input  logic         clk,
+    input  logic         reset,
+
+    // Resend requests
+    input  logic         rsq_valid,
+    input  logic [2:0]   rsq_session,
+    input  logic [31:0]  rsq_first,
+    input  logic [31:0]  rsq_last,
+    output logic         rsq_ready,
+
+    // Replays and notices
+    input  logic         replay_valid,
+    input  logic [127:0] replay_data,
+    input  logic [15:0]  replay_keep,
+    input  logic         replay_last,
+    output logic         replay_taken,
+
+    // Port
+    output logic [127:0] rsd_tdata,
+    output logic [15:0]  rsd_tkeep,
+    output logic         rsd_tlast,
+    output logic         rsd_tvalid,
+    input  logic         rsd_tready,
+
+    output logic         ev_resend_sent
+);
+
+    logic         in_packet;
+    logic         slice_ready;
+    logic         skid_valid;
+    logic [144:0] skid_beat;
+    logic         main_valid;
+    logic [144:0] main_beat;
+
+    // Pick whole packets, resend requests first
+    logic [127:0] request_data;
+    logic         in_valid;
+    logic [144:0] in_beat;
+
+    assign slice_ready = ~skid_valid;
+    assign rsq_ready = ~in_packet & rsq_valid & slice_ready;
+    assign replay_taken = (in_packet | ~rsq_valid) & replay_valid & slice_ready;
+    assign request_data = {8'h47, 53'd0, rsq_session, rsq_last, rsq_first};
+    assign in_valid = rsq_ready | replay_taken;
+    assign in_beat = rsq_ready ? {1'b1, 16'hFFFF, request_data} : {replay_last, replay_keep, replay_data};
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            in_packet <= 1'b0;
+            ev_resend_sent <= 1'b0;
+        end else begin
+            if (replay_taken) begin
+                in_packet <= ~replay_last;
+            end
+            ev_resend_sent <= rsq_ready;
+        end
+    end
+
+    // Keep rsd_tready on the slice enables only
+    logic main_load;
+
+    assign main_load = rsd_tready | ~main_valid;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            main_valid <= 1'b0;
+            main_beat <= '0;
+            skid_valid <= 1'b0;
+            skid_beat <= '0;
+        end else begin
+            if (main_load) begin
+                main_valid <= skid_valid | in_valid;
+                main_beat <= skid_valid ? skid_beat : in_beat;
+            end
+            if (skid_valid) begin
+                skid_valid <= ~main_load;
+            end else begin
+                skid_valid <= in_valid & ~main_load;
+                skid_beat <= in_beat;
+            end
+        end
+    end
+
+    assign rsd_tvalid = main_valid;
+    assign {rsd_tlast, rsd_tkeep, rsd_tdata} = main_beat;
+
+endmodule
