@@ -285,6 +285,73 @@ code 0, ``lane_valid`` at 0) until it sees the flop set through a two-flop
 synchronizer. A lane whose ``rx_clk`` is stopped at power-up therefore keeps its
 read side in reset until the clock starts and resets the write pointer.
 
+Lane rules in detail
+~~~~~~~~~~~~~~~~~~~~
+
+Gray sequence
+    The pointers use the middle ``2 x LANE_DEPTH`` codes of the 5-bit reflected
+    Gray code, each XORed with the first of them, so that position 0 is code 0
+    and the wrap also changes one bit.
+
+Fill and overrun
+    The fill is the synchronized write position minus the read position, plus
+    one for the head register. A fill of ``LANE_DEPTH`` or more is an overrun.
+    It is computed one cycle ahead, so no word is ever loaded from the guard
+    entry. ``lane_valid`` drops, the buffer event pulses and ``flushing`` rises
+    on the same edge. A pop in the cycle of detection still takes the head
+    word, which is valid.
+
+Block lock
+    Two headers are tested each cycle, so lock is lost after 16 or 17 invalid
+    headers in 64. One test is skipped after each slip.
+
+Marker lock
+    The lane takes the first marker pattern it finds as a candidate and locks
+    when the same lane's pattern follows exactly ``AM_INTERVAL`` blocks later.
+    On a mismatch a marker in that word becomes the new candidate, otherwise
+    the search starts again. While locked, the block at each expected
+    position is taken as a marker even if its pattern is damaged, and four
+    damaged markers in a row clear the lock. Losing block lock clears marker
+    lock. ``AM_INTERVAL`` must be even and at least 4.
+
+Logical lane
+    The lane number is taken from the candidate marker, so it is steady for at
+    least half a marker period before marker lock, and it keeps its value after
+    the lock is lost.
+
+BIP
+    The parity restarts at every expected marker position and at every
+    candidate, and is checked only at a marker that matches its pattern,
+    including the one that gives lock.
+
+Decode
+    A marker takes priority over the sync header. Blocks with an invalid header
+    are still descrambled.
+
+Word alignment
+    The one-block delay is cleared by ``rx_rst_n``, chosen at each marker lock
+    and kept after the lock is lost.
+
+Resets and events
+    ``ptr_reset_pending`` is set one ``rx_clk`` edge after the write pointer is
+    reset, so the read side sees write position 0 before it sees the flag.
+    Event toggles are cleared only by that joint pointer reset. The core side
+    learns their level again during core reset and reports no event then, so
+    an event that happens during core reset is not reported. After an rx reset
+    the writer resumes when the synchronized read pointer equals its write
+    pointer. During core reset the read side keeps stepping its pointer, and it
+    runs only once the reset has ended and the pointers are equal, so
+    ``lane_valid`` is 0 in the first cycle after core reset.
+
+Status levels
+    Bits 3:0 are registered once more after their synchronizer and read 0 while
+    the read side is held in reset.
+
+Clock gates
+    Each lane has one ICGx1 for every buffer entry and one for the head
+    register, whose enable is the load of a new head word. ``scan_en`` drives
+    the test enable of every gate.
+
 Lane status
 ~~~~~~~~~~~
 
@@ -560,10 +627,33 @@ Restore
 Close latency
     Counted from the pop of the group that holds the message's byte 59 (cycle
     0): group register (1), fields and hash (2), SRAM address (3), compare and
-    select (4), write-back and latency (5), record queued (6). The SRAM port
-    schedule gives closes priority over restores and restores over inserts,
-    and may delay a close by at most two cycles, so the count is at most 8. The
-    limit is 10.
+    select (4), write-back and the low half of the latency (5), record queued
+    with the high half (6). A close waits at most one cycle for the port while
+    closes are at least five cycles apart, so the count is at most 7. The limit
+    is 10.
+
+Port schedule
+    The four ways share one address and do at most one operation a cycle. The
+    operation is chosen in the cycle before the edge, from registers only, in
+    this priority: the sweep write of all four ways, the result write of the
+    lookup read two edges earlier (a close clears its way, an insert fills its
+    free way; this slot is never given away), a close read, a restore write,
+    and an insert read. An insert read starts only when no insert is in flight.
+    A read sampled at edge t is compared in the next cycle, in which at most
+    one write lands, and that write is bypassed into the compare. A way that
+    the bypassed write clears counts as held.
+
+Table details
+    An order is tracked only if its key matches a nonzero session key (the
+    lowest session wins where two are equal) and 14 plus its IPv4 total length
+    equals its length of 64 to 128 bytes. Inserts do not check for an order ID
+    that is already open. Where several ways hit, the lowest closes. Cleared
+    and swept entries keep their other bits, and only bit 127 marks an entry
+    valid. A close during a sweep does not read the table and gives a miss
+    record. A sweep request drops ``ord_tready`` at once, even inside a frame,
+    and starts when no lookup is pending. Inserts still queued then are
+    dropped, the frame in progress is counted as untracked, and a request
+    during a sweep gives a second sweep.
 
 Message verdict
 ~~~~~~~~~~~~~~~
@@ -610,14 +700,19 @@ Replay
 
 Each session has one replay bank of 256 beats, 32 slots of 8 beats. An order
 with sequence number q is written to slot ``q mod 32``, beat by beat. Its frame
-length comes back from the stored IPv4 total length.
+length comes back from the stored IPv4 total length. Beats are written before
+the frame's length is known. If the frame turns out untracked, beat 2 of the
+slot is written again with a sequence number whose low five bits are the slot
+number XOR 1, so that no request can match the slot.
 
 An accepted ``Q`` message asks for one order sequence number r. The replay
-engine reads slot ``r mod 32`` whole into a one-frame buffer, using cycles in
-which the ingest does not write that bank. If an order was written to the slot
-during the read, or the stored sequence number is not r, the order is no longer
-available: a one-beat notice is sent instead and counted. Otherwise the
-buffered frame is sent. Requests wait in a queue of four. A request that finds
+engine reads slot ``r mod 32`` whole (all eight beats) into a one-frame buffer,
+using cycles in which the ingest does not write that bank. If the ingest wrote
+the slot, or held it open between a frame's first and last beat, at any time
+from the first read to the last, or the stored sequence number is not r, or the
+stored total length is outside 50 to 114, the order is no longer available: a
+one-beat notice is sent instead and counted. Otherwise the buffered frame is
+sent. Requests wait in a queue of four. A request that finds
 the queue full is dropped and counted.
 
 Outbound streams

@@ -49,10 +49,10 @@ k is loaded at the k-th rising edge after the start of cycle 0.
      - compare and select result, with bypass
      - ``sgr_inflight``
    * - 5
-     - SRAM write of the cleared way, latency
+     - SRAM write of the cleared way, low half of the latency
      - ``sgr_inflight``
    * - 6
-     - record queued to await its verdict
+     - record queued to await its verdict, high half of the latency
      - ``sgr_inflight``
 
 The arrival time is ``time_now`` during cycle 0.
