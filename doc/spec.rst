@@ -615,14 +615,23 @@ Insert
 
 Close
     An ``A``, ``R`` or ``E`` message looks up its order ID in the bucket of its
-    hash. A hit whose session equals the message's clears that way and queues a
-    latency record. No hit queues a miss record. The close does not wait for the
-    FCS.
+    hash. A hit needs the order ID and the session to match together. A hit
+    clears that way and queues a latency record. No hit queues a miss record.
+    The close does not wait for the FCS. The first of an order's ack, reject
+    and execution reports closes it, and any later one is a miss.
 
 Restore
     The cleared entry is kept, with its bucket and way, until the message's
     verdict. A bad verdict writes it back and withdraws the record. The held way
-    cannot be chosen by an insert until the verdict.
+    cannot be chosen by an insert until the verdict, or, after a bad verdict,
+    until the restore has been written.
+
+Second close of a held order
+    A close also compares against the held entries of its bucket. If it finds
+    the order held by an earlier close whose verdict is still open, it waits on
+    that verdict: if the earlier message takes effect, the later close is a
+    miss; if it does not, the held entry passes to the later close with no
+    restore write, and the later close's own verdict decides it.
 
 Close latency
     Counted from the pop of the group that holds the message's byte 59 (cycle
@@ -681,18 +690,21 @@ Each session keeps ``base``, the lowest sequence number not yet received, and a
 
 - a duplicate if ``s < base`` or its bit is set: counted, not accepted;
 - beyond the window if ``s >= base + SEQ_WINDOW``: counted, not accepted, and
-  the window is marked as overflowed;
+  the highest such number is kept as the session's overflow mark;
 - otherwise accepted: its bit is set, then ``base`` advances past every set
   bit at the bottom of the window.
 
 Comparisons are modulo 2^32, with the window relative to ``base``.
 
 A session has a gap while some message above ``base`` has been received, or
-while the window has overflowed. The open range is ``base`` up to the number
-before the lowest set bit, or ``base + SEQ_WINDOW - 1`` if no bit is set. One
-resend request for the open range is raised when a gap opens, again when
-``base`` advances and a gap remains, and again every ``RESEND_TIMEOUT`` cycles
-while the gap stays. Writing a session key clears that session's state to
+while its overflow mark is at or above ``base``. The mark is cleared once
+``base`` passes it. The open range is ``base`` up to the number before the
+lowest set bit, or ``base + SEQ_WINDOW - 1`` if no bit is set. One resend
+request for the open range is raised when a gap opens, again when ``base``
+advances and a gap remains, and again every ``RESEND_TIMEOUT`` cycles while the
+gap stays. A request that is raised while the session's previous one still
+waits for ``rsd_`` replaces it with the current range, and a waiting request is
+withdrawn if the gap closes before it is sent. Writing a session key clears that session's state to
 ``base = 1`` with an empty bitmap and no gap.
 
 Replay
