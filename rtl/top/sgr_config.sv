@@ -1,0 +1,238 @@
+// Working configuration, time and counters
+
+module sgr_config (
+    input  logic                  core_clk,
+    input  logic                  core_reset,
+    input  logic                  ring_reset,
+
+    // Ring side, held behind the toggles
+    input  logic                  apply_toggle,
+    input  logic                  sweep_toggle,
+    input  logic                  snapshot_toggle,
+    output logic                  apply_ack,
+    output logic                  sweep_ack,
+    output logic                  snapshot_ack,
+    input  logic [7:0][63:0]      shadow_keys,
+    input  logic [63:0]           shadow_seed,
+    input  logic [15:0]           shadow_trim,
+    input  logic [7:0]            key_written,
+
+    // Working configuration
+    output logic [63:0]           time_now,
+    output logic [7:0][63:0]      session_keys,
+    output logic [63:0]           active_seed,
+    output logic [7:0]            key_clear,
+    output logic                  sweep_request,
+    input  logic                  sweep_busy,
+    output logic                  sweep_busy_q,
+    input  logic                  sweep_load_seed,
+
+    // Counter events
+    input  logic [3:0][7:0]       lane_status,
+    input  logic                  deskewed,
+    input  logic                  deskew_drop,
+    input  logic                  frame_drop,
+    input  logic                  record_drop,
+    input  logic                  fcs_error,
+    input  logic                  ev_insert_refused,
+    input  logic                  ev_miss,
+    input  logic                  ev_untracked,
+    input  logic                  ev_restore,
+    input  logic                  ev_replay_sent,
+    input  logic                  ev_unavailable,
+    input  logic                  ev_replay_dropped,
+    input  logic                  ev_resend_sent,
+    input  logic [7:0]            duplicate_event,
+    input  logic [7:0]            beyond_event,
+    input  logic [7:0][31:0]      session_base,
+
+    // Snapshot copy for the ring
+    output logic [43:0][15:0]     held_count,
+    output logic [7:0][31:0]      held_base,
+    output logic [4:0]            held_status
+);
+
+    localparam int COUNTERS = 44;
+
+    // Bring the ring side in
+    logic apply_sync;
+    logic sweep_sync;
+    logic snapshot_sync;
+    logic ring_reset_sync;
+
+    sgr_sync #(.WIDTH(4)) u_sync (
+        .clk(core_clk),
+        .d  ({apply_toggle, sweep_toggle, snapshot_toggle, ring_reset}),
+        .q  ({apply_sync, sweep_sync, snapshot_sync, ring_reset_sync})
+    );
+
+    logic apply_fire;
+    logic snapshot_fire;
+    logic sweep_fire;
+    logic sweep_pending;
+    logic [1:0] sweep_wait;
+
+    assign apply_fire = !core_reset & (apply_sync != apply_ack);
+    assign snapshot_fire = !core_reset & (snapshot_sync != snapshot_ack);
+    assign sweep_fire = !core_reset & (sweep_sync != sweep_ack) & !sweep_pending & !sweep_busy;
+
+    // Answer the toggles
+    // An acknowledgement toggle clears only while both domains are in reset.
+    always_ff @(posedge core_clk) begin
+        if (core_reset & ring_reset_sync) begin
+            apply_ack <= 1'b0;
+            sweep_ack <= 1'b0;
+            snapshot_ack <= 1'b0;
+        end else if (!core_reset) begin
+            if (apply_fire) begin
+                apply_ack <= apply_sync;
+            end
+            if (snapshot_fire) begin
+                snapshot_ack <= snapshot_sync;
+            end
+            if (sweep_pending & (sweep_wait == 2'd0) & !sweep_busy) begin
+                sweep_ack <= sweep_sync;
+            end
+        end
+    end
+
+    // Start a table sweep and wait for its end
+    // Register the busy flag before it crosses to the ring, since the order
+    // path makes it from two flops.
+    always_ff @(posedge core_clk) begin
+        if (core_reset) begin
+            sweep_busy_q <= 1'b0;
+        end else begin
+            sweep_busy_q <= sweep_busy;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (core_reset) begin
+            sweep_pending <= 1'b0;
+            sweep_wait <= '0;
+            sweep_request <= 1'b0;
+        end else begin
+            sweep_request <= sweep_fire;
+            if (sweep_fire) begin
+                sweep_pending <= 1'b1;
+                sweep_wait <= 2'd3;
+            end else if (sweep_wait != 2'd0) begin
+                sweep_wait <= sweep_wait - 1'b1;
+            end else if (!sweep_busy) begin
+                sweep_pending <= 1'b0;
+            end
+        end
+    end
+
+    // Copy the shadows at apply
+    // The shadows are held data: the ring does not change them while the
+    // apply toggle is unanswered.
+    logic [63:0] working_seed;
+
+    always_ff @(posedge core_clk) begin
+        if (core_reset) begin
+            session_keys <= '0;
+            working_seed <= '0;
+            active_seed <= '0;
+            key_clear <= '0;
+        end else begin
+            key_clear <= apply_fire ? key_written : 8'd0;
+            if (apply_fire) begin
+                session_keys <= shadow_keys;
+                working_seed <= shadow_seed;
+            end
+            if (sweep_load_seed) begin
+                active_seed <= working_seed;
+            end
+        end
+    end
+
+    // Advance the time counter
+    logic [63:0] time_step;
+
+    assign time_step = apply_fire ? 64'd1 + {{48{shadow_trim[15]}}, shadow_trim} : 64'd1;
+
+    always_ff @(posedge core_clk) begin
+        if (core_reset) begin
+            time_now <= '0;
+        end else begin
+            time_now <= time_now + time_step;
+        end
+    end
+
+    // Collect the counter events
+    logic [3:0]          lock_last;
+    logic [3:0]          lock_now;
+    logic [31:0]         status_flat;
+    logic [COUNTERS-1:0] count_event;
+
+    always_ff @(posedge core_clk) begin
+        if (core_reset) begin
+            lock_last <= '0;
+        end else begin
+            lock_last <= lock_now;
+        end
+    end
+
+    always_comb begin
+        status_flat = lane_status;
+        for (int i = 0; i < 4; i++) begin
+            lock_now[i] = status_flat[8*i + 1];
+            count_event[4*i] = status_flat[8*i + 5];
+            count_event[4*i + 1] = status_flat[8*i + 4];
+            count_event[4*i + 2] = status_flat[8*i + 6];
+            count_event[4*i + 3] = lock_last[i] & !status_flat[8*i + 1];
+        end
+        count_event[16] = ev_insert_refused;
+        count_event[17] = ev_miss;
+        count_event[18] = ev_untracked;
+        count_event[19] = ev_restore;
+        count_event[20] = frame_drop;
+        count_event[21] = record_drop;
+        count_event[22] = fcs_error;
+        count_event[23] = deskew_drop;
+        count_event[24] = ev_replay_sent;
+        count_event[25] = ev_unavailable;
+        count_event[26] = ev_replay_dropped;
+        count_event[27] = ev_resend_sent;
+        for (int i = 0; i < 8; i++) begin
+            count_event[28 + 2*i] = duplicate_event[i];
+            count_event[29 + 2*i] = beyond_event[i];
+        end
+    end
+
+    // Count with saturation
+    logic [COUNTERS-1:0][15:0] count;
+
+    always_ff @(posedge core_clk) begin
+        if (core_reset) begin
+            count <= '0;
+        end else begin
+            for (int i = 0; i < COUNTERS; i++) begin
+                if (count_event[i] & (count[i] != 16'hFFFF)) begin
+                    count[i] <= count[i] + 1'b1;
+                end
+            end
+        end
+    end
+
+    // Take the snapshot
+    // The ring reads the held copy only after the acknowledgement toggle has
+    // crossed back, so the copy is held data on the ring side.
+    always_ff @(posedge core_clk) begin
+        if (core_reset) begin
+            held_count <= '0;
+            held_base <= '0;
+            held_status <= '0;
+        end else if (snapshot_fire) begin
+            held_count <= count;
+            held_base <= session_base;
+            held_status <= {deskewed, lock_now};
+        end
+    end
+
+    // Check that the held copies change only at a snapshot
+    held_count_stable: assert property (@(posedge core_clk) core_reset | $past(core_reset) | $past(snapshot_fire) | (($past(held_count) == held_count) & ($past(held_base) == held_base)));
+
+endmodule

@@ -1,0 +1,281 @@
+// Lane deskew and merge
+
+module sgr_merge #(
+    parameter int LANE_DEPTH = 12
+) (
+    input  logic                  core_clk,
+    input  logic                  core_reset,
+
+    // Lanes, in physical order
+    input  logic [3:0][135:0]     lane_word,
+    input  logic [3:0]            lane_valid,
+    input  logic [3:0][7:0]       lane_status,
+    output logic [3:0]            lane_pop,
+
+    input  logic [63:0]           time_now,
+
+    // Group register and the group before it
+    output logic [7:0][67:0]      group_blocks,
+    output logic [7:0][67:0]      prev_blocks,
+    output logic                  group_load,
+    output logic                  prev_valid,
+    output logic [12:0]           prev_seq,
+    output logic [47:0]           group_time,
+
+    // Beats to frame alignment
+    output logic                  beat_valid,
+    output logic                  beat_abort,
+    output logic [1:0][67:0]      beat_blocks,
+    output logic [2:0]            beat_block,
+    output logic [12:0]           beat_seq,
+    output logic [63:0]           beat_time,
+    input  logic                  beat_ready,
+
+    output logic [3:0][7:0]       status_q,
+    output logic                  deskewed,
+    output logic                  drop_event
+);
+
+    localparam logic [3:0] KIND_MARKER = 4'd5;
+    localparam int SEEK_BITS = $clog2(LANE_DEPTH + 2);
+
+    typedef enum logic [1:0] {
+        MERGE_IDLE,
+        MERGE_SEEK,
+        MERGE_RUN
+    } merge_state_t;
+
+    merge_state_t state;
+
+    logic [3:0][1:0]            lane_of_logical;
+    logic [3:0]                 head_marker;
+    logic [3:0][67:0]           carry_blocks;
+    logic                       carry_valid;
+    logic [3:0][SEEK_BITS-1:0]  seek_count;
+    logic                       group_valid;
+    logic [12:0]                group_seq;
+    logic [63:0]                group_stamp;
+    logic                       seek_armed;
+    logic                       emit_busy;
+    logic [1:0]                 emit_beat;
+    logic                       abort_pending;
+
+    // Register lane status near the merge
+    always_ff @(posedge core_clk) begin
+        if (core_reset) begin
+            status_q <= '0;
+        end else begin
+            status_q <= lane_status;
+        end
+    end
+
+    // Check lock and lane numbers, and find the events that end deskew
+    logic [3:0] numbers_seen;
+    logic       lane_fault;
+    logic       all_locked;
+    logic       any_flushing;
+    logic       start_ready;
+    logic [3:0][1:0] lane_map_next;
+    logic [31:0]     status_flat;
+
+    always_comb begin
+        numbers_seen = '0;
+        all_locked = 1'b1;
+        any_flushing = 1'b0;
+        lane_map_next = '0;
+        lane_fault = 1'b0;
+        status_flat = status_q;
+        for (int i = 0; i < 4; i++) begin
+            numbers_seen[status_flat[8*i + 2 +: 2]] = 1'b1;
+            all_locked = all_locked & status_flat[8*i + 1];
+            any_flushing = any_flushing | status_flat[8*i + 7];
+            lane_map_next[status_flat[8*i + 2 +: 2]] = 2'(i);
+            lane_fault = lane_fault | !status_flat[8*i + 1] | status_flat[8*i + 4] | status_flat[8*i + 6];
+        end
+        start_ready = all_locked & !any_flushing & (numbers_seen == 4'hF);
+    end
+
+    // Put the lane words in logical order
+    logic [3:0][67:0] logical_first;
+    logic [3:0][67:0] logical_second;
+    logic [135:0]     word_lane;
+
+    always_comb begin
+        for (int k = 0; k < 4; k++) begin
+            word_lane = lane_word[lane_of_logical[k]];
+            logical_first[k] = word_lane[67:0];
+            logical_second[k] = word_lane[135:68];
+        end
+        for (int i = 0; i < 4; i++) begin
+            word_lane = lane_word[i];
+            head_marker[i] = word_lane[67:64] == KIND_MARKER;
+        end
+    end
+
+    // Decide the pops
+    logic       all_valid;
+    logic       all_marker;
+    logic       any_marker;
+    logic       can_pop;
+    logic       run_try;
+    logic       run_fault;
+    logic       run_pop;
+    logic       marker_pop;
+    logic       seek_align;
+    logic [3:0] seek_pop;
+    logic       seek_over;
+    logic       drop;
+
+    always_comb begin
+        all_valid = &lane_valid;
+        all_marker = &head_marker;
+        any_marker = |head_marker;
+        can_pop = (!emit_busy | ((emit_beat == 2'd3) & beat_ready)) & !abort_pending;
+        run_try = (state == MERGE_RUN) & all_valid & can_pop;
+        run_fault = run_try & any_marker & !all_marker;
+        run_pop = run_try & !run_fault & !lane_fault;
+        marker_pop = run_pop & all_marker;
+        seek_align = (state == MERGE_SEEK) & all_valid & all_marker & !lane_fault;
+        seek_over = 1'b0;
+        for (int i = 0; i < 4; i++) begin
+            seek_pop[i] = (state == MERGE_SEEK) & lane_valid[i] & !head_marker[i] & !lane_fault;
+            seek_over = seek_over | (seek_count[i] > SEEK_BITS'(LANE_DEPTH));
+        end
+        drop = (state != MERGE_IDLE) & (lane_fault | run_fault | ((state == MERGE_SEEK) & seek_over));
+        lane_pop = seek_pop | {4{seek_align | run_pop}};
+    end
+
+    // Step the deskew state
+    always_ff @(posedge core_clk) begin
+        if (core_reset) begin
+            state <= MERGE_IDLE;
+            lane_of_logical <= '0;
+            seek_count <= '0;
+            seek_armed <= 1'b0;
+        end else begin
+            case (state)
+                MERGE_IDLE: begin
+                    seek_count <= '0;
+                    seek_armed <= 1'b0;
+                    if (start_ready) begin
+                        lane_of_logical <= lane_map_next;
+                        state <= MERGE_SEEK;
+                    end
+                end
+                MERGE_SEEK: begin
+                    if (drop) begin
+                        state <= MERGE_IDLE;
+                    end else if (seek_align) begin
+                        state <= MERGE_RUN;
+                    end else begin
+                        if (|(lane_valid & head_marker)) begin
+                            seek_armed <= 1'b1;
+                        end
+                        for (int i = 0; i < 4; i++) begin
+                            if (seek_pop[i] & (seek_armed | |(lane_valid & head_marker))) begin
+                                seek_count[i] <= seek_count[i] + 1'b1;
+                            end
+                        end
+                    end
+                end
+                default: begin
+                    if (drop) begin
+                        state <= MERGE_IDLE;
+                    end
+                end
+            endcase
+        end
+    end
+
+    assign drop_event = drop;
+    assign deskewed = state == MERGE_RUN;
+
+    // Load the group register
+    // A marker pop carries four blocks only. They wait in the carry register
+    // and complete the group with the next pop, until the next marker pop
+    // brings the phase back.
+    logic load_now;
+
+    assign load_now = run_pop & !(marker_pop & !carry_valid);
+
+    always_ff @(posedge core_clk) begin
+        if (core_reset) begin
+            carry_valid <= 1'b0;
+            carry_blocks <= '0;
+            group_blocks <= '0;
+            prev_blocks <= '0;
+            group_load <= 1'b0;
+            group_valid <= 1'b0;
+            prev_valid <= 1'b0;
+            group_seq <= '0;
+            prev_seq <= '0;
+            group_stamp <= '0;
+        end else begin
+            group_load <= load_now;
+            if (seek_align) begin
+                carry_valid <= 1'b1;
+                for (int k = 0; k < 4; k++) begin
+                    carry_blocks[k] <= logical_second[k];
+                end
+            end else if (run_pop) begin
+                if (marker_pop | carry_valid) begin
+                    for (int k = 0; k < 4; k++) begin
+                        carry_blocks[k] <= logical_second[k];
+                    end
+                end
+                carry_valid <= carry_valid ^ marker_pop;
+            end else if (drop) begin
+                carry_valid <= 1'b0;
+            end
+            if (load_now) begin
+                for (int k = 0; k < 4; k++) begin
+                    group_blocks[k] <= carry_valid ? carry_blocks[k] : logical_first[k];
+                    group_blocks[k + 4] <= (carry_valid & !marker_pop) ? logical_first[k] : logical_second[k];
+                end
+                prev_blocks <= group_blocks;
+                prev_valid <= group_valid;
+                group_valid <= 1'b1;
+                prev_seq <= group_seq;
+                group_seq <= group_seq + 1'b1;
+                group_stamp <= time_now;
+            end else if (drop) begin
+                group_valid <= 1'b0;
+                prev_valid <= 1'b0;
+            end
+        end
+    end
+
+    // Send the group as four beats
+    always_ff @(posedge core_clk) begin
+        if (core_reset) begin
+            emit_busy <= 1'b0;
+            emit_beat <= '0;
+            abort_pending <= 1'b0;
+        end else begin
+            if (load_now) begin
+                emit_busy <= 1'b1;
+                emit_beat <= '0;
+            end else if (emit_busy & beat_ready) begin
+                emit_beat <= emit_beat + 1'b1;
+                if (emit_beat == 2'd3) begin
+                    emit_busy <= 1'b0;
+                end
+            end
+            if (drop) begin
+                abort_pending <= 1'b1;
+            end else if (!emit_busy & beat_ready) begin
+                abort_pending <= 1'b0;
+            end
+        end
+    end
+
+    assign beat_valid = emit_busy | abort_pending;
+    assign beat_abort = !emit_busy & abort_pending;
+    assign beat_blocks[0] = group_blocks[{emit_beat, 1'b0}];
+    assign beat_blocks[1] = group_blocks[{emit_beat, 1'b1}];
+    assign beat_block = {emit_beat, 1'b0};
+    assign beat_seq = group_seq;
+    assign beat_time = group_stamp;
+    assign group_time = group_stamp[47:0];
+
+endmodule
