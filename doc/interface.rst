@@ -274,7 +274,7 @@ Trailer beat (``tkeep`` all ones, ``tlast`` 1):
    * - 80
      - FCS good
    * - 81
-     - truncated (only 23 data beats were kept)
+     - truncated: data beats were dropped because the frame queue was full
    * - 82
      - venue message (fields valid and session matched)
    * - 85:83
@@ -326,7 +326,9 @@ consecutive valid words: a header, then the 64-bit register value from bits
    * - 7:0
      - register address
 
-A node passes every word to ``ring_out_`` one ``ring_clk`` cycle later. A
+A node passes every word to ``ring_out_`` four ``ring_clk`` cycles later: the
+input port register, a second input stage, the node register and the output
+port register. A
 packet with ``done`` 0 and hop count 0 is for this node: a write loads the
 register, a read replaces the four data words with the register's value, and
 the node sets ``done``. A packet with ``done`` 0 and a hop count above 0 leaves

@@ -28,8 +28,8 @@ Parameters
      - Meaning
    * - ``LANE_DEPTH``
      - ``sgr_lane``
-     - 12 (10 to 14)
-     - lane buffer entries
+     - 14 (10 to 14 accepted)
+     - lane buffer entries, set at the first synthesis (see :doc:`sizing`)
    * - ``AM_INTERVAL``
      - ``sgr_lane``
      - 16384
@@ -736,11 +736,13 @@ notices, then replays.
 
 ``host_`` carries received frames and latency records. A record goes out only at
 a packet boundary, ahead of the next frame. Every frame and record waits in its
-own queue after the table: the frame queue holds 64 beats and the record queue
-16 records. When a queue is full the new frame or record is dropped and
+own queue after the table: the frame queue holds 16 beats and the record queue
+8 records. When a queue is full the new frame or record is dropped and
 counted, and the receive path never stalls. A frame is admitted at its first
-beat only if 24 entries are free; an admitted frame is cut after 23 data beats
-and flagged as truncated.
+beat only if at least 6 entries are free, which is room for a minimum frame
+and its trailer. An admitted frame always keeps one entry for its trailer.
+Data beats that find no other entry free are dropped, and the trailer then
+says that the frame was truncated.
 
 Both outbound streams end in a two-entry register slice. ``host_tready`` and
 ``rsd_tready`` drive only the slice's enables.

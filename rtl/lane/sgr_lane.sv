@@ -1,7 +1,7 @@
 // Receive lane
 
 module sgr_lane #(
-    parameter int LANE_DEPTH = 12,
+    parameter int LANE_DEPTH = 14,
     parameter int AM_INTERVAL = 16384
 ) (
     input  logic         rx_clk,
