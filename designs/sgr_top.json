@@ -98,7 +98,8 @@
   "spec": "doc/spec.rst",
   "model": "model/behaviour.py",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "sgr_lane"
   ],
   "platform": "asap7",
   "flow": {
