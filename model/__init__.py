@@ -1,0 +1,1 @@
+# Chiniot-SGR reference model

@@ -1,0 +1,623 @@
+# Bench runs
+
+from model import behaviour
+from model import frames
+from model import line
+from model import scenario
+from model.scenario import ALL
+from model.scenario import Run
+
+NOMINAL_PS = 5120.0
+FAST_PS = 5119.49
+SLOW_PS = 5120.51
+CAPACITY_PS = 4740.0
+
+ACK = frames.TYPE_ACK
+REJECT = frames.TYPE_REJECT
+EXEC = frames.TYPE_EXEC
+RESEND = frames.TYPE_RESEND
+HEARTBEAT = frames.TYPE_HEARTBEAT
+
+# Key indexes of the bench key table that no session uses
+FOREIGN = 9
+NEW_KEY = 10
+
+# Counter fields that depend on how the design reacquires deskew
+MARKER_LOSSES = 0xFFFF << 48
+BUFFER_EVENTS = 0xFFFF << 16
+RESENDS_SENT = 0xFFFF << 48
+DUPLICATES = 0xFFFF << 32
+
+# After a deskew loss, lanes that nobody reads overrun and count until the next marker, a
+# discarded message may or may not have been closed and restored, and a message sent again may
+# be a duplicate
+SESSION_LOSS_MASK = ALL & ~DUPLICATES
+LOSS_MASKS = {
+    0x10: ALL & ~BUFFER_EVENTS & ~MARKER_LOSSES,
+    0x11: ALL & ~BUFFER_EVENTS & ~MARKER_LOSSES,
+    0x12: ALL & ~BUFFER_EVENTS & ~MARKER_LOSSES,
+    0x13: ALL & ~BUFFER_EVENTS & ~MARKER_LOSSES,
+    scenario.REG_TABLE_COUNT: 0x0000FFFF0000FFFF,
+    scenario.REG_STREAM_COUNT: 0xFFFFFFFF,
+}
+for _session in range(8):
+    LOSS_MASKS[0x18 + _session] = SESSION_LOSS_MASK
+
+
+def random_key(rng):
+    while True:
+        value = rng.getrandbits(64)
+        if value:
+            return value
+
+
+def setup(run, seed_value=None):
+    """Keys of sessions 0 to 7 in the key table and the ring, then apply."""
+    for index in range(16):
+        run.set_key(index, random_key(run.rng))
+    run.log("configure")
+    run.use_keys(8, apply=False)
+    if seed_value is not None:
+        run.ring_write(scenario.REG_HASH_SEED, seed_value)
+    run.apply()
+    if seed_value is not None:
+        run.sweep()
+
+
+def close_kind(rng):
+    value = rng.random()
+    if value < 0.8:
+        return ACK
+    if value < 0.9:
+        return REJECT
+    return EXEC
+
+
+def orders_for(run, count, sessions=range(8), **options):
+    result = []
+    for _ in range(count):
+        session = run.rng.choice(list(sessions))
+        result.append(run.new_order(run.session_key[session], order_id=run.pick_order_id(), **options))
+    return result
+
+
+def traffic(run, bursts, burst_size=24, sessions=range(8), extras=True, mode="normal", expect=0,
+            record_flags=0):
+    """Orders in bursts at full rate, with the acks of each burst two bursts later.
+
+    Each burst period carries burst_size frames at line rate: the acks due,
+    then heartbeats, misses and foreign frames to fill it.
+    """
+    rng = run.rng
+    pending = []
+    placed = []
+    sessions = list(sessions)
+    for number in range(bursts + 2):
+        if number < bursts:
+            burst = orders_for(run, burst_size, sessions)
+            run.send_orders(burst)
+            pending.append(burst)
+        due = pending.pop(0) if pending and (len(pending) > 2 or number >= bursts) else []
+        count = 0
+        for order in due:
+            placed.append(run.close(order, close_kind(rng), mode=mode, expect=expect, record_flags=record_flags))
+            count += 1
+        while count < burst_size:
+            choice = rng.random() if extras else 0.0
+            session = rng.choice(sessions)
+            key_index = run.session_key[session]
+            if choice < 0.7:
+                info = run.venue(key_index, HEARTBEAT, mode=mode, expect=expect)
+            elif choice < 0.85:
+                info = run.venue(key_index, close_kind(rng), order_id=rng.getrandbits(64), mode=mode,
+                                 expect=expect, record_flags=record_flags)
+            else:
+                info = run.venue(FOREIGN, HEARTBEAT, seq=rng.getrandbits(32), mode=mode, expect=expect)
+            placed.append(info)
+            count += 1
+    return placed
+
+
+def heartbeats(run, count, sessions=range(8), mode="normal", expect=0):
+    placed = []
+    for _ in range(count):
+        session = run.rng.choice(list(sessions))
+        placed.append(run.venue(run.session_key[session], HEARTBEAT, mode=mode, expect=expect))
+    return placed
+
+
+def finish(run, masks=None, drain_ns=3000):
+    run.log("final counters")
+    run.op(scenario.OP_DRAIN, a32=drain_ns)
+    run.op(scenario.OP_CHECK_FRAMES, a32=run.frame_count, v64=20000)
+    run.check_counters(masks)
+    run.end()
+
+
+def checkpoint(run, timeout_ns=20000):
+    """Every required frame and record so far must have arrived.
+
+    The stream then idles while the control program catches up with it.
+    """
+    run.op(scenario.OP_CHECK_FRAMES, a32=run.frame_count, v64=timeout_ns)
+    run.idle(800)
+
+
+def counters_midway(run, masks=None):
+    run.check_counters(masks)
+    run.idle(3500)
+
+
+def retransmit(run, infos):
+    """Send again the messages that may have been lost; one record per message in all."""
+    copies = []
+    for info in infos:
+        venue = info.get("venue")
+        if venue is None:
+            continue
+        key_index, msg_type, seq, order_id, _ = venue
+        # a longer frame keeps the copy apart from an original that arrives late
+        length = info["end"] - info["start"] - 8 + 4
+        copy = run.venue(key_index, msg_type, seq=seq, order_id=order_id, length=length)
+        if info["result"]["venue"] and msg_type in frames.CLOSE_KIND:
+            run.alt_frames([info, copy], run.new_alt())
+        copies.append(copy)
+    return copies
+
+
+# Runs
+
+def workload():
+    """Line rate on all lanes with orders at full rate, then a stream across a marker."""
+    run = Run("workload", seed=11, rx_period_ps=FAST_PS, skew_ps=(0, 6000, 2500, 11000),
+              watchdog_us=300)
+    setup(run, seed_value=run.rng.getrandbits(64))
+    run.segment_start(before_marker=14000)
+    marker_byte = 32 * 14000
+    run.log("line rate")
+    traffic(run, bursts=110)
+    checkpoint(run)
+    run.log("marker")
+    dense_across(run, marker_byte)
+    finish(run)
+    return run
+
+
+def capacity():
+    """Lanes 8% fast so that minimum frames come every 7 cycles; then deskew lost before a marker."""
+    run = Run("capacity", seed=12, rx_period_ps=CAPACITY_PS, skew_ps=(4000, 0, 8000, 2000),
+              watchdog_us=300)
+    setup(run, seed_value=run.rng.getrandbits(64))
+    run.segment_start(before_marker=14500)
+    marker_byte = 32 * 14500
+    run.log("rx 8% fast")
+    traffic(run, bursts=80, extras=False, expect=scenario.CAPACITY_WINDOW)
+    checkpoint(run)
+    overrun_before(run, marker_byte, phase_cycles=3)
+    traffic(run, bursts=2)
+    finish(run, masks=LOSS_MASKS)
+    return run
+
+
+def dense_across(run, marker_byte):
+    """Heartbeats at line rate from 2 us before the marker, with a long frame across it."""
+    if run.cursor > marker_byte - 26000:
+        raise ValueError("%s: traffic reaches the marker at byte %d" % (run.name, run.cursor))
+    run.idle((marker_byte - 26000 - run.cursor) / run.bytes_per_ns())
+    while run.layout.next_start() < marker_byte - 200:
+        heartbeats(run, 1)
+    run.venue(run.session_key[7], HEARTBEAT, length=400)
+    traffic(run, bursts=6)
+
+
+def overrun_before(run, marker_byte, phase_cycles, lane=3):
+    """Lose deskew by an overrun of one lane just before a marker, then send the lost messages again.
+
+    The overrun is placed phase_cycles core cycles later than in a run with
+    phase 0, so runs together cover the cycles of a message's FCS window.
+    """
+    if run.cursor > marker_byte - 30000:
+        raise ValueError("%s: traffic reaches the marker at byte %d" % (run.name, run.cursor))
+    run.log("deskew loss")
+    run.idle((marker_byte - 30000 - run.cursor) / run.bytes_per_ns())
+    heartbeats(run, 12)
+    maybe = maybe_block(run)
+    run.at(maybe[3]["start"])
+    run.op(scenario.OP_OVERRUN, p8=lane, p16=16, a32=int(round(888.89 * phase_cycles)))
+    run.model.counters.deskew_drops += 1
+    run.segment_start()
+    retransmit(run, maybe)
+
+
+def function():
+    """Errors, table hazards, configuration and a frame stream across a marker."""
+    run = Run("function", seed=23, rx_period_ps=NOMINAL_PS, skew_ps=(3000, 0, 9000, 14000),
+              logical_lanes=(2, 0, 3, 1), watchdog_us=400)
+    rng = run.rng
+    setup(run, seed_value=rng.getrandbits(64))
+    run.segment_start(before_marker=14000)
+    marker_byte = 32 * 14000
+
+    # ring node
+    run.log("ring registers")
+    run.op(scenario.OP_RING_PASS)
+    for address in range(0x0A):
+        run.ring_read(address)
+    run.ring_read(0x20, expect=0)
+    run.ring_write(0x20, 0x0123456789ABCDEF)
+    run.ring_read(0x20, expect=0)
+    run.ring_read(0x17, expect=0)
+    run.ring_read(0x0A, expect=0)
+
+    # bad FCS, decode errors and frame lengths
+    run.log("frame errors")
+    orders = orders_for(run, 16, sessions=range(4))
+    done = run.send_orders(orders)
+    run.skip(max(0, done - run.cursor))
+    # each bad message is sent again well after its verdict
+    first = run.close(orders[0], ACK, flags=frames.BAD_FCS)
+    run.idle(300)
+    run.close(orders[0], ACK, seq=first["venue"][2])
+    second = run.close(orders[1], ACK, error_offset=20)
+    run.idle(300)
+    run.close(orders[1], ACK, seq=second["venue"][2])
+    third = run.close(orders[2], REJECT, length=128, error_offset=100)
+    run.idle(300)
+    run.close(orders[2], REJECT, seq=third["venue"][2])
+    fourth = run.close(orders[3], EXEC, length=1522)
+    run.idle(300)
+    run.close(orders[3], EXEC, seq=fourth["venue"][2])
+    for order in orders[4:]:
+        run.close(order, close_kind(rng))
+    run.venue(4, HEARTBEAT, seq=run.seq_out[4], flags=frames.BAD_ETHERTYPE)
+    run.venue(4, HEARTBEAT, seq=run.seq_out[4], flags=frames.BAD_PROTOCOL)
+    run.venue(4, HEARTBEAT, seq=run.seq_out[4], flags=frames.BAD_VERSION)
+    run.venue(FOREIGN, ACK, seq=5, order_id=orders[5]["order_id"])
+    runt = bytearray(56)
+    runt[0:12] = frames.NIC_MAC + frames.VENUE_MAC
+    runt[12:14] = b"\x88\xb5"
+    run.raw(bytes(runt) + frames.crc32(bytes(runt)).to_bytes(4, "little"))
+    run.venue(4, HEARTBEAT, length=1518)
+    run.venue(4, HEARTBEAT)
+    oset_block = (run.cursor // 8) + 3
+    run.skip(64)
+    run.control_block(oset_block, line.make_block(line.SYNC_CONTROL, [0x4B, 0, 0, 0, 0x02, 0, 0, 0]))
+    heartbeats(run, 8)
+
+    # one payload bit of physical lane 2 in an idle block, counted at the next marker
+    run.idle(400)
+    flip_block = run.cursor // 8 + 16
+    while flip_block % 4 != run.logical_lanes[2]:
+        flip_block += 1
+    run.bip_flip(flip_block)
+    run.model.counters.lane[2][0] += 1
+    run.idle(400)
+    heartbeats(run, 8)
+    checkpoint(run)
+    counters_midway(run, {0x12: ~0xFFFF & ALL})
+
+    # full bucket, then an insert against a close in flight on one bucket
+    run.log("table hazards")
+    full = run.bucket_ids(5)
+    full_orders = [run.new_order(0, order_id=value) for value in full]
+    run.send_orders(full_orders)
+    run.idle(600)
+    for order in full_orders:
+        run.close(order, ACK)
+    for step in range(8):
+        early, late = run.bucket_ids(2)
+        early_order = run.new_order(1, order_id=early)
+        run.send_orders([early_order])
+        run.idle(150)
+        run.orders_done(early_order["index"] + 1)
+        ack = run.venue(1, ACK, order_id=early)
+        late_order = run.new_order(1, order_id=late)
+        run.send_orders([late_order], position=ack["start"], delay_ns=12 * step)
+        run.idle(200)
+        run.close(late_order, ACK)
+
+    # an insert while the cleared way awaits a bad FCS
+    for step in range(6):
+        values = run.bucket_ids(4)
+        held = [run.new_order(2, order_id=value) for value in values[:3]]
+        run.send_orders(held)
+        run.idle(300)
+        run.orders_done(held[-1]["index"] + 1)
+        bad = run.venue(2, ACK, order_id=values[0], flags=frames.BAD_FCS)
+        extra = run.new_order(2, order_id=values[3])
+        run.send_orders([extra], position=bad["start"], delay_ns=15 * step)
+        run.idle(300)
+        run.close(held[0], ACK, seq=bad["venue"][2])
+        for order in held[1:] + [extra]:
+            run.close(order, ACK)
+
+    # the same with the bucket full: the insert waits and is refused
+    for step in range(3):
+        values = run.bucket_ids(5)
+        held = [run.new_order(3, order_id=value) for value in values[:4]]
+        run.send_orders(held)
+        run.idle(300)
+        run.orders_done(held[-1]["index"] + 1)
+        bad = run.venue(3, ACK, order_id=values[0], flags=frames.BAD_FCS)
+        extra = run.new_order(3, order_id=values[4])
+        run.send_orders([extra], position=bad["start"], delay_ns=25 * step)
+        run.idle(400)
+        run.order_wait(extra["index"] + 1)
+        run.close(held[0], ACK, seq=bad["venue"][2])
+        run.close(extra, ACK)
+        for order in held[1:]:
+            run.close(order, ACK)
+
+    # an order and its own ack arriving together: the ack may find it or miss it
+    for step in range(4):
+        value = run.pick_order_id()
+        order = run.new_order(4, order_id=value)
+        ack = run.venue(4, ACK, order_id=value, record_flags=scenario.RECORD_HIT_OR_MISS)
+        run.send_orders([order], position=ack["start"], delay_ns=10 * step)
+        run.idle(400)
+        run.order_wait(order["index"] + 1)
+        run.venue(4, ACK, order_id=value, record_flags=scenario.RECORD_HIT_OR_MISS)
+    checkpoint(run)
+
+    # seed written with entries valid, then a sweep
+    run.log("hash seed")
+    valid = orders_for(run, 6, sessions=range(4))
+    stale = orders_for(run, 2, sessions=range(4))
+    run.send_orders(valid + stale)
+    run.idle(400)
+    run.order_wait(stale[-1]["index"] + 1)
+    new_seed = rng.getrandbits(64)
+    run.ring_write(scenario.REG_HASH_SEED, new_seed)
+    run.apply()
+    run.idle(1000)
+    for order in valid:
+        run.close(order, ACK)
+    run.idle(600)
+    run.sweep()
+    run.idle(800)
+    for order in stale:
+        run.close(order, ACK)
+    colliding = run.bucket_ids(5)
+    collide_orders = [run.new_order(5, order_id=value) for value in colliding]
+    run.send_orders(collide_orders)
+    run.idle(600)
+    for order in collide_orders:
+        run.close(order, ACK)
+
+    # time trim, forwards and backwards
+    run.log("time trim")
+    for trim in (1024, -300, 0):
+        run.idle(600)
+        run.ring_write(scenario.REG_TIME_TRIM, trim & 0xFFFF)
+        run.apply()
+        run.idle(1000)
+        batch = orders_for(run, 8)
+        done = run.send_orders(batch)
+        run.skip(max(0, done - run.cursor))
+        for order in batch:
+            run.close(order, ACK)
+    checkpoint(run)
+
+    # a new key for session 5 starts its sequence at 1
+    run.log("key change")
+    run.idle(600)
+    run.ring_write(5, run.keys[NEW_KEY])
+    run.apply()
+    run.session_key[5] = NEW_KEY
+    run.idle(1000)
+    run.venue(5, HEARTBEAT, seq=run.seq_out[5])
+    batch = orders_for(run, 8, sessions=[5, 6])
+    done = run.send_orders(batch)
+    run.skip(max(0, done - run.cursor))
+    for order in batch:
+        run.close(order, ACK)
+
+    # ring reset in mid-traffic: the working configuration stays
+    run.log("ring reset")
+    placed = heartbeats(run, 40)
+    run.at(placed[10]["start"])
+    run.ring_reset()
+    for address in (0, 5, 8, 9):
+        run.ring_read(address, expect=0)
+    heartbeats(run, 40)
+    run.use_keys(8, apply=False)
+    run.ring_write(5, run.keys[NEW_KEY])
+    # deskew lost just before the next marker
+    overrun_before(run, marker_byte, phase_cycles=0)
+    traffic(run, bursts=3)
+    finish(run, masks=LOSS_MASKS)
+    return run
+
+
+def sequence():
+    """Gaps, resend requests, replay, back-pressure, then a core reset before a marker."""
+    run = Run("sequence", seed=31, rx_period_ps=SLOW_PS, skew_ps=(0, 12000, 29000, 5000),
+              watchdog_us=400)
+    rng = run.rng
+    setup(run, seed_value=rng.getrandbits(64))
+    run.segment_start(before_marker=14000)
+    marker_byte = 32 * 14000
+
+    # one lost message, then two gaps filled out of order, then a lost fill
+    run.log("gaps")
+    heartbeats(run, 16)
+    base = run.seq_out[1]
+    for seq in range(base, base + 5):
+        run.venue(1, HEARTBEAT, seq=seq)
+    run.venue(1, HEARTBEAT, seq=base + 6)
+    run.idle(200)
+    run.venue(1, HEARTBEAT, seq=base + 5)
+    run.venue(1, HEARTBEAT, seq=base + 7)
+    run.seq_out[1] = base + 8
+    base = run.seq_out[2]
+    for offset in (0, 1, 2, 4, 5, 6, 7, 10, 11):
+        run.venue(2, HEARTBEAT, seq=base + offset)
+    run.idle(200)
+    for offset in (9, 3, 8):
+        run.venue(2, HEARTBEAT, seq=base + offset)
+        run.idle(200)
+    run.venue(2, HEARTBEAT, seq=base + 1)
+    run.seq_out[2] = base + 12
+    lost_fill = run.seq_out[3] + 2
+    for offset in (0, 1, 3):
+        run.venue(3, HEARTBEAT, seq=lost_fill - 2 + offset)
+    run.seq_out[3] = lost_fill + 2
+    base = run.seq_out[4]
+    for offset in range(3):
+        run.venue(4, HEARTBEAT, seq=base + offset)
+    run.venue(4, HEARTBEAT, seq=base + 3 + 32)
+    run.seq_out[4] = base + 3
+    heartbeats(run, 16, sessions=[0, 5, 6, 7])
+    run.op(scenario.OP_CHECK_RSD, a32=len(run.rsd), v64=20000)
+
+    # the lost fill of session 3 is asked for again after each timeout
+    run.log("timeouts")
+    run.idle(9000)
+    run.op(scenario.OP_CHECK_RSD, p8=3, p16=2, a32=len(run.rsd), v64=20000)
+    run.venue(3, HEARTBEAT, seq=lost_fill)
+    heartbeats(run, 8, sessions=[0, 5, 6, 7])
+    checkpoint(run)
+
+    # replay inside the depth, older than it, never sent, and overwritten during the read
+    run.log("replay")
+    replay_orders = [run.new_order(6, order_id=run.pick_order_id(), length=rng.choice([64, 100, 128]))
+                     for _ in range(40)]
+    done = run.send_orders(replay_orders)
+    run.skip(max(0, done - run.cursor))
+    run.idle(300)
+    run.op(scenario.OP_RSD_READY, p8=2, p16=30, a32=7)
+    for requested in (30, 40, 9, 5, 100, 33):
+        run.venue(6, RESEND, order_id=requested << 32)
+        run.idle(400)
+    run.op(scenario.OP_CHECK_RSD, a32=len(run.rsd), v64=20000)
+    run.idle(1500)
+    for step in range(6):
+        requested = 34 + step
+        info = run.venue(6, RESEND, order_id=requested << 32)
+        run.relax_last_replay()
+        newer = run.new_order(6, order_id=run.pick_order_id(), seq=requested + 32)
+        run.send_orders([newer], position=info["start"], delay_ns=20 + 30 * step)
+        run.idle(600)
+        run.order_wait(newer["index"] + 1)
+    run.venue(6, RESEND, order_id=35 << 32)
+    run.idle(400)
+    run.op(scenario.OP_RSD_READY, p8=1, p16=100)
+    run.op(scenario.OP_CHECK_RSD, a32=len(run.rsd), v64=20000)
+    checkpoint(run)
+
+    # host back-pressure: long stretches low, then random
+    run.log("back-pressure")
+    droppable = scenario.HOST_DROPPABLE
+    closed = []
+    run.op(scenario.OP_HOST_READY, p8=0, p16=0)
+    others = [0, 1, 2, 3, 5, 6, 7]
+    placed = traffic(run, bursts=6, sessions=others, expect=droppable, record_flags=scenario.RECORD_DROPPABLE)
+    run.at()
+    run.op(scenario.OP_HOST_READY, p8=2, p16=40, a32=99)
+    placed += traffic(run, bursts=6, sessions=others, expect=droppable, record_flags=scenario.RECORD_DROPPABLE)
+    run.at()
+    run.op(scenario.OP_HOST_READY, p8=0, p16=0)
+    placed += traffic(run, bursts=3, sessions=others, expect=droppable, record_flags=scenario.RECORD_DROPPABLE)
+    run.at()
+    run.op(scenario.OP_HOST_READY, p8=1, p16=100)
+    placed += heartbeats(run, 40, sessions=others, expect=droppable)
+    run.idle(2000)
+    run.op(scenario.OP_CHECK_DROPS, a32=run.frame_count)
+    for info in placed:
+        if info["result"]["record"] == behaviour.RECORD_HIT:
+            closed.append(info["result"]["order_index"])
+    run.log("entries closed")
+    for index in closed[:24]:
+        order = run.orders[index]
+        run.venue(order["key_index"], ACK, order_id=order["order_id"])
+    run.op(scenario.OP_CHECK_REPLAYS)
+    checkpoint(run)
+    counters_midway(run, {scenario.REG_REPLAY_COUNT: 0xFFFF << 32,
+                          scenario.REG_STREAM_COUNT: ~(0xFFFFFFFF) & ALL})
+
+    # core reset in mid-traffic just before the marker, with orders waiting from its first cycle;
+    # session 4 stays out of the traffic while its window is overflowed
+    if run.cursor > marker_byte - 30000:
+        raise ValueError("sequence: traffic reaches the marker at byte %d" % run.cursor)
+    run.log("core reset")
+    run.idle((marker_byte - 30000 - run.cursor) / run.bytes_per_ns())
+    heartbeats(run, 12, sessions=others)
+    maybe = maybe_block(run, sessions=others)
+    run.at(maybe[4]["start"])
+    waiting = [run.new_order(0, order_id=run.pick_order_id()) for _ in range(3)]
+    run.core_reset(orders_during=waiting)
+    run.order_wait(waiting[-1]["index"] + 1)
+    run.snapshot()
+    run.ring_read(scenario.REG_TABLE_COUNT, expect=3 << 32, mask=0xFFFF << 32)
+    run.apply()
+    run.seq_out = [1] * 16
+    run.seq_order = [1] * 16
+    run.session_key = list(range(8))
+    run.segment_start(baseline=True)
+    traffic(run, bursts=3)
+    finish(run, masks={0x10: ALL & ~MARKER_LOSSES, 0x11: ALL & ~MARKER_LOSSES,
+                       0x12: ALL & ~MARKER_LOSSES, 0x13: ALL & ~MARKER_LOSSES,
+                       scenario.REG_STREAM_COUNT: ALL & ~(0xFFFF << 48)})
+    return run
+
+
+def maybe_block(run, sessions=range(8)):
+    """Acks and heartbeats around a deskew loss; each may or may not take effect."""
+    batch = orders_for(run, 8, sessions=sessions)
+    done = run.send_orders(batch)
+    run.skip(max(0, done - run.cursor))
+    maybe = []
+    for order in batch:
+        maybe.append(run.close(order, ACK, mode="maybe"))
+        maybe.extend(heartbeats(run, 1, sessions=sessions, mode="maybe"))
+    return maybe
+
+
+def resets():
+    """Power-up with rx_clk0 stopped, a ring reset in mid-traffic, then every rx lane reset alone."""
+    run = Run("resets", seed=41, rx_period_ps=NOMINAL_PS, first_marker=1201,
+              skew_ps=(7000, 1000, 0, 4000), logical_lanes=(1, 2, 3, 0), watchdog_us=600)
+    run.op(scenario.OP_CLOCK_GATE, p8=0, p16=1)
+    run.op(scenario.OP_WAIT_NS, a32=1200)
+    run.op(scenario.OP_CLOCK_GATE, p8=0, p16=0)
+    rng = run.rng
+    setup(run, seed_value=rng.getrandbits(64))
+    run.segment_start()
+
+    # ring reset in mid-traffic: frames keep their sessions, shadows read their defaults
+    run.log("ring reset")
+    placed = traffic(run, bursts=2)
+    run.at(placed[20]["start"])
+    run.ring_reset()
+    run.ring_read(0, expect=0)
+    run.ring_read(scenario.REG_HASH_SEED, expect=0)
+    run.use_keys(8, apply=False)
+    run.idle(2500)
+    traffic(run, bursts=2)
+    checkpoint(run)
+
+    # lane 1 sends zeros for a while, then every rx lane is reset alone, the first in mid-traffic
+    run.log("lane loss")
+    traffic(run, bursts=2)
+    maybe = maybe_block(run)
+    run.at(maybe[1]["start"])
+    run.op(scenario.OP_LANE_LOSS, p8=1, a32=100)
+    run.at(maybe[5]["start"])
+    run.log("rx resets")
+    for lane in (1, 2, 3, 0):
+        run.rx_reset(lane)
+        run.op(scenario.OP_WAIT_NS, a32=2000)
+    run.segment_start()
+    retransmit(run, maybe)
+    traffic(run, bursts=3)
+    finish(run, masks=LOSS_MASKS)
+    return run
+
+
+RUNS = {
+    "workload": workload,
+    "capacity": capacity,
+    "function": function,
+    "sequence": sequence,
+    "resets": resets,
+}
