@@ -407,6 +407,9 @@ Unlisted addresses read 0 and ignore writes.
        window
 
 Counters count in the core, saturate at 0xFFFF, and are cleared by core reset.
+The miss counter counts miss records when they are released, so a withdrawn
+miss is not counted. ``LANE_COUNTn`` belongs to the physical lane ``u_laneN``.
+Marker lock losses count falling edges of marker lock.
 Registers 0x10 to 0x1F read the held copy made by the last snapshot. A
 snapshot or apply written while the previous one is busy is ignored.
 

@@ -410,7 +410,15 @@ Deskew and merge
     lock, a marker missing where expected, or a lane pop that finds no marker
     while deskewing past ``LANE_DEPTH`` words. A frame that is open then is
     discarded and receives a bad FCS verdict. Deskew starts again from the
-    next markers.
+    next markers. A lane that is not popped while deskew is lost overruns and
+    counts a buffer event each time, so the buffer event counters also count
+    while deskew is lost.
+
+    A marker missing where expected means that some but not all lane heads
+    are markers at a four-lane pop. While seeking, once any lane has its marker
+    at the head, every other lane may pop at most ``LANE_DEPTH`` more words.
+    Every exit from seeking or running counts one deskew drop. The merge loads
+    at most one group every four cycles.
 
 Frame alignment
     Frames are found from ``START0`` and ``START4`` blocks and end at a
@@ -564,9 +572,9 @@ wrong, is accepted and counted as untracked.
 Time counter
 ~~~~~~~~~~~~
 
-A 64-bit counter on ``core_clk`` advances by one each cycle, and by
-``1 + trim`` in the cycle of a configuration apply (``trim`` is the signed
-16-bit time trim). An order's send time is the counter in the cycle that its
+A 64-bit counter on ``core_clk`` is 0 after core reset and advances by one
+each cycle, and by ``1 + trim`` in the cycle of a configuration apply
+(``trim`` is the signed 16-bit time trim). An order's send time is the counter in the cycle that its
 first beat is accepted. A message's arrival time is the counter in the cycle
 that the merge pops the group that holds its byte 59. Latency is arrival time
 minus send time, both taken to their low 48 bits, modulo 2^48.
@@ -608,7 +616,9 @@ writes at most one way at t+2. Any write to the same bucket that is still in
 flight is bypassed into the compare. A restore writes one way and reads none.
 
 Insert
-    Chooses the lowest free way. A way is free if its valid bit is 0 and it is
+    An order's replay copy does not depend on its insert, so an order that a
+    full bucket refuses can still be replayed. The insert chooses the lowest
+    free way. A way is free if its valid bit is 0 and it is
     not held for a pending FCS verdict (below). If no way is free the insert
     is refused and counted. If the only ways that are not valid are held, the
     insert waits for the verdict.
