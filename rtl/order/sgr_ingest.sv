@@ -3,6 +3,7 @@
 module sgr_ingest (
     input  logic         clk,
     input  logic         reset,
+    input  logic         scan_en,
 
     // Order stream
     input  logic [127:0] ord_tdata,
@@ -53,20 +54,19 @@ module sgr_ingest (
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            port_data <= '0;
-            port_keep <= '0;
-            port_last <= 1'b0;
             port_valid <= 1'b0;
             port_ready <= 1'b0;
-            port_time <= '0;
         end else begin
-            port_data <= ord_tdata;
-            port_keep <= ord_tkeep;
-            port_last <= ord_tlast;
             port_valid <= ord_tvalid;
             port_ready <= ready_q;
-            port_time <= time_now;
         end
+    end
+
+    always_ff @(posedge clk) begin
+        port_data <= ord_tdata;
+        port_keep <= ord_tkeep;
+        port_last <= ord_tlast;
+        port_time <= time_now;
     end
 
     logic accept;
@@ -99,26 +99,33 @@ module sgr_ingest (
     end
 
     // Capture the send time and the header fields
+    logic        time_clock;
+    logic        header_clock;
     logic [47:0] frame_time;
     logic [15:0] total_length;
     logic [15:0] address_high;
-    logic [63:0] frame_order_id;
-    logic [7:0]  frame_bucket;
 
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            frame_time <= '0;
-            total_length <= '0;
-            address_high <= '0;
-        end else begin
-            if (beat_first) begin
-                frame_time <= port_time;
-            end
-            if (beat_second) begin
-                total_length <= {port_data[7:0], port_data[15:8]};
-                address_high <= {port_data[119:112], port_data[127:120]};
-            end
-        end
+    sgr_icg u_time_gate (
+        .clk        (clk),
+        .enable     (beat_first),
+        .test_enable(scan_en),
+        .gclk       (time_clock)
+    );
+
+    sgr_icg u_header_gate (
+        .clk        (clk),
+        .enable     (beat_second),
+        .test_enable(scan_en),
+        .gclk       (header_clock)
+    );
+
+    always_ff @(posedge time_clock) begin
+        frame_time <= port_time;
+    end
+
+    always_ff @(posedge header_clock) begin
+        total_length <= {port_data[7:0], port_data[15:8]};
+        address_high <= {port_data[119:112], port_data[127:120]};
     end
 
     // Match the session key
@@ -171,11 +178,13 @@ module sgr_ingest (
     always_ff @(posedge clk) begin
         if (reset) begin
             frame_tracked <= 1'b0;
-            frame_session <= '0;
-            frame_slot <= '0;
-            frame_length_less_one <= '0;
         end else if (beat_third) begin
             frame_tracked <= resolve_write;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (beat_third) begin
             frame_session <= match_session;
             frame_slot <= resolve_slot;
             frame_length_less_one <= length_less_one;
@@ -199,16 +208,6 @@ module sgr_ingest (
         hash_bucket = hash_input[7:0];
         for (int i = 1; i < 8; i++) begin
             hash_bucket = hash_bucket ^ ((hash_input[8*i +: 8] << i) | (hash_input[8*i +: 8] >> (8 - i)));
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            frame_order_id <= '0;
-            frame_bucket <= '0;
-        end else if (beat_fourth) begin
-            frame_order_id <= beat_order_id;
-            frame_bucket <= hash_bucket;
         end
     end
 
@@ -262,40 +261,53 @@ module sgr_ingest (
     end
 
     // Insert queue
+    // The fourth beat writes its insert into the tail entry, and the last beat
+    // commits it. ord_tready keeps an entry free while a frame is accepted, so
+    // the tail entry is never in use at the fourth beat.
     logic [1:0]   insert_count;
-    logic [127:0] insert_entry [2];
+    logic         insert_head;
+    logic         insert_tail;
     logic [127:0] insert_new;
-    logic [1:0]   insert_count_after;
+    logic [127:0] insert_entry [2];
 
-    // A four-beat order ends at the beat that carries its ID
-    assign insert_new = beat_fourth ? {beat_order_id, frame_time, frame_session, frame_slot, hash_bucket}
-                                    : {frame_order_id, frame_time, frame_session, frame_slot, frame_bucket};
-    assign insert_count_after = insert_count + {1'b0, insert_push} - {1'b0, insert_pop};
+    assign insert_new = {beat_order_id, frame_time, frame_session, frame_slot, hash_bucket};
+
+    for (genvar i = 0; i < 2; i++) begin : gen_insert_entry
+        logic         entry_clock;
+        logic [127:0] entry_data;
+
+        sgr_icg u_entry_gate (
+            .clk        (clk),
+            .enable     (beat_fourth & (insert_tail == 1'(i))),
+            .test_enable(scan_en),
+            .gclk       (entry_clock)
+        );
+
+        always_ff @(posedge entry_clock) begin
+            entry_data <= insert_new;
+        end
+
+        assign insert_entry[i] = entry_data;
+    end
 
     always_ff @(posedge clk) begin
-        if (reset) begin
+        if (reset || sweep_start) begin
             insert_count <= '0;
-            insert_entry[0] <= '0;
-            insert_entry[1] <= '0;
-        end else if (sweep_start) begin
-            insert_count <= '0;
+            insert_head <= 1'b0;
+            insert_tail <= 1'b0;
         end else begin
-            insert_count <= insert_count_after;
-            if (insert_pop) begin
-                insert_entry[0] <= insert_entry[1];
-            end
+            insert_count <= insert_count + {1'b0, insert_push} - {1'b0, insert_pop};
             if (insert_push) begin
-                if (insert_count_after == 2'd2) begin
-                    insert_entry[1] <= insert_new;
-                end else begin
-                    insert_entry[0] <= insert_new;
-                end
+                insert_tail <= ~insert_tail;
+            end
+            if (insert_pop) begin
+                insert_head <= ~insert_head;
             end
         end
     end
 
     assign insert_valid = insert_count != 2'd0;
-    assign {insert_order_id, insert_time, insert_session, insert_slot, insert_bucket} = insert_entry[0];
+    assign {insert_order_id, insert_time, insert_session, insert_slot, insert_bucket} = insert_entry[insert_head];
 
     // Replay write queue
     logic [127:0]           queue_data [QUEUE_DEPTH];
@@ -317,20 +329,31 @@ module sgr_ingest (
     assign queue_pop = (queue_count != 3'd0) & queue_resolved[queue_head] & ~poison_pending;
     assign queue_count_after = queue_count + {2'b0, queue_push} - {2'b0, queue_pop};
 
+    for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : gen_queue_entry
+        logic         entry_clock;
+        logic [127:0] entry_data;
+
+        sgr_icg u_entry_gate (
+            .clk        (clk),
+            .enable     (queue_push & (queue_tail == 2'(i))),
+            .test_enable(scan_en),
+            .gclk       (entry_clock)
+        );
+
+        always_ff @(posedge entry_clock) begin
+            entry_data <= port_data;
+        end
+
+        assign queue_data[i] = entry_data;
+    end
+
     always_ff @(posedge clk) begin
         if (reset) begin
             queue_head <= '0;
             queue_tail <= '0;
             queue_count <= '0;
-            for (int i = 0; i < QUEUE_DEPTH; i++) begin
-                queue_data[i] <= '0;
-                queue_last[i] <= 1'b0;
-                queue_resolved[i] <= 1'b0;
-                queue_write[i] <= 1'b0;
-                queue_bank[i] <= '0;
-                queue_slot[i] <= '0;
-                queue_abort[i] <= 1'b0;
-            end
+            queue_resolved <= '0;
+            queue_write <= '0;
         end else begin
             queue_count <= queue_count_after;
 
@@ -340,33 +363,47 @@ module sgr_ingest (
                     if (!queue_resolved[i]) begin
                         queue_resolved[i] <= 1'b1;
                         queue_write[i] <= resolve_write;
-                        queue_bank[i] <= match_session;
-                        queue_slot[i] <= resolve_slot;
                     end
                 end
             end
 
             // Add the port beat
             if (queue_push) begin
-                queue_data[queue_tail] <= port_data;
-                queue_last[queue_tail] <= port_last;
-                queue_abort[queue_tail] <= frame_abort;
                 if (beat_later) begin
                     queue_resolved[queue_tail] <= 1'b1;
                     queue_write[queue_tail] <= frame_tracked;
-                    queue_bank[queue_tail] <= frame_session;
-                    queue_slot[queue_tail] <= frame_slot;
                 end else begin
                     queue_resolved[queue_tail] <= resolve;
                     queue_write[queue_tail] <= resolve_write;
-                    queue_bank[queue_tail] <= match_session;
-                    queue_slot[queue_tail] <= resolve_slot;
                 end
                 queue_tail <= queue_tail + 2'd1;
             end
 
             if (queue_pop) begin
                 queue_head <= queue_head + 2'd1;
+            end
+        end
+    end
+
+    // Give each beat its bank and slot once the frame is resolved
+    always_ff @(posedge clk) begin
+        if (resolve) begin
+            for (int i = 0; i < QUEUE_DEPTH; i++) begin
+                if (!queue_resolved[i]) begin
+                    queue_bank[i] <= match_session;
+                    queue_slot[i] <= resolve_slot;
+                end
+            end
+        end
+        if (queue_push) begin
+            queue_last[queue_tail] <= port_last;
+            queue_abort[queue_tail] <= frame_abort;
+            if (beat_later) begin
+                queue_bank[queue_tail] <= frame_session;
+                queue_slot[queue_tail] <= frame_slot;
+            end else begin
+                queue_bank[queue_tail] <= match_session;
+                queue_slot[queue_tail] <= resolve_slot;
             end
         end
     end
@@ -392,46 +429,37 @@ module sgr_ingest (
     // another slot, which no replay request can match.
     assign poison_data = {3'b000, poison_slot ^ 5'd1, 120'd0};
 
+    assign write_valid = poison_pending | (queue_pop & head_write & ~out_beat[3]);
+    assign write_bank = poison_pending ? poison_bank : head_bank;
+    assign write_addr = poison_pending ? {poison_slot, 3'd2} : {head_slot, out_beat[2:0]};
+    assign write_data = poison_pending ? poison_data : queue_data[queue_head];
+
+    // Mark the slot open from the first beat written until the frame ends
     always_ff @(posedge clk) begin
         if (reset) begin
             out_beat <= '0;
             poison_pending <= 1'b0;
-            poison_bank <= '0;
-            poison_slot <= '0;
-            write_valid <= 1'b0;
-            write_bank <= '0;
-            write_addr <= '0;
-            write_data <= '0;
             open_valid <= 1'b0;
-            open_bank <= '0;
-            open_slot <= '0;
         end else if (poison_pending) begin
             poison_pending <= 1'b0;
-            write_valid <= 1'b1;
-            write_bank <= poison_bank;
-            write_addr <= {poison_slot, 3'd2};
-            write_data <= poison_data;
             open_valid <= 1'b0;
         end else if (queue_pop) begin
-            write_valid <= head_write & ~out_beat[3];
-            write_bank <= head_bank;
-            write_addr <= {head_slot, out_beat[2:0]};
-            write_data <= queue_data[queue_head];
             if (head_last) begin
                 out_beat <= '0;
             end else if (!out_beat[3]) begin
                 out_beat <= out_beat + 4'd1;
             end
-            if (head_write & head_last & head_abort) begin
-                poison_pending <= 1'b1;
-                poison_bank <= head_bank;
-                poison_slot <= head_slot;
-            end
+            poison_pending <= head_write & head_last & head_abort;
             open_valid <= head_write & (~head_last | head_abort);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (queue_pop) begin
+            poison_bank <= head_bank;
+            poison_slot <= head_slot;
             open_bank <= head_bank;
             open_slot <= head_slot;
-        end else begin
-            write_valid <= 1'b0;
         end
     end
 
@@ -440,7 +468,7 @@ module sgr_ingest (
 
     assign ready_next = ~order_hold & ~insert_wait
                         & ({1'b0, queue_count_after} + {3'b0, ready_q} <= 4'(QUEUE_DEPTH - 1))
-                        & (insert_count_after <= 2'd1);
+                        & (insert_count + {1'b0, insert_push} - {1'b0, insert_pop} <= 2'd1);
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -456,5 +484,7 @@ module sgr_ingest (
         !(queue_push && queue_count == 3'(QUEUE_DEPTH) && !queue_pop));
     no_insert_overflow: assert property (@(posedge clk) disable iff (reset)
         !(insert_push && insert_count == 2'd2 && !insert_pop));
+    no_insert_over_head: assert property (@(posedge clk) disable iff (reset)
+        !(beat_fourth && insert_count == 2'd2));
 
 endmodule

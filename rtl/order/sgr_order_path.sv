@@ -3,6 +3,7 @@
 module sgr_order_path (
     input  logic         core_clk,
     input  logic         core_reset,
+    input  logic         scan_en,
 
     // Orders from the TX MAC
     input  logic [127:0] ord_tdata,
@@ -90,6 +91,7 @@ module sgr_order_path (
     sgr_ingest u_ingest (
         .clk            (core_clk),
         .reset          (core_reset),
+        .scan_en        (scan_en),
         .ord_tdata      (ord_tdata),
         .ord_tkeep      (ord_tkeep),
         .ord_tlast      (ord_tlast),
@@ -121,6 +123,7 @@ module sgr_order_path (
     sgr_inflight u_inflight (
         .clk              (core_clk),
         .reset            (core_reset),
+        .scan_en          (scan_en),
         .msg_valid        (msg_valid),
         .msg_close        (msg_close),
         .msg_kind         (msg_kind),
@@ -155,6 +158,7 @@ module sgr_order_path (
     sgr_replay u_replay (
         .clk              (core_clk),
         .reset            (core_reset),
+        .scan_en          (scan_en),
         .write_valid      (write_valid),
         .write_bank       (write_bank),
         .write_addr       (write_addr),
@@ -178,6 +182,7 @@ module sgr_order_path (
     sgr_rsd_out u_rsd_out (
         .clk           (core_clk),
         .reset         (core_reset),
+        .scan_en       (scan_en),
         .rsq_valid     (rsq_valid),
         .rsq_session   (rsq_session),
         .rsq_first     (rsq_first),

@@ -3,6 +3,7 @@
 module sgr_replay (
     input  logic         clk,
     input  logic         reset,
+    input  logic         scan_en,
 
     // Order writes from ingest
     input  logic         write_valid,
@@ -33,7 +34,6 @@ module sgr_replay (
     typedef enum logic [1:0] {
         IDLE,
         READ,
-        CHECK,
         SEND
     } engine_state_t;
 
@@ -49,18 +49,32 @@ module sgr_replay (
     assign request_push = rpl_req_valid & (request_count != 3'd4);
     assign request_pop = (state == IDLE) & (request_count != 3'd0);
 
+    for (genvar i = 0; i < 4; i++) begin : gen_request
+        logic        request_clock;
+        logic [34:0] request_data;
+
+        sgr_icg u_request_gate (
+            .clk        (clk),
+            .enable     (request_push & (request_tail == 2'(i))),
+            .test_enable(scan_en),
+            .gclk       (request_clock)
+        );
+
+        always_ff @(posedge request_clock) begin
+            request_data <= {rpl_req_session, rpl_req_seq};
+        end
+
+        assign request[i] = request_data;
+    end
+
     always_ff @(posedge clk) begin
         if (reset) begin
             request_head <= '0;
             request_tail <= '0;
             request_count <= '0;
-            for (int i = 0; i < 4; i++) begin
-                request[i] <= '0;
-            end
         end else begin
             request_count <= request_count + {2'b0, request_push} - {2'b0, request_pop};
             if (request_push) begin
-                request[request_tail] <= {rpl_req_session, rpl_req_seq};
                 request_tail <= request_tail + 2'd1;
             end
             if (request_pop) begin
@@ -81,7 +95,20 @@ module sgr_replay (
     logic         notice;
     logic [2:0]   send_beat;
     logic [2:0]   last_beat;
-    logic [15:0]  last_keep;
+    logic         engine_clock;
+
+    assign engine_slot = engine_seq[4:0];
+
+    sgr_icg u_engine_gate (
+        .clk        (clk),
+        .enable     (request_pop),
+        .test_enable(scan_en),
+        .gclk       (engine_clock)
+    );
+
+    always_ff @(posedge engine_clock) begin
+        {engine_session, engine_seq} <= request[request_head];
+    end
 
     // Read in cycles that ingest leaves free on this bank
     logic read_now;
@@ -114,6 +141,29 @@ module sgr_replay (
         );
     end
 
+    // Buffer the frame, one clock gate a beat
+    logic [127:0] capture_data;
+
+    assign capture_data = bank_rdata[engine_session];
+
+    for (genvar i = 0; i < 8; i++) begin : gen_frame_beat
+        logic         beat_clock;
+        logic [127:0] beat_data;
+
+        sgr_icg u_beat_gate (
+            .clk        (clk),
+            .enable     (capture_valid & (capture_beat == 3'(i))),
+            .test_enable(scan_en),
+            .gclk       (beat_clock)
+        );
+
+        always_ff @(posedge beat_clock) begin
+            beat_data <= capture_data;
+        end
+
+        assign frame[i] = beat_data;
+    end
+
     // Check the buffered frame
     logic [31:0] stored_seq;
     logic [15:0] stored_length;
@@ -135,49 +185,34 @@ module sgr_replay (
     end
 
     // Present the current beat
+    // The buffer holds still from the end of the read to the end of the
+    // packet, so the notice decision and the last beat come straight from it.
     logic [127:0] notice_data;
 
+    assign notice = ~available;
+    assign last_beat = stored_last_byte[6:4];
     assign notice_data = {8'h55, 53'd0, engine_session, 32'd0, engine_seq};
     assign out_valid = state == SEND;
     assign out_data = notice ? notice_data : frame[send_beat];
     assign out_last = notice | (send_beat == last_beat);
-    assign out_keep = (notice | (send_beat != last_beat)) ? 16'hFFFF : last_keep;
+    assign out_keep = (notice | (send_beat != last_beat)) ? 16'hFFFF : stored_keep;
 
     always_ff @(posedge clk) begin
         if (reset) begin
             state <= IDLE;
-            engine_session <= '0;
-            engine_seq <= '0;
-            engine_slot <= '0;
             read_count <= '0;
             capture_valid <= 1'b0;
-            capture_beat <= '0;
             spoiled <= 1'b0;
-            notice <= 1'b0;
-            send_beat <= '0;
-            last_beat <= '0;
-            last_keep <= '0;
             ev_replay_sent <= 1'b0;
             ev_unavailable <= 1'b0;
-            for (int i = 0; i < 8; i++) begin
-                frame[i] <= '0;
-            end
         end else begin
             ev_replay_sent <= 1'b0;
             ev_unavailable <= 1'b0;
             capture_valid <= read_now;
-            capture_beat <= read_count[2:0];
-
-            // Capture the beat read at the last edge
-            if (capture_valid) begin
-                frame[capture_beat] <= bank_rdata[engine_session];
-            end
 
             case (state)
                 IDLE: begin
                     if (request_pop) begin
-                        {engine_session, engine_seq} <= request[request_head];
-                        engine_slot <= request[request_head][4:0];
                         read_count <= '0;
                         spoiled <= 1'b0;
                         state <= READ;
@@ -191,30 +226,30 @@ module sgr_replay (
                         spoiled <= 1'b1;
                     end
                     if (read_count[3] && capture_valid) begin
-                        state <= CHECK;
+                        state <= SEND;
                     end
                 end
-                CHECK: begin
-                    notice <= ~available;
-                    last_beat <= stored_last_byte[6:4];
-                    last_keep <= stored_keep;
-                    send_beat <= '0;
-                    state <= SEND;
-                end
                 SEND: begin
-                    if (out_taken) begin
-                        send_beat <= send_beat + 3'd1;
-                        if (out_last) begin
-                            ev_replay_sent <= ~notice;
-                            ev_unavailable <= notice;
-                            state <= IDLE;
-                        end
+                    if (out_taken && out_last) begin
+                        ev_replay_sent <= ~notice;
+                        ev_unavailable <= notice;
+                        state <= IDLE;
                     end
                 end
                 default: begin
                     state <= IDLE;
                 end
             endcase
+        end
+    end
+
+    // Step through the beats of the packet
+    always_ff @(posedge clk) begin
+        capture_beat <= read_count[2:0];
+        if (state == READ) begin
+            send_beat <= '0;
+        end else if (out_taken) begin
+            send_beat <= send_beat + 3'd1;
         end
     end
 

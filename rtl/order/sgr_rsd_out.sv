@@ -3,6 +3,7 @@
 module sgr_rsd_out (
     input  logic         clk,
     input  logic         reset,
+    input  logic         scan_en,
 
     // Resend requests
     input  logic         rsq_valid,
@@ -60,28 +61,58 @@ module sgr_rsd_out (
     end
 
     // Keep rsd_tready on the slice enables only
-    logic main_load;
+    // rsd_tready ends at the enables of the two clock gates. The gate of the
+    // output entry also opens in reset and loads zeros into tlast and tkeep,
+    // so that the port shows no unknown control bit after reset.
+    logic         main_load;
+    logic         main_take;
+    logic         skid_take;
+    logic         main_clock;
+    logic         skid_clock;
+    logic [144:0] main_next;
 
     assign main_load = rsd_tready | ~main_valid;
+    assign main_take = main_load & (skid_valid | in_valid);
+    assign skid_take = ~skid_valid & in_valid & ~main_load;
+    assign main_next = skid_valid ? skid_beat : in_beat;
 
     always_ff @(posedge clk) begin
         if (reset) begin
             main_valid <= 1'b0;
-            main_beat <= '0;
             skid_valid <= 1'b0;
-            skid_beat <= '0;
         end else begin
             if (main_load) begin
                 main_valid <= skid_valid | in_valid;
-                main_beat <= skid_valid ? skid_beat : in_beat;
             end
             if (skid_valid) begin
                 skid_valid <= ~main_load;
             end else begin
                 skid_valid <= in_valid & ~main_load;
-                skid_beat <= in_beat;
             end
         end
+    end
+
+    sgr_icg u_main_gate (
+        .clk        (clk),
+        .enable     (main_take | reset),
+        .test_enable(scan_en),
+        .gclk       (main_clock)
+    );
+
+    sgr_icg u_skid_gate (
+        .clk        (clk),
+        .enable     (skid_take),
+        .test_enable(scan_en),
+        .gclk       (skid_clock)
+    );
+
+    always_ff @(posedge main_clock) begin
+        main_beat[127:0] <= main_next[127:0];
+        main_beat[144:128] <= reset ? '0 : main_next[144:128];
+    end
+
+    always_ff @(posedge skid_clock) begin
+        skid_beat <= in_beat;
     end
 
     assign rsd_tvalid = main_valid;

@@ -100,6 +100,7 @@ module order_path_tb;
     sgr_order_path dut (
         .core_clk         (clk),
         .core_reset       (reset),
+        .scan_en          (1'b0),
         .ord_tdata        (ord_tdata),
         .ord_tkeep        (ord_tkeep),
         .ord_tlast        (ord_tlast),
@@ -364,6 +365,25 @@ module order_path_tb;
         end
     end
 
+    // Watch closes that wait on a held entry, and inserts that meet a restore still owed
+    int links_seen = 0;
+    int owed_restore_compares = 0;
+
+    always @(negedge clk) begin
+        if (dut.u_inflight.close_links) begin
+            links_seen++;
+        end
+        if (dut.u_inflight.compare && !dut.u_inflight.lookup_close && !dut.u_inflight.restore_write) begin
+            for (int i = 0; i < 4; i++) begin
+                if (dut.u_inflight.u_record_queue.entry_hold[i] && dut.u_inflight.u_record_queue.entry_known[i]
+                    && !dut.u_inflight.u_record_queue.entry_take[i]
+                    && dut.u_inflight.u_record_queue.entry_bucket[i] == dut.u_inflight.lookup_bucket) begin
+                    owed_restore_compares++;
+                end
+            end
+        end
+    end
+
     // Collect rsd_ packets
     logic [127:0] packet_beats [$];
     logic [15:0]  packet_keeps [$];
@@ -452,6 +472,15 @@ module order_path_tb;
     logic [63:0] id_m;
     logic [63:0] filler [3];
     logic [127:0] record;
+    logic [47:0] send_first;
+    logic [47:0] send_second;
+    logic [47:0] arrival;
+    int links_before;
+    int links_mark;
+    int restores_mark;
+    int loads_before;
+    int owed_before;
+    int owed_iterations;
     logic ok;
     order_frame frame;
     order_frame frames [$];
@@ -491,9 +520,9 @@ module order_path_tb;
                 record = records.pop_front();
                 ok = record_is(record, id_a, i, 2'(i % 3), 1'b0)
                      && record[111:64] == 48'(msg_arrival - 48'(sent_time[id_a]))
-                     && record[123:118] == 6'd6;
+                     && record[123:118] == 6'd5;
             end
-            check($sformatf("close of order %0d gives its latency record, close count 6", i), ok);
+            check($sformatf("close of order %0d gives its latency record, close count 5", i), ok);
         end
         check("no miss counted", miss_count == 0);
 
@@ -740,6 +769,310 @@ module order_path_tb;
         check("the restored order is found again", ok);
         records.delete();
 
+        // One order ID in two sessions, session 0 in the lower way
+        $display("test: one order ID in two sessions");
+        id_a = id_in_bucket(64'hD000_0000_0000_0100, 8'd210);
+        send_order(0, 1100, id_a);
+        wait_orders();
+        send_first = 48'(sent_time[id_a]);
+        send_order(1, 1101, id_a);
+        wait_orders();
+        send_second = 48'(sent_time[id_a]);
+        records.delete();
+        message(1'b1, 2'd0, 1, id_a);
+        arrival = msg_arrival;
+        repeat (3) @(negedge clk);
+        verdict(1'b1);
+        repeat (8) @(negedge clk);
+        ok = records.size() == 1 && record_is(records[0], id_a, 1, 2'd0, 1'b0)
+             && records[0][111:64] == arrival - send_second;
+        check("a session-1 close hits its own order, not the session-0 order in the lower way", ok);
+        records.delete();
+        message(1'b1, 2'd0, 0, id_a);
+        arrival = msg_arrival;
+        repeat (3) @(negedge clk);
+        verdict(1'b1);
+        repeat (8) @(negedge clk);
+        ok = records.size() == 1 && record_is(records[0], id_a, 0, 2'd0, 1'b0)
+             && records[0][111:64] == arrival - send_first;
+        check("the session-0 order is still open and closes with its own send time", ok);
+        records.delete();
+        close_order(1, id_a, 1'b1);
+        check("the session-1 order is closed", records.size() == 1 && records[0][117]);
+        records.delete();
+
+        // Ack then execution report while the ack's verdict is open
+        $display("test: second close of a held order");
+        id_a = 64'hD100_0000_0000_0001;
+        send_order(2, 1110, id_a);
+        wait_orders();
+        send_first = 48'(sent_time[id_a]);
+        restore_before = restore_count;
+        links_before = links_seen;
+        message(1'b1, 2'd0, 2, id_a);
+        repeat (6) @(negedge clk);
+        message(1'b1, 2'd2, 2, id_a);
+        arrival = msg_arrival;
+        repeat (6) @(negedge clk);
+        check("the report waits on the ack's held entry", records.size() == 0 && links_seen == links_before + 1);
+        verdict(1'b0);
+        verdict(1'b1);
+        repeat (10) @(negedge clk);
+        ok = records.size() == 1 && record_is(records[0], id_a, 2, 2'd2, 1'b0)
+             && records[0][111:64] == arrival - send_first;
+        check("ack bad, report good: one hit record, the report's, with the order's send time", ok);
+        check("ack bad, report good: no restore is written", restore_count == restore_before);
+        records.delete();
+        close_order(2, id_a, 1'b1);
+        check("ack bad, report good: the order stays closed", records.size() == 1 && records[0][117]);
+        records.delete();
+
+        // The other outcomes of two closes of one order
+        id_a = 64'hD100_0000_0000_0002;
+        send_order(2, 1111, id_a);
+        wait_orders();
+        restore_before = restore_count;
+        miss_before = miss_count;
+        message(1'b1, 2'd0, 2, id_a);
+        repeat (6) @(negedge clk);
+        message(1'b1, 2'd2, 2, id_a);
+        repeat (6) @(negedge clk);
+        verdict(1'b1);
+        verdict(1'b1);
+        repeat (10) @(negedge clk);
+        ok = records.size() == 2 && record_is(records[0], id_a, 2, 2'd0, 1'b0)
+             && record_is(records[1], id_a, 2, 2'd2, 1'b1) && records[1][111:64] == 48'd0;
+        check("both good: the ack hits and the report misses", ok && miss_count == miss_before + 1);
+        check("both good: no restore", restore_count == restore_before);
+        records.delete();
+
+        id_a = 64'hD100_0000_0000_0003;
+        send_order(2, 1112, id_a);
+        wait_orders();
+        restore_before = restore_count;
+        message(1'b1, 2'd0, 2, id_a);
+        repeat (6) @(negedge clk);
+        message(1'b1, 2'd2, 2, id_a);
+        repeat (6) @(negedge clk);
+        verdict(1'b0);
+        verdict(1'b0);
+        repeat (10) @(negedge clk);
+        check("both bad: no record and one restore", records.size() == 0 && restore_count == restore_before + 1);
+        close_order(2, id_a, 1'b1);
+        check("both bad: the order is open again", records.size() == 1 && !records[0][117]);
+        records.delete();
+
+        id_a = 64'hD100_0000_0000_0004;
+        send_order(2, 1113, id_a);
+        wait_orders();
+        restore_before = restore_count;
+        message(1'b1, 2'd0, 2, id_a);
+        repeat (6) @(negedge clk);
+        message(1'b1, 2'd2, 2, id_a);
+        repeat (6) @(negedge clk);
+        verdict(1'b1);
+        verdict(1'b0);
+        repeat (10) @(negedge clk);
+        ok = records.size() == 1 && record_is(records[0], id_a, 2, 2'd0, 1'b0) && restore_count == restore_before;
+        check("ack good, report bad: the ack hits and nothing is restored", ok);
+        records.delete();
+        close_order(2, id_a, 1'b1);
+        check("ack good, report bad: the order stays closed", records.size() == 1 && records[0][117]);
+        records.delete();
+
+        // Three closes of one order
+        $display("test: three closes of one order");
+        id_a = 64'hD100_0000_0000_0005;
+        send_order(3, 1114, id_a);
+        wait_orders();
+        send_first = 48'(sent_time[id_a]);
+        restore_before = restore_count;
+        message(1'b1, 2'd0, 3, id_a);
+        repeat (6) @(negedge clk);
+        message(1'b1, 2'd2, 3, id_a);
+        repeat (6) @(negedge clk);
+        message(1'b1, 2'd1, 3, id_a);
+        arrival = msg_arrival;
+        repeat (6) @(negedge clk);
+        verdict(1'b0);
+        verdict(1'b0);
+        verdict(1'b1);
+        repeat (10) @(negedge clk);
+        ok = records.size() == 1 && record_is(records[0], id_a, 3, 2'd1, 1'b0)
+             && records[0][111:64] == arrival - send_first && restore_count == restore_before;
+        check("bad, bad, good: the third close hits with no restore", ok);
+        records.delete();
+        close_order(3, id_a, 1'b1);
+        check("bad, bad, good: the order stays closed", records.size() == 1 && records[0][117]);
+        records.delete();
+
+        id_a = 64'hD100_0000_0000_0006;
+        send_order(3, 1115, id_a);
+        wait_orders();
+        restore_before = restore_count;
+        message(1'b1, 2'd0, 3, id_a);
+        repeat (6) @(negedge clk);
+        message(1'b1, 2'd2, 3, id_a);
+        repeat (6) @(negedge clk);
+        message(1'b1, 2'd1, 3, id_a);
+        repeat (6) @(negedge clk);
+        verdict(1'b0);
+        verdict(1'b0);
+        verdict(1'b0);
+        repeat (10) @(negedge clk);
+        check("three bad: no record and one restore", records.size() == 0 && restore_count == restore_before + 1);
+        close_order(3, id_a, 1'b1);
+        check("three bad: the order is open again", records.size() == 1 && !records[0][117]);
+        records.delete();
+
+        // A held entry of another session with the same ID
+        $display("test: held entry of another session");
+        id_a = 64'hD100_0000_0000_0007;
+        send_order(0, 1116, id_a);
+        wait_orders();
+        restore_before = restore_count;
+        links_before = links_seen;
+        message(1'b1, 2'd0, 0, id_a);
+        repeat (6) @(negedge clk);
+        message(1'b1, 2'd0, 1, id_a);
+        repeat (6) @(negedge clk);
+        verdict(1'b0);
+        verdict(1'b1);
+        repeat (10) @(negedge clk);
+        ok = records.size() == 1 && record_is(records[0], id_a, 1, 2'd0, 1'b1) && links_seen == links_before;
+        check("a close of session 1 does not take session 0's held entry", ok);
+        check("the session-0 entry is restored", restore_count == restore_before + 1);
+        records.delete();
+        close_order(0, id_a, 1'b1);
+        check("the session-0 order closes after its restore", records.size() == 1 && !records[0][117]);
+        records.delete();
+
+        // The first close's bad verdict at every time around the second close
+        $display("test: bad verdict of the first close around the second close");
+        links_before = links_seen;
+        restore_before = restore_count;
+        for (int k = 0; k < 12; k++) begin
+            id_a = 64'hD200_0000_0000_0000 + 64'(k);
+            send_order(4, 1120 + k, id_a);
+            wait_orders();
+            send_first = 48'(sent_time[id_a]);
+            links_mark = links_seen;
+            restores_mark = restore_count;
+            message(1'b1, 2'd0, 4, id_a);
+            fork
+                begin
+                    repeat (k) @(negedge clk);
+                    verdict(1'b0);
+                end
+                begin
+                    repeat (4) @(negedge clk);
+                    message(1'b1, 2'd2, 4, id_a);
+                    arrival = msg_arrival;
+                end
+            join
+            repeat (4) @(negedge clk);
+            verdict(1'b1);
+            repeat (10) @(negedge clk);
+            ok = records.size() == 1 && record_is(records[0], id_a, 4, 2'd2, 1'b0)
+                 && records[0][111:64] == arrival - send_first;
+            records.delete();
+            $display("first close bad after %0d cycles: the second close %s", k,
+                     links_seen != links_mark ? "waited on the held entry"
+                     : restore_count != restores_mark ? "found the restored entry" : "did neither");
+            close_order(4, id_a, 1'b1);
+            ok = ok && records.size() == 1 && records[0][117];
+            check($sformatf("first close bad after %0d cycles, second close good: one hit, order closed", k), ok);
+            records.delete();
+        end
+        check("the second close waited on the held entry in some runs and hit a restored entry in others",
+              links_seen > links_before && restore_count > restore_before);
+
+        // A sweep between two closes of one order keeps the first verdict's outcome
+        $display("test: sweep between two closes of one order");
+        id_a = 64'hD300_0000_0000_0001;
+        send_order(5, 1130, id_a);
+        wait_orders();
+        send_first = 48'(sent_time[id_a]);
+        restore_before = restore_count;
+        links_before = links_seen;
+        message(1'b1, 2'd0, 5, id_a);
+        repeat (6) @(negedge clk);
+        message(1'b1, 2'd2, 5, id_a);
+        arrival = msg_arrival;
+        repeat (6) @(negedge clk);
+        @(negedge clk);
+        sweep_request = 1'b1;
+        @(negedge clk);
+        sweep_request = 1'b0;
+        repeat (20) @(negedge clk);
+        verdict(1'b0);
+        verdict(1'b1);
+        repeat (10) @(negedge clk);
+        ok = records.size() == 1 && record_is(records[0], id_a, 5, 2'd2, 1'b0)
+             && records[0][111:64] == arrival - send_first && restore_count == restore_before
+             && links_seen == links_before + 1;
+        check("ack bad, report good across a sweep: the report hits and the dropped restore stays dropped", ok);
+        records.delete();
+        while (!ord_tready) begin
+            @(negedge clk);
+        end
+        close_order(5, id_a, 1'b1);
+        check("the order is gone after the sweep", records.size() == 1 && records[0][117]);
+        records.delete();
+
+        // An insert that compares while the restore of its bucket is still owed
+        $display("test: insert against a restore that waits for the port");
+        owed_iterations = 0;
+        for (int k = 0; k < 12; k++) begin
+            logic [7:0] bucket;
+            bucket = 8'(220 + (k % 4));
+            id_a = id_in_bucket(64'hD400_0000_0000_0100 + 64'(k * 65536), bucket);
+            send_order(6, 1140 + k * 8, id_a);
+            for (int i = 0; i < 3; i++) begin
+                filler[i] = id_in_bucket(64'hD400_0000_0000_0200 + 64'(k * 65536 + i * 256), bucket);
+                send_order(6, 1141 + k * 8 + i, filler[i]);
+            end
+            wait_orders();
+            refused_before = refused_count;
+            owed_before = owed_restore_compares;
+            message(1'b1, 2'd0, 6, id_a);
+            repeat (6) @(negedge clk);
+            id_n = id_in_bucket(64'hD400_0000_0000_0900 + 64'(k * 65536), bucket);
+            done_before = frames_started;
+            send_order(6, 1144 + k * 8, id_n);
+            while (frames_started == done_before) begin
+                @(negedge clk);
+            end
+            repeat (k) @(negedge clk);
+            fork
+                verdict(1'b0);
+                begin
+                    @(negedge clk);
+                    message(1'b1, 2'd0, 7, 64'hD4FF_0000_0000_0000 + 64'(k));
+                end
+            join
+            repeat (4) @(negedge clk);
+            verdict(1'b1);
+            wait_orders();
+            records.delete();
+            if (owed_restore_compares != owed_before) begin
+                owed_iterations++;
+            end
+            close_order(6, id_a, 1'b1);
+            close_order(6, id_n, 1'b1);
+            ok = records.size() == 2 && !records[0][117] && records[1][117] && refused_count == refused_before + 1;
+            check($sformatf("bad verdict %0d cycles after the insert's first beat: restored, insert refused", k), ok);
+            records.delete();
+            for (int i = 0; i < 3; i++) begin
+                close_order(6, filler[i], 1'b1);
+            end
+            ok = records.size() == 3 && !records[0][117] && !records[1][117] && !records[2][117];
+            check($sformatf("bad verdict %0d cycles after the insert's first beat: other orders intact", k), ok);
+            records.delete();
+        end
+        $display("%0d of 12 inserts compared while a restore of their bucket was owed", owed_iterations);
+        check("an insert compared while a restore of its bucket was owed", owed_iterations > 0);
+
         // Untracked orders
         $display("test: untracked orders");
         miss_before = untracked_count;
@@ -886,6 +1219,7 @@ module order_path_tb;
         id_a = 64'hB000_0000_0000_0001;
         send_order(0, 900, id_a);
         wait_orders();
+        loads_before = seed_loads;
         @(negedge clk);
         sweep_request = 1'b1;
         @(negedge clk);
@@ -897,7 +1231,7 @@ module order_path_tb;
             low_cycles++;
         end
         check("ord_tready is 0 for the sweep", low_cycles >= 256 && low_cycles < 270);
-        check("the seed is loaded at the sweep", seed_loads == 2);
+        check("the seed is loaded at the sweep", seed_loads == loads_before + 1);
         close_order(0, id_a, 1'b1);
         ok = records.size() == 1 && records[0][117];
         check("the sweep clears the table", ok);
@@ -919,8 +1253,8 @@ module order_path_tb;
             end
         join
         check("a request during a sweep gives a second whole sweep", low_cycles >= 512 && low_cycles < 530
-              && seed_loads == 4);
-        ok = records.size() == 1 && records[0][117] && records[0][123:118] == 6'd6;
+              && seed_loads == loads_before + 3);
+        ok = records.size() == 1 && records[0][117] && records[0][123:118] == 6'd5;
         check("a close during the sweep gives a miss record without waiting", ok);
         records.delete();
 
