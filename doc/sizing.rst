@@ -109,14 +109,13 @@ that completes the message:
    * - 4
      - four-way compare, hit and free-way select, with bypass
    * - 5
-     - write-back of the cleared way, low half of the latency subtraction
-   * - 6
-     - record queued, high half of the latency subtraction
+     - write-back of the cleared way, low half of the latency subtraction,
+       record queued
 
-The count is 6 without contention. The 48-bit subtraction is split over two
-edges because it follows the way select. A close can wait one cycle for the
-SRAM port while closes are at least five cycles apart, so the count is at most
-7, against the limit of 10.
+The count is 5 without contention. The high half of the 48-bit subtraction is
+done when the record is released, because the subtraction follows the way
+select. A close can wait one cycle for the SRAM port while closes are at least
+five cycles apart, so the count is at most 6, against the limit of 10.
 
 Every way is a single-port SRAM. A lookup uses the port twice: a read of all
 four ways at cycle t and a write of one way at t+2. At the rated load of one

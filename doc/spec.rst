@@ -631,8 +631,8 @@ Close
     and execution reports closes it, and any later one is a miss.
 
 Restore
-    The cleared entry is kept, with its bucket and way, until the message's
-    verdict. A bad verdict writes it back and withdraws the record. The held way
+    The cleared entry is kept in the record queue, with its bucket and way,
+    until the message's verdict. A bad verdict writes it back and withdraws the record. The held way
     cannot be chosen by an insert until the verdict, or, after a bad verdict,
     until the restore has been written.
 
@@ -646,10 +646,11 @@ Second close of a held order
 Close latency
     Counted from the pop of the group that holds the message's byte 59 (cycle
     0): group register (1), fields and hash (2), SRAM address (3), compare and
-    select (4), write-back and the low half of the latency (5), record queued
-    with the high half (6). A close waits at most one cycle for the port while
-    closes are at least five cycles apart, so the count is at most 7. The limit
-    is 10.
+    select (4), write-back of the cleared way, the low half of the latency and
+    the record queued (5). The high half of the latency is added when the
+    record is released. A close waits at most one cycle for the port while
+    closes are at least five cycles apart, so the count is at most 6. The
+    limit is 10.
 
 Port schedule
     The four ways share one address and do at most one operation a cycle. The
@@ -660,15 +661,21 @@ Port schedule
     and an insert read. An insert read starts only when no insert is in flight.
     A read sampled at edge t is compared in the next cycle, in which at most
     one write lands, and that write is bypassed into the compare. A way that
-    the bypassed write clears counts as held.
+    the bypassed write clears counts as held. Record releases and restores
+    wait while a close is in its compare or write-back cycle, so a restore
+    never lands in a close's compare. No new close may arrive during another
+    close's compare, which the merge's pacing of one group every four cycles
+    ensures.
 
 Table details
     An order is tracked only if its key matches a nonzero session key (the
     lowest session wins where two are equal) and 14 plus its IPv4 total length
     equals its length of 64 to 128 bytes. Inserts do not check for an order ID
-    that is already open. Where several ways hit, the lowest closes. Cleared
-    and swept entries keep their other bits, and only bit 127 marks an entry
-    valid. A close during a sweep does not read the table and gives a miss
+    that is already open. Where several ways hit, the lowest closes. Only bit
+    127 marks an entry valid, and a swept entry's other bits are undefined. A close clears its way by writing the order's own fields with bit 127
+at 0, so that a later close of the same order still finds the held entry.
+Where an order ID and session are in the table twice, a valid way wins over a
+held one, and among held ways the lowest. A close during a sweep does not read the table and gives a miss
     record. A sweep request drops ``ord_tready`` at once, even inside a frame,
     and starts when no lookup is pending. Inserts still queued then are
     dropped, the frame in progress is counted as untracked, and a request

@@ -49,12 +49,11 @@ k is loaded at the k-th rising edge after the start of cycle 0.
      - compare and select result, with bypass
      - ``sgr_inflight``
    * - 5
-     - SRAM write of the cleared way, low half of the latency
-     - ``sgr_inflight``
-   * - 6
-     - record queued to await its verdict, high half of the latency
+     - SRAM write of the cleared way, low half of the latency, record queued
+       to await its verdict
      - ``sgr_inflight``
 
+The high half of the latency is added when the record is released.
 The arrival time is ``time_now`` during cycle 0.
 
 Between ``sgr_top`` units and ``sgr_order_path``
@@ -151,7 +150,8 @@ Between ``sgr_top`` units and ``sgr_order_path``
        ``restore``, ``replay_sent``, ``unavailable``, ``replay_dropped``,
        ``resend_sent``
 
-A verdict can come in the same cycle as a later ``msg_valid``. At most four
+``sgr_order_path`` also takes ``scan_en`` for the test enable of its clock
+gates. A verdict can come in the same cycle as a later ``msg_valid``. At most four
 messages await their verdicts at once.
 
 Latency record bits 123:118 hold the close count: the cycles from cycle 0 to

@@ -1,0 +1,165 @@
+Design review
+=============
+
+The plan was reviewed before any design work against the requirements, by
+working concrete cases through it. A second review of the plan added cases 12
+to 17. Each finding below held for the plan, and the plan or the specification
+was changed to remove it. The last column names the test or run that covers
+it. Bench runs are ``make bench`` runs (``+test=NAME``) of the sign-off
+testbench, unit tests are ``make lane-test``, ``make order-test`` and
+``make top-rtl-test``, and the models are ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A message whose last block is 8j+7 reached the beat pipeline at cycle 4,
+       so its write-back came at cycle 10 and its record at 11, and waiting for
+       an FCS in the next group pushed the close to 12.
+     - critical
+     - Fields are taken from the whole group register, and the close commits
+       and queues its record at edge 5 whatever the message's position. The
+       close does not wait for the FCS; the record queue keeps the cleared
+       entry until the verdict and restores it after a bad one.
+     - ``close_latency_cycles`` in every bench run (limit 10); bench
+       ``workload`` with byte 59 in each of the eight block positions; unit test
+       ``inbound`` (byte 59 at every block position)
+   * - 2
+     - With the descrambler ahead of marker lock, no marker pattern matched, so
+       marker lock never asserted; matching before it alone would corrupt the
+       block after each marker and break BIP-8.
+     - critical
+     - Block lock, then marker lock and BIP-8 on the line bits, then a
+       descrambler that skips markers and holds its state, then decode.
+     - lane unit test (frames across markers, one BIP error counted once);
+       bench ``workload`` (a 400-byte frame across a marker with a clean FCS)
+       and ``function`` (BIP error counted once)
+   * - 3
+     - A writer that checked fullness against the returned read pointer saw it
+       two to three cycles late and dropped deskew at 41 ns of skew before any
+       drift; nothing re-centred the buffers.
+     - critical
+     - Writes are unconditional; the read side detects overrun from the
+       synchronized write pointer with one guard entry; four reserved entries
+       are derived in :doc:`sizing`.
+     - ``make short-marker-test`` (skew at the tolerance, lanes at distinct
+       offsets, 20 us); ``make overrun-test`` (40 us, overrun counted and deskew
+       regained)
+   * - 4
+     - A lost message either made the retransmission a duplicate or made every
+       later message raise a new resend request.
+     - major
+     - A received bitmap over a window from the lowest missing number, one
+       outstanding request a session, repeated on timeout.
+     - protocol model; unit test ``seqcheck``; bench ``sequence`` (one lost,
+       two gaps filled out of order, a lost fill, beyond the window)
+   * - 5
+     - Sequence numbers s and s+64 shared a replay slot, and a request for s
+       replayed s+64.
+     - major
+     - Slots sized for the longest order (32 a bank); the replay compares the
+       stored sequence number and reports an unavailable order.
+     - protocol model; unit test ``order_path``; bench ``sequence`` (inside and
+       older than the depth)
+   * - 6
+     - A one-sided reset forced a Gray pointer through several bits at once, and
+       stale words were offered again after a core reset.
+     - major
+     - Pointers reset only after a joint reset; one-sided resets flush by
+       stepping the read pointer.
+     - lane unit test (rx reset and core reset alone, no stale word); bench
+       ``resets`` (each reset alone with an access in the first cycle after it)
+   * - 7
+     - A ring reset alone looked like an apply; a new seed stranded open orders;
+       a new key kept the old session's sequence state.
+     - major
+     - Toggles survive one-sided resets; the seed takes effect at the next
+       sweep; a key write clears its session.
+     - unit test ``ring``; bench ``resets`` (ring reset alone) and ``function``
+       (seed with entries valid, key change then sequence 1)
+   * - 8
+     - Host back-pressure for 1 us filled the record queue, stopped the close
+       pipeline and the merge, and every lane overran.
+     - major
+     - Closes commit at their fixed cycle; records and frames queue after the
+       table and are dropped and counted when full.
+     - unit test ``host``; bench ``sequence`` (host and rsd back-pressure: no
+       lane overrun, drops equal the counters, every entry closed)
+   * - 9
+     - A registered tready allowed one beat every two cycles, below the 79% that
+       line-rate minimum frames need.
+     - major
+     - Each tready drives only the enables of a two-entry output slice.
+     - bench ``workload`` (no drops at line rate) and the stream checks under
+       random tready in ``sequence``; constraint of the tready paths in
+       ``constraints/sgr_top.func.sdc``
+   * - 10
+     - M6 and M8 are both horizontal, so without M7 the grid could not reach the
+       lanes' M6 pins or the SRAMs.
+     - major
+     - M7 straps between the reserved stripes, with the via pitch that the deck
+       needs.
+     - the top's floorplan and grid (``make top-place``, runs/) and
+       ``scripts/check_floorplan`` (M7 reservation)
+   * - 11
+     - 50 ps of SRAM hold at every corner needed two to seven hold cells for
+       each of 1,656 SRAM inputs.
+     - major
+     - SRAM clock pins on the register tree beside the registers that drive
+       them; about two hold cells an input budgeted.
+     - the top's clock-tree run (skew to SRAM clock pins and the hold-cell
+       count in runs/)
+   * - 12
+     - A bad-FCS restore wrote order A back over order B, which an insert had
+       put into A's cleared way through the bypass.
+     - critical
+     - The cleared way is held out of free-way selection, bypass included,
+       until its verdict and, after a bad one, until the restore is written;
+       an insert waits if the held way is the only one.
+     - pipeline model; unit test ``order_path`` (held way); bench ``function``
+       (held way, held way in a full bucket)
+   * - 13
+     - A replay read slot N while order N+32 was written into it, and a frame
+       spliced from two orders reached the exchange.
+     - critical
+     - The slot is read whole into a one-frame buffer, and any write to the
+       slot during the read, or a frame still open in it, gives an unavailable
+       notice.
+     - protocol model; unit test ``order_path`` (overwrite during the read);
+       bench ``sequence`` (overwritten during the read)
+   * - 14
+     - A frame with a bad FCS advanced the sequence state, so its message was
+       never requested and its order stayed open.
+     - critical
+     - Sequence state, resend requests and replays change only on a good
+       verdict, in message order.
+     - protocol model; unit test ``seqcheck`` (bad FCS); bench ``sequence``
+   * - 15
+     - A lane whose rx clock was stopped at power-up never had its write
+       pointer reset, so its flush could never end.
+     - major
+     - The core side of the lane buffer is held in reset until the rx side has
+       reset its pointer, reported through an unscanned, asynchronously
+       cleared flop.
+     - lane unit test (rx clock stopped at power-up); bench ``resets``
+       (rx_clk0 started 1.5 us after the resets)
+   * - 16
+     - One gap range could not hold a second gap or an out-of-order fill.
+     - major
+     - The received bitmap of finding 4, with an overflow mark for messages
+       beyond the window.
+     - protocol model; unit test ``seqcheck`` (three gaps filled out of
+       order); bench ``sequence``
+   * - 17
+     - Losing deskew between a message and its FCS left its record without a
+       verdict, which blocked the record queue.
+     - major
+     - A discarded partial frame receives a bad verdict, so its close is
+       restored and its record withdrawn.
+     - bench ``capacity`` and ``function`` (overrun in the window), ``resets``
