@@ -671,15 +671,15 @@ Table details
     An order is tracked only if its key matches a nonzero session key (the
     lowest session wins where two are equal) and 14 plus its IPv4 total length
     equals its length of 64 to 128 bytes. Inserts do not check for an order ID
-    that is already open. Where several ways hit, the lowest closes. Only bit
-    127 marks an entry valid, and a swept entry's other bits are undefined. A close clears its way by writing the order's own fields with bit 127
-at 0, so that a later close of the same order still finds the held entry.
-Where an order ID and session are in the table twice, a valid way wins over a
-held one, and among held ways the lowest. A close during a sweep does not read the table and gives a miss
-    record. A sweep request drops ``ord_tready`` at once, even inside a frame,
-    and starts when no lookup is pending. Inserts still queued then are
-    dropped, the frame in progress is counted as untracked, and a request
-    during a sweep gives a second sweep.
+    that is already open. Only bit 127 marks an entry valid, and a swept
+    entry's other bits are undefined. A close clears its way by writing the
+    order's own fields with bit 127 at 0, so that a later close of the same
+    order still finds the held entry. Where several ways hit, a valid way wins
+    over a held one, and otherwise the lowest wins. A close during a sweep does
+    not read the table and gives a miss record. A sweep request drops
+    ``ord_tready`` at once, even inside a frame, and starts when no lookup is
+    pending. Inserts still queued then are dropped, the frame in progress is
+    counted as untracked, and a request during a sweep gives a second sweep.
 
 Message verdict
 ~~~~~~~~~~~~~~~
