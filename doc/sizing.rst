@@ -72,10 +72,20 @@ at markers, so after that time the drift entry is used up and the next word
 shows as a counted overrun, which drops deskew until the next markers.
 
 The short-marker test runs its lanes at four distinct offsets within
-+/-100 ppm and with skew at the depth's tolerance, so its traffic must stay
-within 25.6 us of deskew. It sends 20 us of traffic after deskew, which leaves
++/-100 ppm and with skew at the depth's tolerance, so by this count its traffic
+must stay within 25.6 us of deskew. It sends 20 us of traffic after deskew, which leaves
 5.6 us of margin. The overrun run holds the lanes apart for 40 us and must show
-the overrun counted and deskew regained. With ``AM_INTERVAL`` at 256 blocks, one
+the overrun counted and deskew regained.
+
+The reserve is counted at its worst for each entry, and the RTL has more
+margin than the count. The short-marker build at ``LANE_DEPTH`` 14 overruns
+only at about 62 ns of line skew, 2.1 words beyond the tolerance of 51.2 ns:
+6.4 ns of extra skew overruns after about 24 us, and 10.24 ns never deskews.
+The overrun run therefore starts one word beyond the tolerance (56.32 ns), so
+that 40 us of drift reach the overrun. Because the test at the tolerance
+cannot see the loss of up to about one and a half words of that margin, the
+extra margin is measured with ``make short-marker-test-fault`` and stated
+here rather than relied on. With ``AM_INTERVAL`` at 256 blocks, one
 marker period is 128 words, 655 ns, so 20 us covers about 30 marker periods.
 
 Replay depth and slot size
