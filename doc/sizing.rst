@@ -84,8 +84,10 @@ only at about 62 ns of line skew, 2.1 words beyond the tolerance of 51.2 ns:
 The overrun run therefore starts one word beyond the tolerance (56.32 ns), so
 that 40 us of drift reach the overrun. Because the test at the tolerance
 cannot see the loss of up to about one and a half words of that margin, the
-extra margin is measured with ``make short-marker-test-fault`` and stated
-here rather than relied on. With ``AM_INTERVAL`` at 256 blocks, one
+margin is stated here and not relied on. The figures come from the
+short-marker testbench run with ``+extra_skew_ns=6.4`` and ``10.24``, and
+``make short-marker-test-fault`` (15.36 ns of extra skew) shows the overrun
+as an error. With ``AM_INTERVAL`` at 256 blocks, one
 marker period is 128 words, 655 ns, so 20 us covers about 30 marker periods.
 
 Replay depth and slot size
