@@ -4,13 +4,15 @@ LANE_RTL_BUILD := $(BUILD)/lane_rtl
 LANE_RTL_SOURCES := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv))
 LANE_SIM_MODELS := tests/models/ICGx1_ASAP7_75t_L.v
 LANE_SEEDS := 1 2 3 4
-LANE_VERILATOR := verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN
+LANE_POWER_UPS := clock_in_reset clock_after_release
+LANE_RANDOM_STARTS := 1 2 3 ones
+LANE_VERILATOR := verilator --binary --timing --assert --x-initial unique -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN
 LANE_ICARUS := iverilog -g2012 -gsupported-assertions
 LANE_SEQ_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 
-.PHONY: lane-test lane-lint lane-common-test lane-unit-test lane-four-state-test
+.PHONY: lane-test lane-lint lane-common-test lane-unit-test lane-random-start-test lane-four-state-test
 
-lane-test: lane-lint lane-common-test lane-unit-test lane-four-state-test
+lane-test: lane-lint lane-common-test lane-unit-test lane-random-start-test lane-four-state-test
 
 # Lint in Verilator, then elaborate in Yosys
 lane-lint:
@@ -32,17 +34,35 @@ lane-common-test: $(LANE_RTL_BUILD)/common/Vcommon_tb
 	$< | tee $(LANE_RTL_BUILD)/common_tb.log; \
 	test $${PIPESTATUS[0]} -eq 0 && grep -q '^[0-9]* passed, 0 failed$$' $(LANE_RTL_BUILD)/common_tb.log
 
-# Lane testbench, two seeds in Verilator and one four-state run in Icarus
+# Lane testbench: every seed in both power-up orders in Verilator, then
+# random starts, then one four-state run of each order in Icarus
 $(LANE_RTL_BUILD)/lane/Vlane_tb: tests/lane/lane_tb.sv $(LANE_RTL_SOURCES) $(LANE_SIM_MODELS)
 	@mkdir -p $(@D)
 	$(LANE_VERILATOR) --top-module lane_tb -Mdir $(@D) $^ > $(@D).log 2>&1 || { tail -20 $(@D).log; exit 1; }
 
 lane-unit-test: $(LANE_RTL_BUILD)/lane/Vlane_tb
-	@for seed in $(LANE_SEEDS); do \
-	    echo "lane_tb seed $$seed"; \
-	    $< +seed=$$seed | tee $(LANE_RTL_BUILD)/lane_tb_$$seed.log; \
-	    test $${PIPESTATUS[0]} -eq 0 || { echo "lane_tb seed $$seed stopped"; exit 1; }; \
-	    grep -q '^[0-9]* passed, 0 failed$$' $(LANE_RTL_BUILD)/lane_tb_$$seed.log || { echo "lane_tb seed $$seed failed"; exit 1; }; \
+	@for power_up in $(LANE_POWER_UPS); do \
+	    for seed in $(LANE_SEEDS); do \
+	        log=$(LANE_RTL_BUILD)/lane_tb_$${power_up}_$$seed.log; \
+	        echo "lane_tb seed $$seed, $$power_up"; \
+	        $< +seed=$$seed +power_up=$$power_up | tee $$log; \
+	        test $${PIPESTATUS[0]} -eq 0 || { echo "lane_tb seed $$seed, $$power_up: stopped"; exit 1; }; \
+	        grep -q '^[0-9]* passed, 0 failed$$' $$log || { echo "lane_tb seed $$seed, $$power_up: failed"; exit 1; }; \
+	    done; \
+	done
+
+# Start from random register values, then from all ones, as gate-level runs
+# do. Every assertion must hold off until its side has been reset.
+lane-random-start-test: $(LANE_RTL_BUILD)/lane/Vlane_tb
+	@for power_up in $(LANE_POWER_UPS); do \
+	    for start in $(LANE_RANDOM_STARTS); do \
+	        if [ $$start = ones ]; then fill="+verilator+rand+reset+1"; else fill="+verilator+rand+reset+2 +verilator+seed+$$start"; fi; \
+	        log=$(LANE_RTL_BUILD)/lane_tb_$${power_up}_start_$$start.log; \
+	        echo "lane_tb start $$start, $$power_up"; \
+	        $< $$fill +seed=1 +power_up=$$power_up | tee $$log; \
+	        test $${PIPESTATUS[0]} -eq 0 || { echo "lane_tb start $$start, $$power_up: stopped"; exit 1; }; \
+	        grep -q '^[0-9]* passed, 0 failed$$' $$log || { echo "lane_tb start $$start, $$power_up: failed"; exit 1; }; \
+	    done; \
 	done
 
 $(LANE_RTL_BUILD)/lane_tb.vvp: tests/lane/lane_tb.sv $(LANE_RTL_SOURCES) $(LANE_SIM_MODELS)
@@ -50,5 +70,10 @@ $(LANE_RTL_BUILD)/lane_tb.vvp: tests/lane/lane_tb.sv $(LANE_RTL_SOURCES) $(LANE_
 	$(LANE_ICARUS) -s lane_tb -o $@ $^ 2> $(LANE_RTL_BUILD)/lane_tb_iverilog.log || { cat $(LANE_RTL_BUILD)/lane_tb_iverilog.log; exit 1; }
 
 lane-four-state-test: $(LANE_RTL_BUILD)/lane_tb.vvp
-	vvp -n $< +seed=1 | tee $(LANE_RTL_BUILD)/lane_tb_icarus.log; \
-	test $${PIPESTATUS[0]} -eq 0 && grep -q '^[0-9]* passed, 0 failed$$' $(LANE_RTL_BUILD)/lane_tb_icarus.log
+	@for power_up in $(LANE_POWER_UPS); do \
+	    log=$(LANE_RTL_BUILD)/lane_tb_icarus_$$power_up.log; \
+	    echo "lane_tb four-state, $$power_up"; \
+	    vvp -n $< +seed=1 +power_up=$$power_up | tee $$log; \
+	    test $${PIPESTATUS[0]} -eq 0 || { echo "lane_tb four-state, $$power_up: stopped"; exit 1; }; \
+	    grep -q '^[0-9]* passed, 0 failed$$' $$log || { echo "lane_tb four-state, $$power_up: failed"; exit 1; }; \
+	done

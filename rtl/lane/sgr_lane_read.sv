@@ -161,8 +161,24 @@ module sgr_lane_read #(
         lane_word <= read_word;
     end
 
-    // Check single-bit steps of the read pointer and the guard entry
-    rd_gray_step_check: assert property (@(posedge core_clk) disable iff (holding) $countones(rd_gray ^ $past(rd_gray)) <= 1);
-    guard_check: assert property (@(posedge core_clk) disable iff (holding) !load || (distance(wr_position, rd_position) < GUARD_LIMIT));
+    // Start the checks two edges after the read side was first held, when
+    // every sampled value follows the hold. The initial values serve only
+    // simulation from a random start, and synthesis drops these flops with
+    // the assertions.
+    logic holding_seen = 1'b0;
+    logic checks_enabled = 1'b0;
+
+    always_ff @(posedge core_clk) begin
+        if (holding) begin
+            holding_seen <= 1'b1;
+        end
+        checks_enabled <= holding_seen;
+    end
+
+    // Check single-bit steps of the read pointer, core reset included
+    rd_gray_step_check: assert property (@(posedge core_clk) disable iff (!checks_enabled) $past(holding) || $countones(rd_gray ^ $past(rd_gray)) <= 1);
+
+    // Check that no word is loaded from the guard entry
+    guard_check: assert property (@(posedge core_clk) disable iff (!checks_enabled || holding) !load || (distance(wr_position, rd_position) < GUARD_LIMIT));
 
 endmodule

@@ -63,7 +63,21 @@ module sgr_lane_write #(
 
     assign write_enable = writing ? wr_entry : '0;
 
-    // Check single-bit steps of the write pointer
-    wr_gray_step_check: assert property (@(posedge rx_clk) disable iff (rx_reset) $countones(wr_gray ^ $past(wr_gray)) <= 1);
+    // Start the checks two edges after the first joint pointer reset, when
+    // every sampled value follows it. The initial values serve only
+    // simulation from a random start, and synthesis drops these flops with
+    // the assertions.
+    logic pointer_reset_seen = 1'b0;
+    logic checks_enabled = 1'b0;
+
+    always_ff @(posedge rx_clk) begin
+        if (pointer_reset) begin
+            pointer_reset_seen <= 1'b1;
+        end
+        checks_enabled <= pointer_reset_seen;
+    end
+
+    // Check single-bit steps of the write pointer, one-sided resets included
+    wr_gray_step_check: assert property (@(posedge rx_clk) disable iff (!checks_enabled) $past(pointer_reset) || $countones(wr_gray ^ $past(wr_gray)) <= 1);
 
 endmodule

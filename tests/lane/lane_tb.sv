@@ -28,7 +28,7 @@ module lane_tb;
     logic         core_clk = 1'b0;
     logic         rx_running = 1'b0;
     logic         rx_rst_n = 1'b0;
-    logic         core_reset = 1'b1;
+    logic         core_reset = 1'b0;
     logic [131:0] rx_data = '0;
     logic [135:0] lane_word;
     logic         lane_valid;
@@ -267,67 +267,72 @@ module lane_tb;
         flush_mark = last_index;
     endfunction
 
+    // Judge the outputs only once core reset has acted
+    logic outputs_live = 1'b0;
+
     always @(posedge core_clk) begin
         int index;
-        if (!core_reset && !lane_status[7]) begin
-            if (lane_status[4]) begin
-                buffer_events++;
-                $display("  buffer event at %0t", $time);
-            end
-            if (lane_status[5]) begin
-                bip_events++;
-                $display("  BIP event at %0t", $time);
-            end
-            if (lane_status[6]) begin
-                reset_events++;
-                $display("  reset event at %0t", $time);
-            end
-        end else begin
-            if (lane_status[4]) begin
-                buffer_events++;
-                $display("  buffer event at %0t", $time);
-            end
-            if (lane_status[6]) begin
-                reset_events++;
-                $display("  reset event at %0t", $time);
-            end
-        end
-        if (lane_status[6] || lane_status[4] || !lane_status[1]) begin
-            if (synced != 0) begin
-                lose_sync();
-            end
-        end
-        if (lane_status[1] && lane_status[3:2] != 2'(logical_lane)) begin
-            lane_errors++;
-        end
-
-        if (lane_valid && lane_pop) begin
-            popped_words++;
-            if (synced != 0) begin
-                if (lane_word == {expected_block[expect_index + 1], expected_block[expect_index]}) begin
-                    checked_words++;
-                    kinds_seen[lane_word[67:64]] = 1'b1;
-                    kinds_seen[lane_word[135:132]] = 1'b1;
-                    last_index = expect_index + 1;
-                    expect_index += 2;
-                end else begin
-                    mismatches++;
-                    $display("  mismatch at %0t: expected block %0d, got %h", $time, expect_index, lane_word);
-                    lose_sync();
+        if (outputs_live) begin
+            if (!core_reset && !lane_status[7]) begin
+                if (lane_status[4]) begin
+                    buffer_events++;
+                    $display("  buffer event at %0t", $time);
+                end
+                if (lane_status[5]) begin
+                    bip_events++;
+                    $display("  BIP event at %0t", $time);
+                end
+                if (lane_status[6]) begin
+                    reset_events++;
+                    $display("  reset event at %0t", $time);
                 end
             end else begin
-                index = find_index(lane_word);
-                if (index >= 0) begin
-                    if (index <= flush_mark) begin
-                        stale_words++;
-                        $display("  stale word at %0t: block %0d after flush at block %0d", $time, index, flush_mark);
-                    end
-                    last_index = index + 1;
-                    if (lane_status[1] && ((index - MARKER_PHASE) % 2 == 0)) begin
-                        $display("  in order from block %0d at %0t", index, $time);
-                        synced = 1;
-                        expect_index = index + 2;
+                if (lane_status[4]) begin
+                    buffer_events++;
+                    $display("  buffer event at %0t", $time);
+                end
+                if (lane_status[6]) begin
+                    reset_events++;
+                    $display("  reset event at %0t", $time);
+                end
+            end
+            if (lane_status[6] || lane_status[4] || !lane_status[1]) begin
+                if (synced != 0) begin
+                    lose_sync();
+                end
+            end
+            if (lane_status[1] && lane_status[3:2] != 2'(logical_lane)) begin
+                lane_errors++;
+            end
+
+            if (lane_valid && lane_pop) begin
+                popped_words++;
+                if (synced != 0) begin
+                    if (lane_word == {expected_block[expect_index + 1], expected_block[expect_index]}) begin
                         checked_words++;
+                        kinds_seen[lane_word[67:64]] = 1'b1;
+                        kinds_seen[lane_word[135:132]] = 1'b1;
+                        last_index = expect_index + 1;
+                        expect_index += 2;
+                    end else begin
+                        mismatches++;
+                        $display("  mismatch at %0t: expected block %0d, got %h", $time, expect_index, lane_word);
+                        lose_sync();
+                    end
+                end else begin
+                    index = find_index(lane_word);
+                    if (index >= 0) begin
+                        if (index <= flush_mark) begin
+                            stale_words++;
+                            $display("  stale word at %0t: block %0d after flush at block %0d", $time, index, flush_mark);
+                        end
+                        last_index = index + 1;
+                        if (lane_status[1] && ((index - MARKER_PHASE) % 2 == 0)) begin
+                            $display("  in order from block %0d at %0t", index, $time);
+                            synced = 1;
+                            expect_index = index + 2;
+                            checked_words++;
+                        end
                     end
                 end
             end
@@ -381,9 +386,14 @@ module lane_tb;
         logic known;
         int   words_before;
         int   events_before;
+        int   hold_cycles;
+        string power_up;
 
         if (!$value$plusargs("seed=%d", seed)) begin
             seed = 1;
+        end
+        if (!$value$plusargs("power_up=%s", power_up)) begin
+            power_up = "clock_in_reset";
         end
         logical_lane = seed % 4;
         seed_state = seed;
@@ -392,15 +402,37 @@ module lane_tb;
         bit_offset = $urandom_range(1, 131);
         line_bits = 264'({$urandom, $urandom, $urandom, $urandom, $urandom}) & ~({264{1'b1}} << bit_offset);
         line_count = bit_offset;
-        $display("lane_tb: seed %0d, LANE_DEPTH %0d, AM_INTERVAL %0d, logical lane %0d, bit offset %0d", seed, LANE_DEPTH, AM_INTERVAL, logical_lane, bit_offset);
+        $display("lane_tb: seed %0d, LANE_DEPTH %0d, AM_INTERVAL %0d, logical lane %0d, bit offset %0d, power-up %s", seed, LANE_DEPTH, AM_INTERVAL, logical_lane, bit_offset, power_up);
 
-        // Power up with rx_clk stopped
-        $display("phase: power-up with rx_clk stopped");
-        repeat (20) @(negedge core_clk);
-        core_reset = 1'b0;
+        // Power up with rx_clk stopped. rx_rst_n is low from time 0, with no
+        // falling edge, and core_reset rises on the second core_clk edge, as
+        // it does behind the top's reset registers.
+        $display("phase: power-up with rx_clk stopped, %s", power_up);
+        repeat (2) @(posedge core_clk);
+        core_reset <= 1'b1;
+        repeat (4) @(negedge core_clk);
+        outputs_live = 1'b1;
+        if (power_up == "clock_in_reset") begin
+            // Release core_reset first, then start rx_clk with rx_rst_n low
+            repeat (16) @(negedge core_clk);
+            core_reset = 1'b0;
+            hold_cycles = 100;
+        end else if (power_up == "clock_after_release") begin
+            // Release both pins after 100 ns, core_reset four edges later as
+            // from the top, and start rx_clk 1.4 us after that
+            repeat (109) @(negedge core_clk);
+            rx_rst_n = 1'b1;
+            repeat (4) @(posedge core_clk);
+            core_reset <= 1'b0;
+            hold_cycles = 1575;
+        end else begin
+            $display("FAIL unknown power-up order %s", power_up);
+            $display("%0d passed, %0d failed", passed, failed + 1);
+            $finish;
+        end
         held = 1'b1;
         known = 1'b1;
-        repeat (100) begin
+        repeat (hold_cycles) begin
             @(negedge core_clk);
             held = held && lane_status[7] && !lane_valid;
             known = known && ((^{lane_valid, lane_status}) !== 1'bx);
@@ -408,10 +440,13 @@ module lane_tb;
         check("read side held while rx_clk is stopped", held);
         check("no unknown control output after core reset", known);
         rx_running = 1'b1;
-        run_rx(4);
-        rx_rst_n = 1'b1;
+        if (power_up == "clock_in_reset") begin
+            run_rx(4);
+            rx_rst_n = 1'b1;
+        end
         wait_status(7, 1'b0, 20, seen);
         check("read side leaves hold once rx_clk runs", seen);
+        check("no reset event at power-up", reset_events == 0);
         pop_mode = 1;
 
         // Lock
