@@ -279,8 +279,11 @@ the second ``rx_clk`` edge). The top's ``core_reset`` is already synchronous to
 
 A flop ``ptr_reset_pending`` in the ``rx_clk`` domain, which is not scanned, is
 cleared asynchronously while ``rx_rst_n`` and ``core_reset`` are both asserted.
-While it is clear and the rx side is in reset, the write pointer is reset to
-code 0, and the flop is set. The read side is held in reset (read pointer at
+While it is clear, the write pointer and the event toggles are held at code 0.
+It is set through a first stage that is cleared with it, so it rises on the
+second ``rx_clk`` edge after the clear ends, one edge after the pointer reset.
+After a joint reset the rx side leaves reset at the later of the third edge
+after the clear ends and the second edge after ``rx_rst_n`` rises. The read side is held in reset (read pointer at
 code 0, ``lane_valid`` at 0) until it sees the flop set through a two-flop
 synchronizer. A lane whose ``rx_clk`` is stopped at power-up therefore keeps its
 read side in reset until the clock starts and resets the write pointer.
