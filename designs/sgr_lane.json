@@ -53,7 +53,8 @@
       "+test=capacity",
       "+test=function",
       "+test=sequence",
-      "+test=resets"
+      "+test=resets",
+      "+test=powerup"
     ]
   },
   "spec": "doc/spec.rst",

@@ -92,7 +92,8 @@
       "+test=capacity",
       "+test=function",
       "+test=sequence",
-      "+test=resets"
+      "+test=resets",
+      "+test=powerup"
     ]
   },
   "spec": "doc/spec.rst",

@@ -59,10 +59,13 @@ class Session:
     def clear(self):
         self.base = 1
         self.received = set()
-        self.overflowed = False
+        self.mark = None
+
+    def above_base(self, value):
+        return ((value - self.base) & MASK32) < 0x80000000
 
     def has_gap(self):
-        return bool(self.received) or self.overflowed
+        return bool(self.received) or (self.mark is not None and self.above_base(self.mark))
 
     def open_range(self):
         if self.received:
@@ -92,6 +95,7 @@ class Block:
         self.counters = Counters()
         self.replay = [[None] * REPLAY_SLOTS for _ in range(8)]
         self.requests = []
+        self.gap_closes = []
         self.replays = []
         self.core_reset()
 
@@ -100,6 +104,10 @@ class Block:
         self.keys = [0] * 8
         self.working_seed = 0
         self.trim = 0
+        if hasattr(self, "sessions"):
+            for index, session in enumerate(self.sessions):
+                if session.has_gap():
+                    self.gap_closes.append(index)
         self.sessions = [Session() for _ in range(8)]
         self.counters_clear()
         self.sweep()
@@ -136,6 +144,8 @@ class Block:
     def apply(self):
         for index in range(8):
             if self.shadow_keys[index] != self.keys[index]:
+                if self.sessions[index].has_gap():
+                    self.gap_closes.append(index)
                 self.sessions[index].clear()
         self.keys = list(self.shadow_keys)
         self.working_seed = self.shadow_seed
@@ -243,24 +253,26 @@ class Block:
         if offset >= 0x80000000 or seq in session.received:
             session.duplicates += 1
             return False
+        had_gap = session.has_gap()
         if offset >= SEQ_WINDOW:
             session.beyond += 1
-            had_gap = session.has_gap()
-            session.overflowed = True
+            if session.mark is None or offset > ((session.mark - session.base) & MASK32):
+                session.mark = seq
             if not had_gap:
                 self.request(index)
             return False
-        had_gap = session.has_gap()
         session.received.add(seq)
         advanced = False
         while session.base in session.received:
             session.received.discard(session.base)
             session.base = (session.base + 1) & MASK32
             advanced = True
-        if advanced:
-            session.overflowed = False
+        if session.mark is not None and not session.above_base(session.mark):
+            session.mark = None
         if session.has_gap() and (advanced or not had_gap):
             self.request(index)
+        if had_gap and not session.has_gap():
+            self.gap_closes.append(index)
         return True
 
     def request(self, index):

@@ -20,6 +20,13 @@ BAD_FCS = 1
 BAD_ETHERTYPE = 2
 BAD_PROTOCOL = 4
 BAD_VERSION = 8
+BAD_RESERVED = 16
+BAD_SEQUENCE = 32
+
+# Bits that a line error flips after the FCS is computed: reserved byte 57, or
+# sequence number byte 47, which moves the number up by 4
+RESERVED_ERROR = (57, 0x10)
+SEQUENCE_ERROR = (47, 0x04)
 
 # Build flags of an order frame
 WRONG_TOTAL_LENGTH = 1
@@ -79,6 +86,10 @@ def venue_frame(key, msg_type, seq, order_id, length=64, flags=0):
     fcs = crc32(bytes(body))
     if flags & BAD_FCS:
         fcs ^= 0x000000FF
+    if flags & BAD_RESERVED:
+        body[RESERVED_ERROR[0]] ^= RESERVED_ERROR[1]
+    if flags & BAD_SEQUENCE:
+        body[SEQUENCE_ERROR[0]] ^= SEQUENCE_ERROR[1]
     return bytes(body) + fcs.to_bytes(4, "little")
 
 

@@ -1,5 +1,7 @@
 # Bench runs
 
+import random
+
 from model import behaviour
 from model import frames
 from model import line
@@ -11,6 +13,8 @@ NOMINAL_PS = 5120.0
 FAST_PS = 5119.49
 SLOW_PS = 5120.51
 CAPACITY_PS = 4740.0
+CORE_PS = 888.89
+LANE_DEPTH = 14
 
 ACK = frames.TYPE_ACK
 REJECT = frames.TYPE_REJECT
@@ -167,15 +171,62 @@ def retransmit(run, infos):
 
 # Runs
 
+def tolerance_lanes(rng, period_ps, shares, skew_ps=(LANE_DEPTH - 4) * NOMINAL_PS):
+    """Start delays and slips that put the lanes skew_ps apart on the line.
+
+    With an odd first marker, a slip below 66 puts every marker in the second
+    half of a word, so that lane delays its stream by one block. The earliest
+    lane (share 0) takes a slip above 66 and the latest (share 1) one below,
+    which is the case that the reserve of the lane buffer covers.
+    """
+    bit_ps = period_ps / 132.0
+    starts = []
+    slips = []
+    for share in shares:
+        if share == 0.0:
+            slip = 79
+        elif share == 1.0:
+            slip = 13
+        else:
+            slip = rng.randrange(132)
+        starts.append(share * skew_ps + (79 - slip) * bit_ps)
+        slips.append(slip)
+    return starts, slips
+
+
 def workload():
-    """Line rate on all lanes with orders at full rate, then a stream across a marker."""
-    run = Run("workload", seed=11, rx_period_ps=FAST_PS, skew_ps=(0, 6000, 2500, 11000),
-              watchdog_us=300)
+    """Line rate on all lanes with orders at full rate, the lanes at the skew tolerance, then a marker."""
+    shares = (0.0, 0.4, 0.7, 1.0)
+    tolerance_ps = (LANE_DEPTH - 4) * NOMINAL_PS
+    lock_ps = 20000.0
+    starts, slips = tolerance_lanes(random.Random(110), FAST_PS, shares, lock_ps)
+    run = Run("workload", seed=11, rx_period_ps=FAST_PS, skew_ps=starts, slips=slips, watchdog_us=300)
     setup(run, seed_value=run.rng.getrandbits(64))
     run.segment_start(before_marker=14000)
     marker_byte = 32 * 14000
+
+    # Lock the lanes 20 ns apart, then step them apart to the tolerance. No lane is popped until
+    # all four lock, and at the full skew the early lane's flushes can lose the first marker, which
+    # costs a marker period of simulation.
+    run.log("skew tolerance")
+    run.at(0)
+    for lane, share in enumerate(shares):
+        if share:
+            run.op(scenario.OP_LANE_PHASE, p8=lane, m64=int(round(share * (tolerance_ps - lock_ps) * 1000)))
+    run.idle(200)
     run.log("line rate")
-    traffic(run, bursts=110)
+    traffic(run, bursts=25)
+
+    # lanes apart by 200 ppm for about 9 us, which the drift entry covers
+    run.log("lanes at own ppm")
+    run.at()
+    for lane, ppm in enumerate((100, 33, -33, -100)):
+        run.op(scenario.OP_LANE_PERIOD, p8=lane, a32=int(round(NOMINAL_PS / (1.0 + ppm * 1e-6) * 1000)))
+    traffic(run, bursts=55)
+    run.at()
+    for lane in range(4):
+        run.op(scenario.OP_LANE_PERIOD, p8=lane, a32=int(round(FAST_PS * 1000)))
+    traffic(run, bursts=10)
     checkpoint(run)
     run.log("marker")
     dense_across(run, marker_byte)
@@ -184,18 +235,14 @@ def workload():
 
 
 def capacity():
-    """Lanes 8% fast so that minimum frames come every 7 cycles; then deskew lost before a marker."""
+    """Lanes 8% fast so that minimum frames come every 7 cycles, and every message must close."""
     run = Run("capacity", seed=12, rx_period_ps=CAPACITY_PS, skew_ps=(4000, 0, 8000, 2000),
-              watchdog_us=300)
+              watchdog_us=200)
     setup(run, seed_value=run.rng.getrandbits(64))
-    run.segment_start(before_marker=14500)
-    marker_byte = 32 * 14500
+    run.segment_start()
     run.log("rx 8% fast")
-    traffic(run, bursts=80, extras=False, expect=scenario.CAPACITY_WINDOW)
-    checkpoint(run)
-    overrun_before(run, marker_byte, phase_cycles=3)
-    traffic(run, bursts=2)
-    finish(run, masks=LOSS_MASKS)
+    traffic(run, bursts=50, extras=False, expect=scenario.CAPACITY_WINDOW)
+    finish(run)
     return run
 
 
@@ -210,23 +257,61 @@ def dense_across(run, marker_byte):
     traffic(run, bursts=6)
 
 
-def overrun_before(run, marker_byte, phase_cycles, lane=3):
-    """Lose deskew by an overrun of one lane just before a marker, then send the lost messages again.
+def split_start(run, earliest=None):
+    """First start from earliest on at which a 64-byte message ends its group at byte 59."""
+    if earliest is None:
+        earliest = run.cursor
+    start = max(run.layout.next_start(), (earliest + 3) // 4 * 4)
+    return start + (60 - start) % 64
 
-    The overrun is placed phase_cycles core cycles later than in a run with
-    phase 0, so runs together cover the cycles of a message's FCS window.
+
+def lane_block(run, lane, group):
+    """Segment block of a group's first half that the physical lane carries."""
+    return 8 * group + run.logical_lanes[lane]
+
+
+def window_probe(run, order, kind, lane, reference_lane, offset_ps, reset_ns=30):
+    """An ack whose FCS falls in the next group, with deskew lost around that group.
+
+    The event comes offset_ps after the reference lane (the latest) has sent the
+    FCS group. The ack is the last frame of its segment.
     """
-    if run.cursor > marker_byte - 30000:
+    run.orders_done(order["index"] + 1)
+    run.skip(256)
+    start = split_start(run)
+    run.at(max(0, start - 1024))
+    probe = run.close(order, ACK, start=start, mode="maybe", expect=scenario.WINDOW_PROBE)
+    fcs_group = (start + 8 + 60) // 64
+    run.op(scenario.OP_WAIT_LANE_BLOCK, p8=reference_lane, p16=run.segment,
+           a32=lane_block(run, reference_lane, fcs_group))
+    if kind == "overrun":
+        run.op(scenario.OP_OVERRUN, p8=lane, p16=16, a32=int(round(offset_ps)))
+        run.model.counters.deskew_drops += 1
+    else:
+        run.op(scenario.OP_WAIT_PS, a32=int(round(offset_ps)))
+        run.rx_reset(lane, reset_ns)
+    return probe
+
+
+def probe_before_marker(run, marker_byte, kind, lane, reference_lane, offset_cycles):
+    """Lose deskew in a message's FCS window shortly before a marker, then send the message again."""
+    if run.cursor > marker_byte - 20000:
         raise ValueError("%s: traffic reaches the marker at byte %d" % (run.name, run.cursor))
     run.log("deskew loss")
-    run.idle((marker_byte - 30000 - run.cursor) / run.bytes_per_ns())
-    heartbeats(run, 12)
-    maybe = maybe_block(run)
-    run.at(maybe[3]["start"])
-    run.op(scenario.OP_OVERRUN, p8=lane, p16=16, a32=int(round(888.89 * phase_cycles)))
-    run.model.counters.deskew_drops += 1
+    run.probe_reading()
+    run.idle((marker_byte - 20000 - run.cursor) / run.bytes_per_ns())
+    batch = orders_for(run, 4)
+    done = run.send_orders(batch)
+    run.skip(max(0, done - run.cursor))
+    heartbeats(run, 4)
+    for order in batch[:3]:
+        run.close(order, close_kind(run.rng))
+    probe = window_probe(run, batch[3], kind, lane, reference_lane, offset_cycles * CORE_PS)
     run.segment_start()
-    retransmit(run, maybe)
+    run.probe_reading()
+    run.idle(600)
+    retransmit(run, [probe])
+    return probe
 
 
 def function():
@@ -237,6 +322,7 @@ def function():
     setup(run, seed_value=rng.getrandbits(64))
     run.segment_start(before_marker=14000)
     marker_byte = 32 * 14000
+    latest = 3
 
     # ring node
     run.log("ring registers")
@@ -284,6 +370,32 @@ def function():
     run.control_block(oset_block, line.make_block(line.SYNC_CONTROL, [0x4B, 0, 0, 0, 0x02, 0, 0, 0]))
     heartbeats(run, 8)
 
+    # a bad message leaves the sequence state as it was
+    run.log("bad FCS sequence")
+    order = run.new_order(2, order_id=run.pick_order_id())
+    done = run.send_orders([order])
+    run.skip(max(0, done - run.cursor))
+    seq = run.seq_out[2]
+    run.seq_out[2] += 1
+    run.close(order, ACK, seq=seq, flags=frames.BAD_RESERVED)
+    run.venue(2, HEARTBEAT)
+    run.idle(400)
+    run.close(order, ACK, seq=seq)
+    while run.seq_out[3] & 4:
+        run.venue(3, HEARTBEAT)
+    run.venue(3, HEARTBEAT, seq=run.seq_out[3], flags=frames.BAD_SEQUENCE)
+    heartbeats(run, 3, sessions=[3])
+    requested = orders[-1]
+    for candidate in orders:
+        if candidate["key_index"] == 1:
+            requested = candidate
+    run.venue(requested["key_index"], RESEND, order_id=requested["seq"] << 32, flags=frames.BAD_FCS,
+              seq=run.seq_out[requested["key_index"]])
+    run.idle(400)
+    run.venue(requested["key_index"], RESEND, order_id=requested["seq"] << 32)
+    run.idle(400)
+    heartbeats(run, 4)
+
     # one payload bit of physical lane 2 in an idle block, counted at the next marker
     run.idle(400)
     flip_block = run.cursor // 8 + 16
@@ -315,23 +427,9 @@ def function():
         run.send_orders([late_order], position=ack["start"], delay_ns=12 * step)
         run.idle(200)
         run.close(late_order, ACK)
+    restore_against_insert(run, latest)
 
-    # an insert while the cleared way awaits a bad FCS
-    for step in range(6):
-        values = run.bucket_ids(4)
-        held = [run.new_order(2, order_id=value) for value in values[:3]]
-        run.send_orders(held)
-        run.idle(300)
-        run.orders_done(held[-1]["index"] + 1)
-        bad = run.venue(2, ACK, order_id=values[0], flags=frames.BAD_FCS)
-        extra = run.new_order(2, order_id=values[3])
-        run.send_orders([extra], position=bad["start"], delay_ns=15 * step)
-        run.idle(300)
-        run.close(held[0], ACK, seq=bad["venue"][2])
-        for order in held[1:] + [extra]:
-            run.close(order, ACK)
-
-    # the same with the bucket full: the insert waits and is refused
+    # the same with the bucket full: the insert waits and is refused, and can still be replayed
     for step in range(3):
         values = run.bucket_ids(5)
         held = [run.new_order(3, order_id=value) for value in values[:4]]
@@ -347,6 +445,12 @@ def function():
         run.close(extra, ACK)
         for order in held[1:]:
             run.close(order, ACK)
+        if step == 0:
+            run.venue(3, RESEND, order_id=extra["seq"] << 32)
+            run.idle(400)
+
+    # two closes of one order in flight
+    second_close(run)
 
     # an order and its own ack arriving together: the ack may find it or miss it
     for step in range(4):
@@ -411,6 +515,12 @@ def function():
     run.skip(max(0, done - run.cursor))
     for order in batch:
         run.close(order, ACK)
+    heartbeats(run, 40)
+
+    # overrun lane 1 (earliest) in the FCS window of a message that lane 3 (latest) completes
+    # 43 cycles is inside the window that the sweeps of make bench-window find
+    probe_before_marker(run, marker_byte, "overrun", lane=1, reference_lane=latest, offset_cycles=43)
+    traffic(run, bursts=3)
 
     # ring reset in mid-traffic: the working configuration stays
     run.log("ring reset")
@@ -419,14 +529,66 @@ def function():
     run.ring_reset()
     for address in (0, 5, 8, 9):
         run.ring_read(address, expect=0)
-    heartbeats(run, 40)
-    run.use_keys(8, apply=False)
-    run.ring_write(5, run.keys[NEW_KEY])
-    # deskew lost just before the next marker
-    overrun_before(run, marker_byte, phase_cycles=0)
-    traffic(run, bursts=3)
+    heartbeats(run, 20)
     finish(run, masks=LOSS_MASKS)
     return run
+
+
+def restore_against_insert(run, latest, steps=24, first_cycle=28):
+    """A bad ack whose FCS is in the next group, and an insert into its bucket cycle by cycle around its close.
+
+    Order A is alone in its bucket. Order B, to the same bucket, is offered
+    first_cycle + step core cycles after the latest lane has sent the group
+    that holds byte 59 of A's ack. Both must stay open, and their good acks
+    close them later.
+    """
+    run.log("restore vs insert")
+    session = 6
+    pairs = [run.bucket_ids(2) for _ in range(steps)]
+    first_orders = [run.new_order(session, order_id=pair[0]) for pair in pairs]
+    done = run.send_orders(first_orders)
+    run.skip(max(0, done - run.cursor))
+    run.idle(300)
+    run.orders_done(first_orders[-1]["index"] + 1)
+    others = [index for index in range(8) if index != session]
+    for step in range(steps):
+        start = split_start(run)
+        run.at(max(0, start - 1024))
+        seq = run.seq_out[session]
+        run.seq_out[session] += 1
+        run.close(first_orders[step], ACK, seq=seq, start=start, flags=frames.BAD_FCS)
+        message_group = (start + 8 + 59) // 64
+        run.op(scenario.OP_WAIT_LANE_BLOCK, p8=latest, p16=run.segment, a32=lane_block(run, latest, message_group))
+        run.op(scenario.OP_WAIT_PS, a32=int(round((first_cycle + step) * CORE_PS)))
+        second = run.new_order(session, order_id=pairs[step][1])
+        second["epoch"] = run.epoch
+        second["result"] = run.model.order(second["data"], second["index"])
+        run.op(scenario.OP_ORDERS, a32=second["index"], p16=1)
+        second["burst_end"] = second["index"] + 1
+        heartbeats(run, 14, sessions=others)
+        run.close(first_orders[step], ACK, seq=seq)
+        run.close(second, ACK)
+
+
+def second_close(run):
+    """An ack and an execution report of one order back to back, the ack's FCS in the next group."""
+    run.log("second close")
+    batch = [run.new_order(0, order_id=run.pick_order_id()) for _ in range(4)]
+    done = run.send_orders(batch)
+    run.skip(max(0, done - run.cursor))
+    run.idle(300)
+    run.orders_done(batch[-1]["index"] + 1)
+    for index, order in enumerate(batch):
+        bad = index % 2 == 0
+        start = split_start(run)
+        flags = frames.BAD_FCS if bad else 0
+        ack = run.close(order, ACK, start=start, flags=flags)
+        run.close(order, EXEC)
+        if bad:
+            # fill the gap of the bad ack after the order has closed
+            run.idle(300)
+            run.close(order, ACK, seq=ack["venue"][2])
+        heartbeats(run, 4, sessions=[1, 2, 3])
 
 
 def sequence():
@@ -467,10 +629,12 @@ def sequence():
         run.venue(4, HEARTBEAT, seq=base + offset)
     run.venue(4, HEARTBEAT, seq=base + 3 + 32)
     run.seq_out[4] = base + 3
-    heartbeats(run, 16, sessions=[0, 5, 6, 7])
+    heartbeats(run, 16, sessions=[0, 5, 6])
+    overflow_mark(run, 7)
+    heartbeats(run, 8, sessions=[0, 5, 6])
     run.op(scenario.OP_CHECK_RSD, a32=len(run.rsd), v64=20000)
 
-    # the lost fill of session 3 is asked for again after each timeout
+    # the lost fill of session 3 is asked for again after each timeout, and session 7 stays quiet
     run.log("timeouts")
     run.idle(9000)
     run.op(scenario.OP_CHECK_RSD, p8=3, p16=2, a32=len(run.rsd), v64=20000)
@@ -485,7 +649,7 @@ def sequence():
     done = run.send_orders(replay_orders)
     run.skip(max(0, done - run.cursor))
     run.idle(300)
-    run.op(scenario.OP_RSD_READY, p8=2, p16=30, a32=7)
+    run.rsd_ready(2, 30, 7)
     for requested in (30, 40, 9, 5, 100, 33):
         run.venue(6, RESEND, order_id=requested << 32)
         run.idle(400)
@@ -501,7 +665,7 @@ def sequence():
         run.order_wait(newer["index"] + 1)
     run.venue(6, RESEND, order_id=35 << 32)
     run.idle(400)
-    run.op(scenario.OP_RSD_READY, p8=1, p16=100)
+    run.rsd_ready(1)
     run.op(scenario.OP_CHECK_RSD, a32=len(run.rsd), v64=20000)
     checkpoint(run)
 
@@ -561,6 +725,58 @@ def sequence():
     return run
 
 
+def overflow_mark(run, session):
+    """One message lost, then one beyond the window: the gap stays until base passes the mark."""
+    run.log("overflow mark")
+    base = run.seq_out[session]
+    run.venue(session, HEARTBEAT, seq=base)
+    run.venue(session, HEARTBEAT, seq=base + 2)
+    run.venue(session, HEARTBEAT, seq=base + 1 + behaviour.SEQ_WINDOW)
+    run.idle(200)
+    run.venue(session, HEARTBEAT, seq=base + 1)
+    for seq in range(base + 3, base + 2 + behaviour.SEQ_WINDOW):
+        run.venue(session, HEARTBEAT, seq=seq)
+    run.seq_out[session] = base + 2 + behaviour.SEQ_WINDOW
+    if run.model.sessions[session].has_gap():
+        raise AssertionError("overflow mark: the gap of session %d stays open" % session)
+
+
+def host_queues(run):
+    """host_tready low from empty queues: three minimum frames fit, a long frame is cut, eight records fit."""
+    run.log("host queues")
+    sessions = [0, 1, 2, 3, 5, 6]
+    run.idle(600)
+    run.op(scenario.OP_HOST_READY, p8=0)
+    heartbeats(run, 3, sessions=sessions)
+    heartbeats(run, 1, sessions=sessions, expect=scenario.HOST_MUST_DROP)
+    run.idle(600)
+    run.op(scenario.OP_HOST_READY, p8=1)
+    run.idle(600)
+    run.op(scenario.OP_HOST_READY, p8=0)
+    run.venue(run.session_key[0], HEARTBEAT, length=400, expect=scenario.EXPECT_TRUNCATED)
+    heartbeats(run, 1, sessions=sessions, expect=scenario.HOST_MUST_DROP)
+    run.idle(600)
+    run.op(scenario.OP_HOST_READY, p8=1)
+
+    # nine acks: three frames and eight records fit, and the ninth order still closes
+    batch = orders_for(run, 9, sessions=sessions)
+    done = run.send_orders(batch)
+    run.skip(max(0, done - run.cursor))
+    run.idle(600)
+    run.orders_done(batch[-1]["index"] + 1)
+    run.op(scenario.OP_HOST_READY, p8=0)
+    for number, order in enumerate(batch):
+        expect = scenario.HOST_MUST_DROP if number >= 3 else 0
+        record_flags = scenario.RECORD_MUST_DROP if number == 8 else 0
+        run.close(order, ACK, expect=expect, record_flags=record_flags)
+    run.idle(600)
+    run.op(scenario.OP_HOST_READY, p8=1)
+    run.idle(600)
+    run.op(scenario.OP_CHECK_DROPS, a32=run.frame_count)
+    run.close(batch[8], ACK)
+    checkpoint(run)
+
+
 def maybe_block(run, sessions=range(8)):
     """Acks and heartbeats around a deskew loss; each may or may not take effect."""
     batch = orders_for(run, 8, sessions=sessions)
@@ -574,15 +790,15 @@ def maybe_block(run, sessions=range(8)):
 
 
 def resets():
-    """Power-up with rx_clk0 stopped, a ring reset in mid-traffic, then every rx lane reset alone."""
-    run = Run("resets", seed=41, rx_period_ps=NOMINAL_PS, first_marker=1201,
-              skew_ps=(7000, 1000, 0, 4000), logical_lanes=(1, 2, 3, 0), watchdog_us=600)
-    run.op(scenario.OP_CLOCK_GATE, p8=0, p16=1)
-    run.op(scenario.OP_WAIT_NS, a32=1200)
-    run.op(scenario.OP_CLOCK_GATE, p8=0, p16=0)
-    rng = run.rng
-    setup(run, seed_value=rng.getrandbits(64))
-    run.segment_start()
+    """A ring reset in mid-traffic, then every rx lane reset alone, the first in a message's FCS window."""
+    run = Run("resets", seed=41, rx_period_ps=NOMINAL_PS, skew_ps=(7000, 1000, 0, 4000),
+              logical_lanes=(1, 2, 3, 0), watchdog_us=600)
+    setup(run, seed_value=run.rng.getrandbits(64))
+    run.segment_start(before_marker=14000)
+    marker_byte = 32 * 14000
+    traffic(run, bursts=4)
+    checkpoint(run)
+    host_queues(run)
 
     # ring reset in mid-traffic: frames keep their sessions, shadows read their defaults
     run.log("ring reset")
@@ -596,22 +812,100 @@ def resets():
     traffic(run, bursts=2)
     checkpoint(run)
 
-    # lane 1 sends zeros for a while, then every rx lane is reset alone, the first in mid-traffic
-    run.log("lane loss")
-    traffic(run, bursts=2)
-    maybe = maybe_block(run)
-    run.at(maybe[1]["start"])
-    run.op(scenario.OP_LANE_LOSS, p8=1, a32=100)
-    run.at(maybe[5]["start"])
+    # reset lane 1 in the FCS window of a message that lane 0 (latest) completes, then the other
+    # lanes while deskew is lost and before the next marker, with lane 3 sending zeros in between
+    # and frames of no session on the line
     run.log("rx resets")
-    for lane in (1, 2, 3, 0):
+    if run.cursor > marker_byte - 150000:
+        raise ValueError("resets: traffic reaches byte %d" % run.cursor)
+    run.probe_reading()
+    run.idle((marker_byte - 150000 - run.cursor) / run.bytes_per_ns())
+    batch = orders_for(run, 4)
+    done = run.send_orders(batch)
+    run.skip(max(0, done - run.cursor))
+    heartbeats(run, 4)
+    for order in batch[:3]:
+        run.close(order, ACK)
+
+    # 43 cycles puts the edge of lane 1 that sees the reset inside the window that make bench-window finds
+    probe = window_probe(run, batch[3], "reset", lane=1, reference_lane=0, offset_ps=43 * CORE_PS)
+    for _ in range(60):
+        run.venue(FOREIGN, HEARTBEAT, seq=run.rng.getrandbits(32), length=1000, mode="maybe")
+    run.op(scenario.OP_WAIT_NS, a32=1000)
+    run.op(scenario.OP_LANE_LOSS, p8=3, a32=100)
+    for lane in (2, 3, 0):
+        run.op(scenario.OP_WAIT_NS, a32=1500)
         run.rx_reset(lane)
-        run.op(scenario.OP_WAIT_NS, a32=2000)
     run.segment_start()
-    retransmit(run, maybe)
+    run.probe_reading()
+    run.idle(600)
+    retransmit(run, [probe])
     traffic(run, bursts=3)
     finish(run, masks=LOSS_MASKS)
     return run
+
+
+def powerup():
+    """Power-up with rx_clk0 stopped until after every reset is released, then traffic."""
+    run = Run("powerup", seed=43, rx_period_ps=NOMINAL_PS, skew_ps=(2000, 0, 6000, 3500),
+              logical_lanes=(3, 1, 0, 2), watchdog_us=200)
+    run.op(scenario.OP_CLOCK_GATE, p8=0, p16=1)
+    run.op(scenario.OP_WAIT_NS, a32=1200)
+    run.op(scenario.OP_CLOCK_GATE, p8=0, p16=0)
+    setup(run, seed_value=run.rng.getrandbits(64))
+    run.segment_start()
+    traffic(run, bursts=3)
+    finish(run)
+    return run
+
+
+def window_sweep(kind, seed, first_cycle, positions):
+    """Deskew lost by an overrun or an rx reset of lane 0 at each cycle around a message's FCS group.
+
+    Lane 2 is the latest lane and completes every group. Position i puts the
+    event first_cycle + i core cycles after lane 2 has sent the FCS group. An
+    rx reset takes effect at an rx_clk edge of lane 0, so lane 0 is moved one
+    core cycle later at each position as well, which keeps the edge that sees
+    the reset one cycle further on each time.
+    """
+    run = Run("window_" + kind, seed=seed, rx_period_ps=NOMINAL_PS, first_marker=301,
+              skew_ps=(0, 14000, 40000, 27000), logical_lanes=(3, 0, 2, 1), watchdog_us=400)
+    setup(run, seed_value=run.rng.getrandbits(64))
+    run.segment_start()
+    traffic(run, bursts=2, burst_size=8)
+    checkpoint(run)
+    run.probe_reading()
+    run.idle(300)
+    first_probe = 0
+    for position in range(positions):
+        run.log("%s %d" % (kind, first_cycle + position))
+        order = run.new_order(run.rng.randrange(8), order_id=run.pick_order_id())
+        done = run.send_orders([order])
+        run.skip(max(0, done - run.cursor))
+        heartbeats(run, 2)
+        run.idle(100)
+        probe = window_probe(run, order, kind, lane=0, reference_lane=2,
+                             offset_ps=(first_cycle + position) * CORE_PS)
+        if kind == "reset":
+            run.op(scenario.OP_LANE_PHASE, p8=0, m64=int(round(CORE_PS * 1000)))
+        run.segment_start()
+        run.probe_reading()
+        run.idle(800)
+        retransmit(run, [probe])
+    name = ("%s sweep" % kind).encode("ascii")[:16].ljust(16, b" ")
+    run.op(scenario.OP_CHECK_PROBES, p8=3, p16=positions, a32=first_probe,
+           m64=int.from_bytes(name[0:8], "big"), v64=int.from_bytes(name[8:16], "big"))
+    traffic(run, bursts=2, burst_size=8)
+    finish(run, masks=LOSS_MASKS)
+    return run
+
+
+def window_overrun():
+    return window_sweep("overrun", seed=51, first_cycle=20, positions=40)
+
+
+def window_reset():
+    return window_sweep("reset", seed=52, first_cycle=20, positions=40)
 
 
 RUNS = {
@@ -620,4 +914,12 @@ RUNS = {
     "function": function,
     "sequence": sequence,
     "resets": resets,
+    "powerup": powerup,
+}
+
+# Runs of the short-marker build (AM_INTERVAL of WINDOW_INTERVAL), outside the sign-off bench
+WINDOW_INTERVAL = 256
+WINDOW_RUNS = {
+    "window_overrun": window_overrun,
+    "window_reset": window_reset,
 }

@@ -17,6 +17,8 @@ OP_WAIT_BLOCK = 0x10
 OP_WAIT_NS = 0x11
 OP_WAIT_CYCLES = 0x12
 OP_RELEASE = 0x13
+OP_WAIT_LANE_BLOCK = 0x14
+OP_WAIT_PS = 0x15
 OP_ORDERS = 0x20
 OP_ORDERS_DONE = 0x21
 OP_ORDER_WAIT = 0x22
@@ -41,9 +43,13 @@ OP_RSD_READY = 0x51
 OP_LANE_LOSS = 0x60
 OP_CLOCK_GATE = 0x61
 OP_OVERRUN = 0x62
+OP_LANE_PERIOD = 0x63
+OP_LANE_PHASE = 0x64
 OP_CHECK_FRAMES = 0x70
 OP_CHECK_RSD = 0x71
 OP_DRAIN = 0x72
+OP_PROBE_RESTORES = 0x73
+OP_CHECK_PROBES = 0x74
 OP_LOG = 0x7F
 
 # Stream items
@@ -67,11 +73,22 @@ RECORD_DROPPABLE = 1 << 13
 CAPACITY_WINDOW = 1 << 14
 RECORD_HIT_OR_MISS = 1 << 15
 ALT_SHIFT = 16
+ALT_BITS = 12
+HOST_MUST_DROP = 1 << 28
+RECORD_MUST_DROP = 1 << 29
+WINDOW_PROBE = 1 << 30
+
+# Epoch kinds: a known time step, an unknown one, or a counter that restarts at 0
+EPOCH_KNOWN = 0
+EPOCH_UNKNOWN = 1
+EPOCH_RESET = 2
 
 # rsd expectations
 RSD_END = 0x00
 RSD_REQUEST = 0x01
 RSD_REPLAY = 0x02
+RSD_CLOSED = 0x03
+RSD_OPTIONAL = 1 << 112
 OUTCOME_REPLAY = 1
 OUTCOME_NOTICE = 2
 OUTCOME_EITHER = 3
@@ -88,6 +105,10 @@ REG_SESSION_STAT = 0x18
 
 CORE_PERIOD_NS = 0.88889
 ALL = (1 << 64) - 1
+
+# A request raised this many bytes of stream after a replay request may wait
+# behind the replay on rsd_, so a later request or the gap's close can replace it
+REPLAY_BUSY_BYTES = 512
 
 
 def field(value, low, width):
@@ -117,8 +138,15 @@ class Run:
         self.epoch = 0
         self.alt_groups = 0
         self.requests_written = 0
+        self.closes_written = 0
         self.replays_written = 0
         self.rsd = []
+        self.rsd_meta = []
+        self.rsd_throttled = None
+        self.throttle_spans = 0
+        self.replay_busy = (-1, -1)
+        self.last_position = (0, 0)
+        self.probe_readings = 0
         self.block_checks = []
         self.orders_checked = 0
         self.seq_out = [1] * 16
@@ -175,6 +203,8 @@ class Run:
 
     def alt_frames(self, infos, group):
         """Put frames already placed into one group: exactly one of them gives a record."""
+        if group >= 1 << ALT_BITS:
+            raise ValueError("%s: too many alternative groups" % self.name)
         for info in infos:
             info["flags"] |= field(group, ALT_SHIFT, 16)
             info["words"][1] |= field(group, ALT_SHIFT, 16)
@@ -197,11 +227,11 @@ class Run:
         trim = self.model.apply()
         self.op(OP_APPLY)
         if trim != 0:
-            self.new_epoch(trim, trim_known)
+            self.new_epoch(trim, EPOCH_KNOWN if trim_known else EPOCH_UNKNOWN)
 
-    def new_epoch(self, delta, known=True):
+    def new_epoch(self, delta, kind=EPOCH_KNOWN):
         self.epoch += 1
-        self.op(OP_EPOCH, p8=0 if known else 1, a32=self.epoch, v64=delta & ALL)
+        self.op(OP_EPOCH, p8=kind, a32=self.epoch, v64=delta & ALL)
 
     def sweep(self):
         self.model.sweep()
@@ -314,8 +344,6 @@ class Run:
         if result["venue"]:
             flags |= EXPECT_VENUE
         flags |= field(result["session"], 5, 3)
-        if len(data) > 23 * 16:
-            flags |= EXPECT_TRUNCATED
         if not complete:
             flags |= HOST_BAD_OK
         record = result["record"]
@@ -327,7 +355,11 @@ class Run:
                 flags |= RECORD_OPTIONAL
         if mode == "noeffect":
             record = behaviour.RECORD_NONE
-        flags |= field(record, RECORD_SHIFT, 3) | record_flags | field(alt, ALT_SHIFT, 16)
+        flags |= field(record, RECORD_SHIFT, 3) | record_flags | field(alt, ALT_SHIFT, ALT_BITS)
+        if expect & HOST_MUST_DROP:
+            self.model.counters.frames_dropped += 1
+        if record_flags & RECORD_MUST_DROP and record != behaviour.RECORD_NONE:
+            self.model.counters.records_dropped += 1
         index = self.frame_count
         self.frame_count += 1
         fcs = int.from_bytes(data[-4:], "little")
@@ -350,6 +382,7 @@ class Run:
                 words.append(int.from_bytes(chunk, "little"))
         self.items.append((start // 8, 1, words))
         self.cursor = start + 8 + len(data)
+        self.last_position = (self.segment, self.cursor)
         info = {
             "index": index,
             "start": start,
@@ -480,35 +513,81 @@ class Run:
 
     # Expected resend stream
     def collect_rsd(self):
+        segment, position = self.last_position
+        busy = self.rsd_throttled is not None
+        busy = busy or (segment == self.replay_busy[0] and position <= self.replay_busy[1])
         while self.requests_written < len(self.model.requests):
             session, first, last = self.model.requests[self.requests_written]
             self.requests_written += 1
             word = field(RSD_REQUEST, 120, 8) | field(session, 64, 3)
             word |= field(last, 32, 32) | field(first, 0, 32)
-            self.rsd.append(word)
+            self.add_rsd(word, {"session": session, "segment": segment, "position": position, "busy": busy,
+                                "throttled_span": self.rsd_throttled})
+        while self.closes_written < len(self.model.gap_closes):
+            session = self.model.gap_closes[self.closes_written]
+            self.closes_written += 1
+            word = field(RSD_CLOSED, 120, 8) | field(session, 64, 3)
+            word |= field(max(segment, 0), 32, 16) | field(position // 8, 0, 32)
+            self.add_rsd(word, {"session": session, "segment": segment, "position": position, "busy": busy,
+                                "throttled_span": self.rsd_throttled})
         while self.replays_written < len(self.model.replays):
             session, requested, outcome, order_index = self.model.replays[self.replays_written]
             self.replays_written += 1
             code = OUTCOME_REPLAY if outcome == "replay" else OUTCOME_NOTICE
             self.add_replay(session, requested, code, order_index)
+            self.replay_busy = (segment, position + REPLAY_BUSY_BYTES)
+
+    def add_rsd(self, word, meta=None):
+        self.rsd.append(word)
+        self.rsd_meta.append(meta)
 
     def add_replay(self, session, requested, code, order_index):
         word = field(RSD_REPLAY, 120, 8) | field(code, 104, 8)
         word |= field(order_index if order_index is not None else 0, 72, 32)
         word |= field(session, 64, 3) | field(requested, 0, 32)
-        self.rsd.append(word)
+        self.add_rsd(word)
 
     def relax_last_replay(self):
         """Let the last expected replay come out as the order or as a notice."""
-        word = self.rsd.pop()
+        word = self.rsd[-1]
         word &= ~field(0xFF, 104, 8)
         word |= field(OUTCOME_EITHER, 104, 8)
-        self.rsd.append(word)
+        self.rsd[-1] = word
 
     def optional_request(self, session, first, last):
-        word = field(RSD_REQUEST, 120, 8) | field(1, 112, 8) | field(session, 64, 3)
+        word = field(RSD_REQUEST, 120, 8) | RSD_OPTIONAL | field(session, 64, 3)
         word |= field(last, 32, 32) | field(first, 0, 32)
-        self.rsd.append(word)
+        self.add_rsd(word)
+
+    def mark_replaceable(self):
+        """A request that may still wait for rsd_ when the next event of its session comes is optional."""
+        for index, word in enumerate(self.rsd):
+            meta = self.rsd_meta[index]
+            if word >> 120 != RSD_REQUEST or meta is None or not meta["busy"]:
+                continue
+            for later in range(index + 1, len(self.rsd)):
+                other = self.rsd_meta[later]
+                if other is None or other["session"] != meta["session"]:
+                    continue
+                near = other["segment"] == meta["segment"] and other["position"] - meta["position"] <= REPLAY_BUSY_BYTES
+                throttled = meta["throttled_span"] is not None and meta["throttled_span"] == other["throttled_span"]
+                if near or throttled:
+                    self.rsd[index] = word | RSD_OPTIONAL
+                break
+
+    def rsd_ready(self, mode, percent=100, seed=0):
+        """rsd_tready always (1), never (0) or at random (2); requests may wait while it is not always."""
+        self.op(OP_RSD_READY, p8=mode, p16=percent, a32=seed)
+        if mode == 1:
+            self.rsd_throttled = None
+        else:
+            self.throttle_spans += 1
+            self.rsd_throttled = self.throttle_spans
+
+    def probe_reading(self):
+        """Read the restore count; readings n and n + 1 bracket window probe n."""
+        self.op(OP_PROBE_RESTORES, p16=self.probe_readings)
+        self.probe_readings += 1
 
     def new_alt(self):
         self.alt_groups += 1
@@ -525,7 +604,8 @@ class Run:
                 order["result"] = self.model.order(order["data"], order["index"])
             self.op(OP_ORDERS, a32=orders_during[0]["index"], p16=len(orders_during))
         self.op(OP_CORE_RESET_OFF)
-        self.new_epoch(0, known=False)
+        self.new_epoch(0, EPOCH_RESET)
+        self.collect_rsd()
 
     def rx_reset(self, lane, length_ns=30):
         self.op(OP_RX_RESET_ON, p8=lane)
@@ -547,7 +627,8 @@ class Run:
         self.flush_segment()
         self.stream.append(field(ITEM_END, 120, 8))
         self.collect_rsd()
-        self.rsd.append(field(RSD_END, 120, 8))
+        self.mark_replaceable()
+        self.add_rsd(field(RSD_END, 120, 8))
 
     # Vectors
     def lane_word_checks(self):

@@ -142,6 +142,35 @@ def main():
     check("beyond the window requests base to base+31",
           block.requests[-1] == (0, 6, 37) and block.sessions[0].beyond == 1)
 
+    # Overflow mark: 2 lost, 3 opens a gap, 4 + SEQ_WINDOW is beyond the window, then the fills
+    block = behaviour.Block()
+    block.ring_write(0, keys[3])
+    block.apply()
+    window = behaviour.SEQ_WINDOW
+    for seq in (1, 3, 2 + window):
+        block.message(frames.venue_frame(keys[3], frames.TYPE_HEARTBEAT, seq, 0))
+    session = block.sessions[0]
+    check("message beyond the window sets the mark", session.mark == 2 + window and session.beyond == 1)
+    block.message(frames.venue_frame(keys[3], frames.TYPE_HEARTBEAT, 2, 0))
+    check("gap stays while the mark is at or above base",
+          session.base == 4 and session.has_gap() and block.requests[-1] == (0, 4, 3 + window))
+    for seq in range(4, 3 + window):
+        block.message(frames.venue_frame(keys[3], frames.TYPE_HEARTBEAT, seq, 0))
+    count = len(block.requests)
+    block.message(frames.venue_frame(keys[3], frames.TYPE_HEARTBEAT, 2 + window, 0))
+    check("base passes the mark, the gap closes with no request",
+          session.base == 3 + window and session.mark is None and not session.has_gap()
+          and len(block.requests) == count and block.gap_closes == [0])
+
+    # A line error after the FCS changes the frame but not the fields used
+    damaged = frames.venue_frame(keys[3], frames.TYPE_ACK, 7, 99, flags=frames.BAD_RESERVED)
+    fields = frames.parse_venue(damaged, keys)
+    check("reserved bit error fails the FCS and keeps the fields",
+          not frames.fcs_ok(damaged) and fields["seq"] == 7 and fields["order_id"] == 99)
+    damaged = frames.venue_frame(keys[3], frames.TYPE_ACK, 8, 99, flags=frames.BAD_SEQUENCE)
+    check("sequence bit error fails the FCS and moves the number by 4",
+          not frames.fcs_ok(damaged) and frames.parse_venue(damaged, keys)["seq"] == 12)
+
     # Table refusal and close
     block = behaviour.Block()
     block.ring_write(0, keys[3])

@@ -37,6 +37,7 @@ module sgr_tb_host_monitor (
     int frames_skipped;
     int records_skipped;
     int frames_dropped;
+    int frames_truncated;
     int records_dropped;
     int max_close_count;
     int record_frame [$];
@@ -48,7 +49,10 @@ module sgr_tb_host_monitor (
     bit order_hit [longint unsigned];
     longint unsigned last_beat_cycle;
 
+    bit trace;
+
     initial begin
+        trace = $test$plusargs("host_trace");
         tready = 1'b1;
         ready_mode = 1;
         ready_percent = 100;
@@ -61,6 +65,7 @@ module sgr_tb_host_monitor (
         frames_skipped = 0;
         records_skipped = 0;
         frames_dropped = 0;
+        frames_truncated = 0;
         records_dropped = 0;
         max_close_count = -1;
         last_beat_cycle = 0;
@@ -86,14 +91,29 @@ module sgr_tb_host_monitor (
         return int'(frame_flags[index][11:9]);
     endfunction
 
+    // Compare data beat with beat number beat of the expected frame
+    function automatic bit beat_matches(int received, int beat, int length);
+        int last_bytes;
+        logic [15:0] keep_expected;
+        last_bytes = (16 * beat + 16 > length) ? length - 16 * beat : 16;
+        keep_expected = 16'((32'd1 << last_bytes) - 1);
+        if (keeps[received] != keep_expected) begin
+            return 0;
+        end
+        for (int lane = 0; lane < last_bytes; lane++) begin
+            if (beats[received][8 * lane +: 8] != expected[16 * beat + lane]) begin
+                return 0;
+            end
+        end
+        return 1;
+    endfunction
+
     // Compare a received frame with frame number index; returns an empty string on a match
     function automatic string frame_mismatch(int index, logic [127:0] trailer, int data_beats);
         logic [31:0] flags;
         int length;
-        int kept;
         int beats_expected;
-        int last_bytes;
-        logic [15:0] keep_expected;
+        int beat;
         flags = frame_flags[index];
         if (!trailer[80] && flags[HOST_BAD_OK]) begin
             return "";
@@ -105,8 +125,11 @@ module sgr_tb_host_monitor (
         if (trailer[80] != flags[EXPECT_FCS_GOOD]) begin
             return $sformatf("FCS good %0b, expected %0b", trailer[80], flags[EXPECT_FCS_GOOD]);
         end
-        if (trailer[81] != flags[EXPECT_TRUNCATED]) begin
-            return $sformatf("truncated %0b, expected %0b", trailer[81], flags[EXPECT_TRUNCATED]);
+        if (trailer[81] && !flags[EXPECT_TRUNCATED] && !flags[HOST_DROPPABLE]) begin
+            return "truncated 1, expected 0";
+        end
+        if (!trailer[81] && flags[EXPECT_TRUNCATED]) begin
+            return "truncated 0, expected 1";
         end
         if (trailer[82] != flags[EXPECT_VENUE]) begin
             return $sformatf("venue %0b, expected %0b", trailer[82], flags[EXPECT_VENUE]);
@@ -118,23 +141,40 @@ module sgr_tb_host_monitor (
             return "trailer bits 127:86 are not 0";
         end
         void'(frame_data(index, expected));
-        kept = flags[EXPECT_TRUNCATED] ? KEPT_BEATS * 16 : length;
-        beats_expected = (kept + 15) / 16;
-        if (data_beats != beats_expected) begin
-            return $sformatf("%0d data beats, expected %0d", data_beats, beats_expected);
-        end
-        for (int beat = 0; beat < data_beats; beat++) begin
-            last_bytes = (beat == data_beats - 1) ? kept - 16 * beat : 16;
-            keep_expected = 16'((32'd1 << last_bytes) - 1);
-            if (keeps[beat] != keep_expected) begin
-                return $sformatf("beat %0d tkeep %04h, expected %04h", beat, keeps[beat], keep_expected);
+        beats_expected = (length + 15) / 16;
+
+        // Whole frame
+        if (!trailer[81]) begin
+            if (data_beats != beats_expected) begin
+                return $sformatf("%0d data beats, expected %0d", data_beats, beats_expected);
             end
-            for (int lane = 0; lane < last_bytes; lane++) begin
-                if (beats[beat][8 * lane +: 8] != expected[16 * beat + lane]) begin
-                    return $sformatf("byte %0d is %02h, expected %02h", 16 * beat + lane,
-                                     beats[beat][8 * lane +: 8], expected[16 * beat + lane]);
+            for (int received = 0; received < data_beats; received++) begin
+                if (!beat_matches(received, received, length)) begin
+                    return $sformatf("data beat %0d differs", received);
                 end
             end
+            return "";
+        end
+
+        // Truncated frame: the beats kept, in order, with none added
+        if (data_beats < 1 || data_beats >= beats_expected) begin
+            return $sformatf("truncated with %0d data beats of %0d", data_beats, beats_expected);
+        end
+        beat = 0;
+        for (int received = 0; received < data_beats; received++) begin
+            if (flags[EXPECT_TRUNCATED]) begin
+                if (!beat_matches(received, received, length)) begin
+                    return $sformatf("truncated frame beat %0d is not beat %0d of the frame", received, received);
+                end
+                continue;
+            end
+            while (beat < beats_expected && !beat_matches(received, beat, length)) begin
+                beat += 1;
+            end
+            if (beat == beats_expected) begin
+                return $sformatf("truncated frame beat %0d is not a later beat of the frame", received);
+            end
+            beat += 1;
         end
         return "";
     endfunction
@@ -147,9 +187,22 @@ module sgr_tb_host_monitor (
                 fail($sformatf("host frame of %0d bytes at cycle %0d was not sent", trailer[79:64], packet_cycle));
             end
             flags = frame_flags[next_frame];
+            if (flags[HOST_MUST_DROP]) begin
+                skip_frame(next_frame);
+                next_frame += 1;
+                continue;
+            end
             reason = frame_mismatch(next_frame, trailer, data_beats);
+            if (trace) begin
+                $display("[%0t] host frame of %0d bytes, FCS good %0b, against frame %0d: %0s", $time,
+                         trailer[79:64], trailer[80], next_frame, reason == "" ? "match" : reason);
+            end
             if (reason == "") begin
                 frame_seen[next_frame] = 1;
+                frame_good_seen[next_frame] = trailer[80];
+                if (trailer[81]) begin
+                    frames_truncated += 1;
+                end
                 frame_arrival[next_frame] = trailer[63:0];
                 frame_host_cycle[next_frame] = packet_cycle;
                 frames_received += 1;
@@ -157,6 +210,9 @@ module sgr_tb_host_monitor (
                 return;
             end
             if (flags[HOST_OPTIONAL] || flags[HOST_DROPPABLE]) begin
+                if (flags[WINDOW_PROBE]) begin
+                    note($sformatf("window probe frame %0d passed over: %s", next_frame, reason));
+                end
                 skip_frame(next_frame);
                 next_frame += 1;
                 continue;
@@ -170,7 +226,9 @@ module sgr_tb_host_monitor (
     endfunction
 
     function automatic void skip_frame(int index);
-        if (frame_flags[index][HOST_OPTIONAL]) begin
+        if (frame_flags[index][HOST_MUST_DROP]) begin
+            frames_dropped += 1;
+        end else if (frame_flags[index][HOST_OPTIONAL]) begin
             frames_skipped += 1;
         end else if (frame_flags[index][HOST_DROPPABLE]) begin
             frames_dropped += 1;
@@ -209,8 +267,10 @@ module sgr_tb_host_monitor (
 
     function automatic void skip_record(int index);
         int group;
-        group = int'(frame_flags[index][31:16]);
-        if (group != 0 || frame_flags[index][RECORD_OPTIONAL]) begin
+        group = int'(frame_flags[index][27:16]);
+        if (frame_flags[index][RECORD_MUST_DROP]) begin
+            records_dropped += 1;
+        end else if (group != 0 || frame_flags[index][RECORD_OPTIONAL]) begin
             records_skipped += 1;
         end else if (frame_flags[index][RECORD_DROPPABLE]) begin
             records_dropped += 1;
@@ -219,19 +279,47 @@ module sgr_tb_host_monitor (
         end
     endfunction
 
+    // A frame of a group can no longer be the source of a record once a later frame of its group,
+    // which carries the same fields, has started on the line
+    function automatic bit superseded(int index);
+        int group;
+        group = int'(frame_flags[index][27:16]);
+        if (group == 0) begin
+            return 0;
+        end
+        for (int later = index + 1; later < frame_count && later < index + 8192; later++) begin
+            if (int'(frame_flags[later][27:16]) == group) begin
+                return frame_line_cycle[later] != 0 && frame_line_cycle[later] < packet_cycle;
+            end
+        end
+        return 0;
+    endfunction
+
     function automatic void take_record(logic [127:0] record);
         string reason;
         int group;
         forever begin
-            while (next_record < frame_count && record_expect(next_record) == RECORD_NONE) begin
+            while (next_record < frame_count && (record_expect(next_record) == RECORD_NONE
+                                                  || frame_flags[next_record][RECORD_MUST_DROP])) begin
+                if (record_expect(next_record) != RECORD_NONE) begin
+                    skip_record(next_record);
+                end
                 next_record += 1;
             end
             if (next_record >= frame_count) begin
                 fail($sformatf("record for order %h at cycle %0d was not expected", record[63:0], packet_cycle));
             end
-            reason = record_mismatch(next_record, record);
+            if (superseded(next_record)) begin
+                reason = "a later frame of its group has started";
+            end else begin
+                reason = record_mismatch(next_record, record);
+            end
+            if (trace) begin
+                $display("[%0t] record for %h miss %0b, against frame %0d: %0s", $time, record[63:0], record[117],
+                         next_record, reason == "" ? "match" : reason);
+            end
             if (reason == "") begin
-                group = int'(frame_flags[next_record][31:16]);
+                group = int'(frame_flags[next_record][27:16]);
                 if (group != 0) begin
                     if (alt_taken.exists(group)) begin
                         fail($sformatf("second record for group %0d from frame %0d", group, next_record));
@@ -261,7 +349,7 @@ module sgr_tb_host_monitor (
                 next_record += 1;
                 return;
             end
-            if (int'(frame_flags[next_record][31:16]) != 0 || frame_flags[next_record][RECORD_OPTIONAL]
+            if (int'(frame_flags[next_record][27:16]) != 0 || frame_flags[next_record][RECORD_OPTIONAL]
                 || frame_flags[next_record][RECORD_DROPPABLE]) begin
                 skip_record(next_record);
                 next_record += 1;
@@ -288,12 +376,13 @@ module sgr_tb_host_monitor (
     // Check that every required item before frame limit has been seen
     function automatic string missing(int limit);
         for (int index = 0; index < limit; index++) begin
-            if (!frame_seen[index] && !frame_flags[index][HOST_OPTIONAL] && !frame_flags[index][HOST_DROPPABLE]) begin
+            if (!frame_seen[index] && !frame_flags[index][HOST_OPTIONAL] && !frame_flags[index][HOST_DROPPABLE]
+                && !frame_flags[index][HOST_MUST_DROP]) begin
                 return $sformatf("host frame %0d", index);
             end
             if (record_expect(index) != RECORD_NONE && !frame_record_seen[index]
-                && frame_flags[index][31:16] == 0 && !frame_flags[index][RECORD_OPTIONAL]
-                && !frame_flags[index][RECORD_DROPPABLE]) begin
+                && frame_flags[index][27:16] == 0 && !frame_flags[index][RECORD_OPTIONAL]
+                && !frame_flags[index][RECORD_DROPPABLE] && !frame_flags[index][RECORD_MUST_DROP]) begin
                 return $sformatf("record of frame %0d", index);
             end
         end
@@ -304,7 +393,7 @@ module sgr_tb_host_monitor (
         int group;
         bit present [int];
         for (int index = 0; index < frame_count; index++) begin
-            group = int'(frame_flags[index][31:16]);
+            group = int'(frame_flags[index][27:16]);
             if (group != 0) begin
                 present[group] = 1;
             end
@@ -312,7 +401,7 @@ module sgr_tb_host_monitor (
         foreach (present[group_id]) begin
             if (!alt_taken.exists(group_id)) begin
                 for (int index = 0; index < frame_count; index++) begin
-                    if (int'(frame_flags[index][31:16]) == group_id) begin
+                    if (int'(frame_flags[index][27:16]) == group_id) begin
                         $display("group %0d: frame %0d order %h, frame %s", group_id, index,
                                  stream_mem[frame_address[index]][63:0], frame_seen[index] ? "received" : "not received");
                     end
@@ -380,9 +469,8 @@ module sgr_tb_host_monitor (
                 end
                 beats.delete();
                 keeps.delete();
-            end else if (beats.size() > KEPT_BEATS + 1) begin
-                fail($sformatf("host frame after frame %0d is longer than 23 data beats and a trailer",
-                               next_frame - 1));
+            end else if (beats.size() > MAX_FRAME / 16 + 1) begin
+                fail($sformatf("host packet after frame %0d is longer than any frame", next_frame - 1));
             end
         end
     end

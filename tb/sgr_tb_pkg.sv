@@ -15,7 +15,7 @@ package sgr_tb_pkg;
     localparam int MAX_FRAME = 2048;
     localparam int AM_INTERVAL = 16384;
     localparam int RESEND_TIMEOUT = 4096;
-    localparam int KEPT_BEATS = 23;
+    localparam int FRAME_QUEUE_BEATS = 16;
 
     // Stream items
     localparam logic [7:0] ITEM_END = 8'h00;
@@ -36,6 +36,9 @@ package sgr_tb_pkg;
     localparam int RECORD_DROPPABLE = 13;
     localparam int CAPACITY_WINDOW = 14;
     localparam int RECORD_HIT_OR_MISS = 15;
+    localparam int HOST_MUST_DROP = 28;
+    localparam int RECORD_MUST_DROP = 29;
+    localparam int WINDOW_PROBE = 30;
     localparam int RECORD_NONE = 0;
     localparam int RECORD_HIT = 1;
     localparam int RECORD_MISS = 2;
@@ -45,6 +48,8 @@ package sgr_tb_pkg;
     localparam int BAD_ETHERTYPE = 1;
     localparam int BAD_PROTOCOL = 2;
     localparam int BAD_VERSION = 3;
+    localparam int BAD_RESERVED = 4;
+    localparam int BAD_SEQUENCE = 5;
 
     // Line coding
     localparam logic [1:0] SYNC_DATA = 2'b10;
@@ -80,6 +85,7 @@ package sgr_tb_pkg;
     int frame_length [FRAME_DEPTH];
     int frame_epoch [FRAME_DEPTH];
     bit frame_seen [FRAME_DEPTH];
+    bit frame_good_seen [FRAME_DEPTH];
     bit frame_record_seen [FRAME_DEPTH];
     longint unsigned frame_arrival [FRAME_DEPTH];
     longint unsigned frame_line_cycle [FRAME_DEPTH];
@@ -233,6 +239,14 @@ package sgr_tb_pkg;
                 fcs = fcs ^ 32'h000000FF;
             end
             put_bytes(data, length - 4, {32'd0, fcs[7:0], fcs[15:8], fcs[23:16], fcs[31:24]}, 4);
+
+            // Line errors after the FCS, in the reserved field or the sequence number
+            if (build[BAD_RESERVED]) begin
+                data[57] = data[57] ^ 8'h10;
+            end
+            if (build[BAD_SEQUENCE]) begin
+                data[47] = data[47] ^ 8'h04;
+            end
         end
         fcs = {data[length - 1], data[length - 2], data[length - 3], data[length - 4]};
         if (fcs != tail[63:32]) begin

@@ -17,6 +17,8 @@ module sgr_tb_resend_monitor (
     localparam logic [7:0] RSD_END = 8'h00;
     localparam logic [7:0] RSD_REQUEST = 8'h01;
     localparam logic [7:0] RSD_REPLAY = 8'h02;
+    localparam logic [7:0] RSD_CLOSED = 8'h03;
+    localparam int CLOSE_MARGIN_BLOCKS = 1500;
     localparam int OUTCOME_REPLAY = 1;
     localparam int OUTCOME_NOTICE = 2;
 
@@ -79,8 +81,12 @@ module sgr_tb_resend_monitor (
             if (entry[127:120] == RSD_END) begin
                 break;
             end
+            resolved[index] = 0;
             if (entry[127:120] == RSD_REQUEST) begin
                 session_requests[entry[66:64]].push_back(index);
+            end else if (entry[127:120] == RSD_CLOSED) begin
+                session_requests[entry[66:64]].push_back(index);
+                resolved[index] = 1;
             end else if (entry[127:120] == RSD_REPLAY) begin
                 replay_entries.push_back(index);
                 if (int'(entry[111:104]) != OUTCOME_NOTICE && !replay_order.exists({29'd0, entry[66:64], entry[31:0]})) begin
@@ -89,10 +95,17 @@ module sgr_tb_resend_monitor (
             end else begin
                 fail($sformatf("resend vector %0d has kind %02h", index, entry[127:120]));
             end
-            resolved[index] = 0;
             entry_count += 1;
         end
     endtask
+
+    // The stream has passed the message that closed a gap, with time for its verdict
+    function automatic bit close_passed(logic [127:0] entry);
+        int segment;
+        segment = int'(entry[47:32]);
+        return segment_released[segment]
+            && lane_next_stream[0] >= segment_base[segment] + longint'(entry[31:0]) + CLOSE_MARGIN_BLOCKS;
+    endfunction
 
     function automatic void take_request(logic [127:0] beat);
         int session;
@@ -103,10 +116,18 @@ module sgr_tb_resend_monitor (
             fail("resend request has bits set outside its fields");
         end
         forever begin
+            // Retire gap closes that are well behind; no repeat is allowed after them
+            while (session_requests[session].size() > 0
+                   && rsd_mem[session_requests[session][0]][127:120] == RSD_CLOSED
+                   && close_passed(rsd_mem[session_requests[session][0]])) begin
+                void'(session_requests[session].pop_front());
+                has_last[session] = 0;
+            end
+
             if (session_requests[session].size() > 0) begin
                 index = session_requests[session][0];
                 entry = rsd_mem[index];
-                if (entry[63:0] == beat[63:0]) begin
+                if (entry[127:120] == RSD_REQUEST && entry[63:0] == beat[63:0]) begin
                     void'(session_requests[session].pop_front());
                     resolved[index] = 1;
                     has_last[session] = 1;
@@ -125,10 +146,16 @@ module sgr_tb_resend_monitor (
                 note($sformatf("resend request session %0d repeated after the timeout", session));
                 return;
             end
-            if (session_requests[session].size() > 0 && rsd_mem[session_requests[session][0]][112]) begin
-                resolved[session_requests[session][0]] = 1;
-                void'(session_requests[session].pop_front());
-                continue;
+            if (session_requests[session].size() > 0) begin
+                entry = rsd_mem[session_requests[session][0]];
+                if (entry[127:120] == RSD_CLOSED || entry[112]) begin
+                    resolved[session_requests[session][0]] = 1;
+                    void'(session_requests[session].pop_front());
+                    if (entry[127:120] == RSD_CLOSED) begin
+                        has_last[session] = 0;
+                    end
+                    continue;
+                end
             end
             fail($sformatf("resend request session %0d for %0d to %0d was not expected", session,
                            beat[31:0], beat[63:32]));

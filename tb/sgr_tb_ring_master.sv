@@ -14,9 +14,14 @@ module sgr_tb_ring_master (
     import sgr_tb_pkg::*;
 
     localparam int REPLY_CYCLES = 64;
+    localparam int NODE_CYCLES = 4;
 
     logic [15:0] received [$];
     longint unsigned received_cycle [$];
+    longint unsigned sent_cycle [$];
+    int delay_errors;
+    longint unsigned delay_seen;
+    string reset_error;
     longint unsigned ring_cycle;
 
     initial begin
@@ -24,6 +29,9 @@ module sgr_tb_ring_master (
         in_data = '0;
         in_valid = 1'b0;
         ring_cycle = 0;
+        delay_errors = 0;
+        delay_seen = 0;
+        reset_error = "";
     end
 
     always @(negedge clk) begin
@@ -35,7 +43,34 @@ module sgr_tb_ring_master (
             received.push_back(out_data);
             received_cycle.push_back(ring_cycle);
         end
+
+        // Inputs seen here were driven on the previous falling edge
+        if (outputs_live && in_valid) begin
+            sent_cycle.push_back(ring_cycle - 1);
+        end
     end
+
+    // Each word must leave exactly NODE_CYCLES ring cycles after it went in; a wrong delay is
+    // reported at the end of the run, so that the rest of the run still runs
+    function automatic void check_node_delay();
+        if (sent_cycle.size() == 0 || received_cycle.size() == 0) begin
+            fail("ring node delay cannot be measured, no word went in or out");
+        end
+        if (received_cycle[0] - sent_cycle[0] != NODE_CYCLES) begin
+            if (delay_errors == 0) begin
+                $display("ring node passed a word after %0d cycles, expected %0d",
+                         received_cycle[0] - sent_cycle[0], NODE_CYCLES);
+            end
+            delay_errors += 1;
+            delay_seen = received_cycle[0] - sent_cycle[0];
+        end
+    endfunction
+
+    function automatic void clear_words();
+        received.delete();
+        received_cycle.delete();
+        sent_cycle.delete();
+    endfunction
 
     task automatic drive(logic [15:0] words [5]);
         for (int index = 0; index < 5; index++) begin
@@ -52,6 +87,7 @@ module sgr_tb_ring_master (
         if (received.size() != 0) begin
             fail($sformatf("ring sent %0d words that no packet asked for", received.size()));
         end
+        sent_cycle.delete();
         @(negedge clk);
         drive(words);
         for (int wait_cycles = 0; wait_cycles < REPLY_CYCLES && received.size() < 5; wait_cycles++) begin
@@ -69,9 +105,9 @@ module sgr_tb_ring_master (
             if (received_cycle[4] - received_cycle[0] != 4) begin
                 fail("ring reply words are not consecutive");
             end
+            check_node_delay();
         end
-        received.delete();
-        received_cycle.delete();
+        clear_words();
     endtask
 
     task automatic write(logic [7:0] address, logic [63:0] value);
@@ -134,14 +170,14 @@ module sgr_tb_ring_master (
         rst_n <= 1'b0;
     endtask
 
-    // Release ring reset and read in the first ring cycle after it, or a few cycles later
+    // Release ring reset and read in the first ring cycle after it, or a few cycles later. A wrong
+    // reply is reported at the end of the run, so that the rest of the run still runs.
     task automatic reset_off(logic [7:0] address, logic [63:0] expected_value, int delay_cycles);
         logic [15:0] words [5];
         bit complete;
         logic [15:0] reply [5];
         @(negedge clk);
-        received.delete();
-        received_cycle.delete();
+        clear_words();
         rst_n <= 1'b1;
         repeat (delay_cycles) @(negedge clk);
         words = '{{1'b0, 1'b0, 6'd0, address}, 16'hDEAD, 16'hBEEF, 16'h0123, 16'h4567};
@@ -152,16 +188,22 @@ module sgr_tb_ring_master (
         repeat (4) @(negedge clk);
         complete = received.size() == 5;
         if (!complete) begin
-            fail($sformatf("read in the first ring cycle after ring reset returned %0d words", received.size()));
+            reset_error = $sformatf("read in the first ring cycle after ring reset returned %0d words",
+                                    received.size());
+            $display("%s", reset_error);
+            clear_words();
+            return;
         end
         for (int index = 0; index < 5; index++) begin
             reply[index] = received[index];
         end
-        received.delete();
-        received_cycle.delete();
+        check_node_delay();
+        clear_words();
         if (reply[0] != (words[0] | 16'h4000) || {reply[1], reply[2], reply[3], reply[4]} != expected_value) begin
-            fail($sformatf("read in the first ring cycle after ring reset returned %04h %04h%04h%04h%04h",
-                           reply[0], reply[1], reply[2], reply[3], reply[4]));
+            reset_error = $sformatf("read in the first ring cycle after ring reset returned %04h %04h%04h%04h%04h",
+                                    reply[0], reply[1], reply[2], reply[3], reply[4]);
+            $display("%s", reset_error);
+            return;
         end
         note("ring packet in the first cycle after ring reset served");
     endtask

@@ -15,6 +15,8 @@ module sgr_top_tb;
     localparam logic [7:0] OP_WAIT_NS = 8'h11;
     localparam logic [7:0] OP_WAIT_CYCLES = 8'h12;
     localparam logic [7:0] OP_RELEASE = 8'h13;
+    localparam logic [7:0] OP_WAIT_LANE_BLOCK = 8'h14;
+    localparam logic [7:0] OP_WAIT_PS = 8'h15;
     localparam logic [7:0] OP_ORDERS = 8'h20;
     localparam logic [7:0] OP_ORDERS_DONE = 8'h21;
     localparam logic [7:0] OP_ORDER_WAIT = 8'h22;
@@ -39,17 +41,26 @@ module sgr_top_tb;
     localparam logic [7:0] OP_LANE_LOSS = 8'h60;
     localparam logic [7:0] OP_CLOCK_GATE = 8'h61;
     localparam logic [7:0] OP_OVERRUN = 8'h62;
+    localparam logic [7:0] OP_LANE_PERIOD = 8'h63;
+    localparam logic [7:0] OP_LANE_PHASE = 8'h64;
     localparam logic [7:0] OP_CHECK_FRAMES = 8'h70;
     localparam logic [7:0] OP_CHECK_RSD = 8'h71;
     localparam logic [7:0] OP_DRAIN = 8'h72;
+    localparam logic [7:0] OP_PROBE_RESTORES = 8'h73;
+    localparam logic [7:0] OP_CHECK_PROBES = 8'h74;
     localparam logic [7:0] OP_LOG = 8'h7F;
 
     localparam logic [7:0] REG_CONTROL = 8'h0A;
     localparam logic [7:0] REG_STATUS = 8'h0B;
+    localparam logic [7:0] REG_TABLE_COUNT = 8'h14;
     localparam logic [7:0] REG_STREAM_COUNT = 8'h15;
     localparam logic [7:0] REG_REPLAY_COUNT = 8'h16;
     localparam int RESET_GRACE = 8;
     localparam int SWEEP_CYCLES = 256;
+    localparam int EPOCH_KNOWN = 0;
+    localparam int EPOCH_RESET = 2;
+    localparam int PROBE_DEPTH = 64;
+    localparam int SWEEP_DEPTH = 8;
 
     // Clocks and resets
     logic core_clk;
@@ -66,6 +77,9 @@ module sgr_top_tb;
     bit lane_gated [4];
     real burst_time [4];
     int burst_words [4];
+    bit lane_retime [4];
+    real lane_next_period [4];
+    real lane_phase_step [4];
     bit clocks_enabled;
     bit core_reset_active;
     bit sweep_window;
@@ -103,8 +117,20 @@ module sgr_top_tb;
     longint unsigned watchdog_ns;
     logic [63:0] baseline [32];
     int register_mismatches;
-    int epoch_known [256];
+    int epoch_kind [256];
     longint epoch_delta [256];
+    longint unsigned epoch_release [256];
+
+    // Window probes and their sweeps
+    int probe_count;
+    int probe_frame [PROBE_DEPTH];
+    bit probe_read [PROBE_DEPTH];
+    longint unsigned probe_restores [PROBE_DEPTH];
+    int sweep_count;
+    int sweep_first [SWEEP_DEPTH];
+    int sweep_size [SWEEP_DEPTH];
+    int sweep_window_min [SWEEP_DEPTH];
+    string sweep_name [SWEEP_DEPTH];
 
     sgr_top dut (
         .core_clk       (core_clk),
@@ -241,6 +267,14 @@ module sgr_top_tb;
             cycle = 0;
             suppress = 0;
             forever begin
+                // A new period or a phase step takes effect from the next rising edge
+                if (lane_retime[lane]) begin
+                    origin = origin + cycle * lane_period[lane] + lane_phase_step[lane];
+                    cycle = 0;
+                    lane_period[lane] = lane_next_period[lane];
+                    lane_phase_step[lane] = 0.0;
+                    lane_retime[lane] = 0;
+                end
                 rise = origin + cycle * lane_period[lane];
                 next_event = rise;
                 if (burst_words[lane] > 0 && burst_time[lane] < rise) begin
@@ -250,8 +284,10 @@ module sgr_top_tb;
                     #(next_event - $realtime);
                 end
 
-                // Run ahead by whole words, then leave out as many rising edges
+                // Run ahead by whole words, then leave out as many rising edges. The first fast edge
+                // waits 0.1 ns, because a rise in the time step of the last fall would hide that fall.
                 if (burst_words[lane] > 0 && burst_time[lane] <= $realtime) begin
+                    #0.1;
                     for (int fast = 0; fast < burst_words[lane]; fast++) begin
                         lane_clk[lane] = 1'b1;
                         rx_clk[lane] = !lane_gated[lane];
@@ -348,12 +384,20 @@ module sgr_top_tb;
         logic [63:0] status;
         int markers_before;
         longint unsigned since_marker;
+        longint unsigned earliest;
+        longint unsigned latest;
         real deadline;
-        deadline = $realtime + 3.25 * AM_INTERVAL * lane_period[0] / 2.0;
+        real poll;
+
+        // Snapshot well after a marker has passed every lane, and done before the next one
+        earliest = (AM_INTERVAL >= 4096) ? 600 : 48;
+        latest = (AM_INTERVAL >= 4096) ? AM_INTERVAL - 600 : AM_INTERVAL - 180;
+        poll = (AM_INTERVAL >= 4096) ? 300.0 : 30.0;
+        deadline = $realtime + 3.25 * AM_INTERVAL * lane_period[0] / 2.0 + 2000.0;
         status = '0;
         while ($realtime < deadline) begin
             since_marker = (lane_position[0] - longint'(first_marker)) % AM_INTERVAL;
-            if (lane_position[0] > longint'(first_marker) && since_marker > 600 && since_marker < AM_INTERVAL - 600) begin
+            if (lane_position[0] > longint'(first_marker) && since_marker > earliest && since_marker < latest) begin
                 markers_before = marker_count[0];
                 control(2, "snapshot");
                 read_register(REG_STATUS, status);
@@ -363,7 +407,7 @@ module sgr_top_tb;
                     return;
                 end
             end
-            #300;
+            #(poll);
         end
         fail($sformatf("the lanes did not deskew, STATUS %016h (lanes locked %04b)", status, status[11:8]));
     endtask
@@ -416,6 +460,124 @@ module sgr_top_tb;
     task automatic wait_stream(int segment, longint unsigned block);
         for (int attempt = 0; !(segment_released[segment] && lane_next_stream[0] >= segment_base[segment] + block); attempt++) begin
             @(negedge core_clk);
+        end
+    endtask
+
+    // Return just after the lane has sent the word that holds a stream block of a segment
+    task automatic wait_lane_block(int lane, int segment, longint unsigned block);
+        if (segment_released[segment] && lane_next_stream[lane] > segment_base[segment] + block) begin
+            fail($sformatf("lane %0d was already at block %0d of segment %0d when the wait for block %0d began",
+                           lane, lane_next_stream[lane] - segment_base[segment], segment, block));
+        end
+        while (!(segment_released[segment] && lane_next_stream[lane] > segment_base[segment] + block)) begin
+            case (lane)
+                0: @(negedge lane_clk[0]);
+                1: @(negedge lane_clk[1]);
+                2: @(negedge lane_clk[2]);
+                default: @(negedge lane_clk[3]);
+            endcase
+            #0.001;
+        end
+    endtask
+
+    // Restore count before the first probe of a sweep and after each probe
+    task automatic probe_reading(int reading);
+        logic [63:0] value;
+        if (reading >= PROBE_DEPTH) begin
+            fail($sformatf("probe reading %0d is beyond the table", reading));
+        end
+        control(2, "snapshot");
+        read_register(REG_TABLE_COUNT, value);
+        probe_restores[reading] = value[63:48];
+        probe_read[reading] = 1;
+    endtask
+
+    // A probe message gives a record exactly when its frame completed with a good FCS. Its class is
+    // 0 (deskew lost before its close, or no restore seen), 1 (closed, then restored) or 2 (record).
+    task automatic check_probes();
+        int classes [PROBE_DEPTH];
+        int frame;
+        int first;
+        int size;
+        int counts [3];
+        int first_record;
+        longint delta;
+        string text;
+        probe_count = 0;
+        for (int index = 0; index < frame_count; index++) begin
+            if (frame_flags[index][WINDOW_PROBE]) begin
+                if (probe_count >= PROBE_DEPTH - 1) begin
+                    fail("more window probes than the bench can hold");
+                end
+                probe_frame[probe_count] = index;
+                probe_count += 1;
+            end
+        end
+        for (int probe = 0; probe < probe_count; probe++) begin
+            frame = probe_frame[probe];
+            if (frame_record_seen[frame] != frame_good_seen[frame]) begin
+                fail($sformatf("window probe %0d (frame %0d): record %0s, but the frame %0s",
+                               probe, frame, frame_record_seen[frame] ? "released" : "withdrawn",
+                               frame_good_seen[frame] ? "came out with a good FCS"
+                               : (frame_seen[frame] ? "came out with a bad FCS" : "did not come out")));
+            end
+            classes[probe] = frame_record_seen[frame] ? 2 : 0;
+            if (probe_read[probe] != probe_read[probe + 1]) begin
+                fail($sformatf("window probe %0d has one restore reading of two", probe));
+            end
+            if (probe_read[probe] && probe_read[probe + 1]) begin
+                delta = longint'(probe_restores[probe + 1]) - longint'(probe_restores[probe]);
+                if (delta < 0 || delta > 1 || (frame_record_seen[frame] && delta != 0)) begin
+                    fail($sformatf("window probe %0d (frame %0d): %0d restores counted with record %0s", probe,
+                                   frame, delta, frame_record_seen[frame] ? "released" : "withdrawn"));
+                end
+                if (delta == 1) begin
+                    classes[probe] = 1;
+                end
+            end
+            if (sweep_count == 0) begin
+                note($sformatf("window probe %0d (frame %0d): %0s", probe, frame,
+                               classes[probe] == 2 ? "record released" : (classes[probe] == 1 ? "closed and restored"
+                               : (probe_read[probe] ? "no close" : "no record"))));
+            end
+        end
+
+        // Each sweep runs cycle by cycle: no record first, restores inside the window, records after it
+        for (int sweep = 0; sweep < sweep_count; sweep++) begin
+            first = sweep_first[sweep];
+            size = sweep_size[sweep];
+            if (first + size > probe_count) begin
+                fail($sformatf("sweep %s names probes %0d to %0d, the stream has %0d", sweep_name[sweep], first,
+                               first + size - 1, probe_count));
+            end
+            counts = '{0, 0, 0};
+            first_record = -1;
+            text = "";
+            for (int position = 0; position < size; position++) begin
+                counts[classes[first + position]] += 1;
+                if (classes[first + position] == 2 && first_record < 0) begin
+                    first_record = position;
+                end
+                text = {text, $sformatf("%0d", classes[first + position])};
+                for (int later = position + 3; later < size; later++) begin
+                    if (classes[first + later] < classes[first + position]) begin
+                        fail($sformatf("sweep %s: classes %s go back at positions %0d and %0d", sweep_name[sweep],
+                                       text, position, later));
+                    end
+                end
+            end
+            note($sformatf("sweep %s: classes by position %s", sweep_name[sweep], text));
+            if (first_record < 7) begin
+                fail($sformatf("sweep %s: %0d positions without a record ahead of the first, 7 needed to span the window",
+                               sweep_name[sweep], first_record < 0 ? size : first_record));
+            end
+            if (counts[1] < sweep_window_min[sweep]) begin
+                fail($sformatf("sweep %s: %0d positions closed and restored, %0d needed", sweep_name[sweep], counts[1],
+                               sweep_window_min[sweep]));
+            end
+        end
+        if (probe_count > 0) begin
+            note($sformatf("%0d window probes checked in %0d sweeps", probe_count, sweep_count));
         end
     endtask
 
@@ -528,7 +690,16 @@ module sgr_top_tb;
             end
         end
         foreach (k_max[epoch_id]) begin
-            if (epoch_id > 0 && k_max.exists(epoch_id - 1) && epoch_known[epoch_id] == 1) begin
+            // The time counter is 0 in the first cycles after core reset
+            if (epoch_kind[epoch_id] == EPOCH_RESET) begin
+                value = -k_max[epoch_id] - longint'(epoch_release[epoch_id]);
+                if (value < 0 || value > 16) begin
+                    fail($sformatf("time counter of epoch %0d started %0d cycles after the core reset pin, expected 0 to 16",
+                                   epoch_id, value));
+                end
+                note($sformatf("epoch %0d time counter started %0d cycles after the core reset pin", epoch_id, value));
+            end
+            if (epoch_id > 0 && k_max.exists(epoch_id - 1) && epoch_kind[epoch_id] == EPOCH_KNOWN) begin
                 value = k_max[epoch_id] - k_max[epoch_id - 1] - epoch_delta[epoch_id];
                 if (value > 24 || value < -24) begin
                     fail($sformatf("time trim of epoch %0d moved the time by %0d, expected %0d", epoch_id,
@@ -603,6 +774,7 @@ module sgr_top_tb;
             fail($sformatf("%s never arrived", what));
         end
         u_host.check_groups();
+        check_probes();
         what = u_resend.unresolved(RSD_DEPTH);
         if (what != "") begin
             fail($sformatf("%s never arrived", what));
@@ -626,6 +798,13 @@ module sgr_top_tb;
             fail("no latency record came out");
         end
         $display("FIGURE close_latency_cycles %0d", u_host.max_close_count);
+        if (u_ring.reset_error != "") begin
+            fail(u_ring.reset_error);
+        end
+        if (u_ring.delay_errors > 0) begin
+            fail($sformatf("ring node passed %0d packets after %0d cycles, the specification gives %0d",
+                           u_ring.delay_errors, u_ring.delay_seen, u_ring.NODE_CYCLES));
+        end
         if (!failed) begin
             $display("BENCH PASS");
         end
@@ -706,7 +885,15 @@ module sgr_top_tb;
         outputs_live = 0;
         for (int index = 0; index < FRAME_DEPTH; index++) begin
             frame_seen[index] = 0;
+            frame_line_cycle[index] = 0;
+            frame_good_seen[index] = 0;
             frame_record_seen[index] = 0;
+        end
+        probe_count = 0;
+        sweep_count = 0;
+        for (int index = 0; index < PROBE_DEPTH; index++) begin
+            probe_read[index] = 0;
+            probe_restores[index] = 0;
         end
         for (int index = 0; index < ORDER_DEPTH; index++) begin
             order_accepted[index] = 0;
@@ -727,6 +914,8 @@ module sgr_top_tb;
         active_segment = 0;
         for (int index = 0; index < 4; index++) begin
             burst_words[index] = 0;
+            lane_retime[index] = 0;
+            lane_phase_step[index] = 0.0;
             lane_gated[index] = 0;
             marker_count[index] = 0;
             lane_next_stream[index] = 0;
@@ -737,8 +926,9 @@ module sgr_top_tb;
             baseline[index] = '0;
         end
         for (int index = 0; index < 256; index++) begin
-            epoch_known[index] = 0;
+            epoch_kind[index] = 1;
             epoch_delta[index] = 0;
+            epoch_release[index] = 0;
         end
         if (!$value$plusargs("period_ns=%f", core_period)) begin
             fail("no +period_ns given");
@@ -789,6 +979,8 @@ module sgr_top_tb;
         core_rst_n = 1'b1;
         core_reset_active = 0;
         core_release_cycle = core_cycle;
+        epoch_kind[0] = EPOCH_RESET;
+        epoch_release[0] = core_release_cycle;
         sweep_window = 1;
         note("resets released");
         #200;
@@ -806,14 +998,21 @@ module sgr_top_tb;
                     key_table[word[179:176]] = word[63:0];
                 end
                 OP_EPOCH: begin
-                    epoch_known[word[159:128]] = (word[183:176] == 0) ? 1 : 0;
+                    epoch_kind[word[159:128]] = int'(word[183:176]);
                     epoch_delta[word[159:128]] = longint'(word[63:0]);
+                    epoch_release[word[159:128]] = core_release_cycle;
                 end
                 OP_WAIT_BLOCK: begin
                     wait_stream(int'(word[175:160]), longint'(word[159:128]));
                 end
                 OP_WAIT_NS: begin
                     #(real'(word[159:128]));
+                end
+                OP_WAIT_PS: begin
+                    #(real'(word[159:128]) / 1000.0);
+                end
+                OP_WAIT_LANE_BLOCK: begin
+                    wait_lane_block(int'(word[177:176]), int'(word[175:160]), longint'(word[159:128]));
                 end
                 OP_WAIT_CYCLES: begin
                     core_wait(int'(word[159:128]));
@@ -948,6 +1147,31 @@ module sgr_top_tb;
                 OP_CLOCK_GATE: begin
                     lane_gated[word[179:176]] = word[160];
                     note($sformatf("rx_clk%0d %s", word[179:176], word[160] ? "stopped" : "running"));
+                end
+                OP_LANE_PERIOD: begin
+                    lane = int'(word[177:176]);
+                    lane_next_period[lane] = real'(word[159:128]) / 1.0e6;
+                    lane_retime[lane] = 1;
+                    note($sformatf("lane %0d clock period %0.5f ns", lane, lane_next_period[lane]));
+                end
+                OP_LANE_PHASE: begin
+                    lane = int'(word[177:176]);
+                    if (!lane_retime[lane]) begin
+                        lane_next_period[lane] = lane_period[lane];
+                    end
+                    lane_phase_step[lane] += real'($signed(word[127:64])) / 1.0e6;
+                    lane_retime[lane] = 1;
+                    note($sformatf("lane %0d clock moved by %0.3f ns", lane, lane_phase_step[lane]));
+                end
+                OP_PROBE_RESTORES: begin
+                    probe_reading(int'(word[175:160]));
+                end
+                OP_CHECK_PROBES: begin
+                    sweep_name[sweep_count] = ctl_text(word);
+                    sweep_first[sweep_count] = int'(word[159:128]);
+                    sweep_size[sweep_count] = int'(word[175:160]);
+                    sweep_window_min[sweep_count] = int'(word[183:176]);
+                    sweep_count += 1;
                 end
                 OP_OVERRUN: begin
                     lane = int'(word[177:176]);
