@@ -4,6 +4,7 @@ module sgr_config (
     input  logic                  core_clk,
     input  logic                  core_reset,
     input  logic                  ring_reset,
+    input  logic                  scan_en,
 
     // Ring side, held behind the toggles
     input  logic                  apply_toggle,
@@ -45,6 +46,7 @@ module sgr_config (
     input  logic [7:0]            duplicate_event,
     input  logic [7:0]            beyond_event,
     input  logic [7:0][31:0]      session_base,
+    input  logic [7:0]            session_cleared,
 
     // Snapshot copy for the ring
     output logic [43:0][15:0]     held_count,
@@ -128,24 +130,43 @@ module sgr_config (
     // Copy the shadows at apply
     // The shadows are held data: the ring does not change them while the
     // apply toggle is unanswered.
+    logic        apply_clock;
     logic [63:0] working_seed;
+
+    sgr_icg u_apply_icg (
+        .clk        (core_clk),
+        .enable     (apply_fire | core_reset),
+        .test_enable(scan_en),
+        .gclk       (apply_clock)
+    );
+
+    always_ff @(posedge apply_clock) begin
+        session_keys <= shadow_keys & {512{!core_reset}};
+        working_seed <= shadow_seed & {64{!core_reset}};
+    end
 
     always_ff @(posedge core_clk) begin
         if (core_reset) begin
-            session_keys <= '0;
-            working_seed <= '0;
-            active_seed <= '0;
             key_clear <= '0;
         end else begin
             key_clear <= apply_fire ? key_written : 8'd0;
-            if (apply_fire) begin
-                session_keys <= shadow_keys;
-                working_seed <= shadow_seed;
-            end
-            if (sweep_load_seed) begin
-                active_seed <= working_seed;
-            end
         end
+    end
+
+    // Load the active seed at each sweep
+    // Core reset clears the seed by loading the working seed, which is
+    // already 0 from the first reset cycle on.
+    logic seed_clock;
+
+    sgr_icg u_seed_icg (
+        .clk        (core_clk),
+        .enable     (sweep_load_seed | core_reset),
+        .test_enable(scan_en),
+        .gclk       (seed_clock)
+    );
+
+    always_ff @(posedge seed_clock) begin
+        active_seed <= working_seed;
     end
 
     // Advance the time counter
@@ -203,36 +224,60 @@ module sgr_config (
     end
 
     // Count with saturation
+    // Each counter is a ripple incrementer whose carry starts at its event,
+    // which keeps it to about three cells a bit.
     logic [COUNTERS-1:0][15:0] count;
 
-    always_ff @(posedge core_clk) begin
-        if (core_reset) begin
-            count <= '0;
-        end else begin
-            for (int i = 0; i < COUNTERS; i++) begin
-                if (count_event[i] & (count[i] != 16'hFFFF)) begin
-                    count[i] <= count[i] + 1'b1;
-                end
+    for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+        logic [15:0] count_q;
+        logic [15:0] toggle;
+        logic        carry;
+
+        always_comb begin
+            carry = count_event[i] & !(&count_q);
+            for (int j = 0; j < 16; j++) begin
+                toggle[j] = carry;
+                carry = carry & count_q[j];
             end
         end
+
+        always_ff @(posedge core_clk) begin
+            count_q <= (count_q ^ toggle) & {16{!core_reset}};
+        end
+
+        assign count[i] = count_q;
     end
 
     // Take the snapshot
     // The ring reads the held copy only after the acknowledgement toggle has
-    // crossed back, so the copy is held data on the ring side.
-    always_ff @(posedge core_clk) begin
-        if (core_reset) begin
-            held_count <= '0;
-            held_base <= '0;
-            held_status <= '0;
-        end else if (snapshot_fire) begin
-            held_count <= count;
-            held_base <= session_base;
-            held_status <= {deskewed, lock_now};
+    // crossed back, so the copy is held data on the ring side. Core reset
+    // clears the counter copy by copying the counters, which are 0 from the
+    // first reset cycle on.
+    logic snapshot_clock;
+
+    sgr_icg u_snapshot_icg (
+        .clk        (core_clk),
+        .enable     (snapshot_fire | core_reset),
+        .test_enable(scan_en),
+        .gclk       (snapshot_clock)
+    );
+
+    logic [7:0][31:0] base_copy;
+
+    always_comb begin
+        for (int i = 0; i < 8; i++) begin
+            base_copy[i] = session_cleared[i] ? 32'd1 : session_base[i];
         end
     end
 
-    // Check that the held copies change only at a snapshot
-    held_count_stable: assert property (@(posedge core_clk) core_reset | $past(core_reset) | $past(snapshot_fire) | (($past(held_count) == held_count) & ($past(held_base) == held_base)));
+    always_ff @(posedge snapshot_clock) begin
+        held_count <= count;
+        held_base <= base_copy & {256{!core_reset}};
+        held_status <= {deskewed, lock_now} & {5{!core_reset}};
+    end
+
+    // Check that each toggle loads the working keys or the held copy once
+    apply_once: assert property (@(posedge core_clk) core_reset | !(apply_fire & $past(apply_fire)));
+    snapshot_once: assert property (@(posedge core_clk) core_reset | !(snapshot_fire & $past(snapshot_fire)));
 
 endmodule

@@ -3,6 +3,7 @@
 module sgr_fields (
     input  logic                  core_clk,
     input  logic                  core_reset,
+    input  logic                  scan_en,
 
     // Group register and the group before it
     input  logic [7:0][67:0]      group_blocks,
@@ -143,29 +144,38 @@ module sgr_fields (
     always_ff @(posedge core_clk) begin
         if (core_reset) begin
             msg_valid <= 1'b0;
-            msg_close <= 1'b0;
-            msg_kind <= '0;
-            msg_session <= '0;
-            msg_order_id <= '0;
-            msg_bucket <= '0;
-            msg_arrival <= '0;
-            msg_seq <= '0;
-            msg_replay <= 1'b0;
-            msg_replay_seq <= '0;
-            msg_tag <= '0;
         end else begin
             msg_valid <= header_ok & matched;
-            msg_close <= close;
-            msg_kind <= kind;
-            msg_session <= session;
-            msg_order_id <= order_id;
-            msg_bucket <= bucket;
-            msg_arrival <= group_time;
-            msg_seq <= {frame[44], frame[45], frame[46], frame[47]};
-            msg_replay <= frame[42] == 8'h51;
-            msg_replay_seq <= {frame[48], frame[49], frame[50], frame[51]};
-            msg_tag <= {prev_seq, start_block};
         end
     end
+
+    // Load the fields whenever a frame's byte 59 is in the group
+    // The fields have no reset, because msg_valid qualifies every use. A
+    // Q message's requested number is the top half of the order ID field.
+    logic found;
+    logic fields_clock;
+
+    assign found = |position_hit;
+
+    sgr_icg u_fields_icg (
+        .clk        (core_clk),
+        .enable     (found),
+        .test_enable(scan_en),
+        .gclk       (fields_clock)
+    );
+
+    always_ff @(posedge fields_clock) begin
+        msg_close <= close;
+        msg_kind <= kind;
+        msg_session <= session;
+        msg_order_id <= order_id;
+        msg_bucket <= bucket;
+        msg_arrival <= group_time;
+        msg_seq <= {frame[44], frame[45], frame[46], frame[47]};
+        msg_replay <= frame[42] == 8'h51;
+        msg_tag <= {prev_seq, start_block};
+    end
+
+    assign msg_replay_seq = msg_order_id[63:32];
 
 endmodule

@@ -3,6 +3,7 @@
 module sgr_frame_align (
     input  logic             core_clk,
     input  logic             core_reset,
+    input  logic             scan_en,
 
     // Beats from the merge
     input  logic             beat_valid,
@@ -38,28 +39,43 @@ module sgr_frame_align (
         logic [63:0]      time_stamp;
     } beat_t;
 
-    beat_t      queue [2];
-    logic       queue_head;
-    logic       queue_tail;
-    logic [1:0] queue_count;
-    logic       queue_pop;
-    logic       queue_push;
-    beat_t      head;
+    beat_t [1:0] queue;
+    logic        queue_head;
+    logic        queue_tail;
+    logic [1:0]  queue_count;
+    logic        queue_pop;
+    logic        queue_push;
+    beat_t       head;
 
     assign queue_push = beat_valid & beat_ready;
-    assign head = queue[queue_head];
+    assign head = queue_head ? queue[1] : queue[0];
+
+    for (genvar i = 0; i < 2; i++) begin : g_queue_entry
+        logic  entry_clock;
+        beat_t entry_q;
+
+        sgr_icg u_icg (
+            .clk        (core_clk),
+            .enable     (queue_push & (queue_tail == 1'(i))),
+            .test_enable(scan_en),
+            .gclk       (entry_clock)
+        );
+
+        always_ff @(posedge entry_clock) begin
+            entry_q <= {beat_abort, beat_blocks, beat_block, beat_seq, beat_time};
+        end
+
+        assign queue[i] = entry_q;
+    end
 
     always_ff @(posedge core_clk) begin
         if (core_reset) begin
             queue_head <= 1'b0;
             queue_tail <= 1'b0;
             queue_count <= '0;
-            queue[0] <= '0;
-            queue[1] <= '0;
             beat_ready <= 1'b0;
         end else begin
             if (queue_push) begin
-                queue[queue_tail] <= {beat_abort, beat_blocks, beat_block, beat_seq, beat_time};
                 queue_tail <= !queue_tail;
             end
             if (queue_pop) begin
@@ -228,14 +244,11 @@ module sgr_frame_align (
             pending_tag <= '0;
             second_part <= 1'b0;
             seg_valid <= 1'b0;
-            seg_data <= '0;
             seg_first_chunk <= '0;
             seg_end_byte <= '0;
             seg_start <= 1'b0;
             seg_end <= 1'b0;
             seg_bad <= 1'b0;
-            seg_tag <= '0;
-            seg_time <= '0;
         end else begin
             if (step) begin
                 seg_valid <= emit;
@@ -244,18 +257,31 @@ module sgr_frame_align (
                 pending_skip <= next_skip;
                 pending_tag <= next_tag;
                 second_part <= next_second;
-                seg_data <= {head.blocks[1][63:0], head.blocks[0][63:0]};
                 seg_first_chunk <= emit_first_chunk;
                 seg_end_byte <= emit_end_byte;
                 seg_start <= emit_start;
                 seg_end <= emit_end;
                 seg_bad <= emit_bad;
-                seg_tag <= emit_tag;
-                seg_time <= head.time_stamp;
             end else if (!flush_pending) begin
                 seg_valid <= 1'b0;
             end
         end
+    end
+
+    // Hold the segment data, tag and time
+    logic seg_clock;
+
+    sgr_icg u_seg_icg (
+        .clk        (core_clk),
+        .enable     (step),
+        .test_enable(scan_en),
+        .gclk       (seg_clock)
+    );
+
+    always_ff @(posedge seg_clock) begin
+        seg_data <= {head.blocks[1][63:0], head.blocks[0][63:0]};
+        seg_tag <= emit_tag;
+        seg_time <= head.time_stamp;
     end
 
     // Pack segments into beats that start at frame byte 0
@@ -326,27 +352,25 @@ module sgr_frame_align (
         end
     end
 
+    logic take_segment;
+    logic held_clock;
+    logic frame_clock;
+
+    assign take_segment = !flush_pending & seg_valid;
+
     always_ff @(posedge core_clk) begin
         if (core_reset) begin
             held_chunks <= '0;
-            held_data <= '0;
             flush_pending <= 1'b0;
             flush_count <= '0;
             frame_first <= 1'b0;
             frame_bad <= 1'b0;
-            frame_tag <= '0;
-            frame_time <= '0;
-            frame_length <= '0;
         end else begin
             flush_pending <= flush_next;
             flush_count <= flush_next_count;
-            if (!flush_pending & seg_valid) begin
-                held_data <= seg_data;
-                frame_length <= length_next;
+            if (take_segment) begin
                 if (seg_start) begin
                     held_chunks <= 2'd0 - seg_first_chunk;
-                    frame_tag <= seg_tag;
-                    frame_time <= seg_time;
                     frame_bad <= seg_bad;
                     frame_first <= !emit_now;
                 end else begin
@@ -355,6 +379,31 @@ module sgr_frame_align (
                 end
             end
         end
+    end
+
+    // Hold the segment for packing, and the frame's tag and time
+    sgr_icg u_held_icg (
+        .clk        (core_clk),
+        .enable     (take_segment),
+        .test_enable(scan_en),
+        .gclk       (held_clock)
+    );
+
+    sgr_icg u_frame_icg (
+        .clk        (core_clk),
+        .enable     (take_segment & seg_start),
+        .test_enable(scan_en),
+        .gclk       (frame_clock)
+    );
+
+    always_ff @(posedge held_clock) begin
+        held_data <= seg_data;
+        frame_length <= length_next;
+    end
+
+    always_ff @(posedge frame_clock) begin
+        frame_tag <= seg_tag;
+        frame_time <= seg_time;
     end
 
     // Register the output beat
@@ -369,40 +418,51 @@ module sgr_frame_align (
     always_ff @(posedge core_clk) begin
         if (core_reset) begin
             out_valid <= 1'b0;
-            out_data <= '0;
             out_count <= '0;
             out_first <= 1'b0;
             out_last <= 1'b0;
             out_bad <= 1'b0;
-            out_tag <= '0;
-            out_time <= '0;
-            out_length <= '0;
         end else begin
             out_valid <= emit_now;
             if (emit_now) begin
-                out_data <= packed_data & keep_mask;
                 out_count <= emit_count;
                 out_last <= emit_last;
                 if (flush_pending) begin
                     out_first <= frame_first;
                     out_bad <= frame_bad;
-                    out_tag <= frame_tag;
-                    out_time <= frame_time;
-                    out_length <= frame_length;
                 end else if (seg_start) begin
                     out_first <= 1'b1;
                     out_bad <= seg_bad;
-                    out_tag <= seg_tag;
-                    out_time <= seg_time;
-                    out_length <= length_next;
                 end else begin
                     out_first <= frame_first;
                     out_bad <= frame_bad | seg_bad;
-                    out_tag <= frame_tag;
-                    out_time <= frame_time;
-                    out_length <= length_next;
                 end
             end
+        end
+    end
+
+    logic out_clock;
+
+    sgr_icg u_out_icg (
+        .clk        (core_clk),
+        .enable     (emit_now),
+        .test_enable(scan_en),
+        .gclk       (out_clock)
+    );
+
+    always_ff @(posedge out_clock) begin
+        out_data <= packed_data & keep_mask;
+        if (flush_pending | !seg_start) begin
+            out_tag <= frame_tag;
+            out_time <= frame_time;
+        end else begin
+            out_tag <= seg_tag;
+            out_time <= seg_time;
+        end
+        if (flush_pending) begin
+            out_length <= frame_length;
+        end else begin
+            out_length <= length_next;
         end
     end
 

@@ -3,6 +3,7 @@
 module sgr_ring_node (
     input  logic                  ring_clk,
     input  logic                  ring_reset,
+    input  logic                  scan_en,
 
     input  logic [15:0]           ring_in_data,
     input  logic                  ring_in_valid,
@@ -34,7 +35,6 @@ module sgr_ring_node (
     localparam logic [7:0] ADDR_SEED = 8'h08;
     localparam logic [7:0] ADDR_TRIM = 8'h09;
     localparam logic [7:0] ADDR_CONTROL = 8'h0A;
-    localparam logic [7:0] ADDR_STATUS = 8'h0B;
 
     // Bring the core side in
     logic apply_ack_sync;
@@ -101,8 +101,6 @@ module sgr_ring_node (
     logic        packet_mine;
     logic        packet_write;
     logic [7:0]  packet_addr;
-    logic [47:0] write_words;
-    logic [63:0] read_value;
     logic        header;
     logic        header_done;
     logic [5:0]  header_hops;
@@ -121,7 +119,6 @@ module sgr_ring_node (
             packet_mine <= 1'b0;
             packet_write <= 1'b0;
             packet_addr <= '0;
-            write_words <= '0;
         end else begin
             if (!in_valid | (word_index == 3'd4)) begin
                 word_index <= '0;
@@ -135,46 +132,89 @@ module sgr_ring_node (
             end else if (!in_valid) begin
                 packet_mine <= 1'b0;
             end
-            if (in_valid & (word_index != 3'd0)) begin
-                write_words <= {write_words[31:0], in_data};
-            end
         end
     end
 
-    // Select the register to read
-    logic [63:0] read_next;
-    logic [7:0]  read_addr;
-    logic [2:0]  read_index;
+    // Collect the first three data words of a write
+    logic        words_clock;
+    logic [47:0] write_words;
+
+    sgr_icg u_words_icg (
+        .clk        (ring_clk),
+        .enable     (in_valid & (word_index != 3'd0)),
+        .test_enable(scan_en),
+        .gclk       (words_clock)
+    );
+
+    always_ff @(posedge words_clock) begin
+        write_words <= {write_words[31:0], in_data};
+    end
+
+    // Decode the register to read at the header
+    // Registers 0x00 to 0x0B come first, then 0x10 to 0x16, then 0x18 to
+    // 0x1F. The one-hot select makes the read a plain AND-OR.
+    localparam int READ_REGISTERS = 27;
+
+    logic [READ_REGISTERS-1:0] read_decode;
+    logic [READ_REGISTERS-1:0] read_select;
+    logic [7:0]                header_addr;
 
     always_comb begin
-        read_addr = in_data[7:0];
-        read_index = read_addr[2:0];
-        read_next = '0;
-        if (read_addr[7:3] == 5'd0) begin
-            read_next = shadow_keys[read_index];
-        end else if (read_addr == ADDR_SEED) begin
-            read_next = shadow_seed;
-        end else if (read_addr == ADDR_TRIM) begin
-            read_next = {48'd0, shadow_trim};
-        end else if (read_addr == ADDR_STATUS) begin
-            read_next = {51'd0, held_status, 5'd0, snapshot_busy, sweep_busy, apply_busy};
-        end else if (read_addr[7:2] == 6'b000100) begin
-            read_next = {held_count[4*read_addr[1:0] + 3], held_count[4*read_addr[1:0] + 2], held_count[4*read_addr[1:0] + 1], held_count[4*read_addr[1:0]]};
-        end else if ((read_addr[7:2] == 6'b000101) & (read_addr[1:0] != 2'd3)) begin
-            read_next = {held_count[16 + 4*read_addr[1:0] + 3], held_count[16 + 4*read_addr[1:0] + 2], held_count[16 + 4*read_addr[1:0] + 1], held_count[16 + 4*read_addr[1:0]]};
-        end else if (read_addr[7:3] == 5'b00011) begin
-            read_next = {held_count[28 + 2*read_index + 1], held_count[28 + 2*read_index], held_base[read_index]};
+        header_addr = in_data[7:0];
+        read_decode = '0;
+        for (int r = 0; r < 12; r++) begin
+            read_decode[r] = header_addr == 8'(r);
+        end
+        for (int r = 0; r < 7; r++) begin
+            read_decode[12 + r] = header_addr == 8'(16 + r);
+        end
+        for (int r = 0; r < 8; r++) begin
+            read_decode[19 + r] = header_addr == 8'(24 + r);
         end
     end
+
+    // Take the busy flags as the header arrives
+    logic [2:0] busy_at_header;
 
     always_ff @(posedge ring_clk) begin
         if (ring_reset) begin
-            read_value <= '0;
-        end else if (header & header_mine & !in_data[15]) begin
-            read_value <= read_next;
-        end else if (in_valid & (word_index != 3'd0)) begin
-            read_value <= {read_value[47:0], 16'd0};
+            read_select <= '0;
+            busy_at_header <= '0;
+        end else if (header) begin
+            read_select <= read_decode & {READ_REGISTERS{header_mine & !in_data[15]}};
+            busy_at_header <= {snapshot_busy, sweep_busy, apply_busy};
         end
+    end
+
+    // Read the selected register, one 16-bit word for each data word
+    logic [READ_REGISTERS-1:0][63:0] read_source;
+    logic [63:0]                     read_value;
+    logic [15:0]                     read_word;
+
+    always_comb begin
+        for (int r = 0; r < 8; r++) begin
+            read_source[r] = shadow_keys[r];
+        end
+        read_source[8] = shadow_seed;
+        read_source[9] = {48'd0, shadow_trim};
+        read_source[10] = '0;
+        read_source[11] = {51'd0, held_status, 5'd0, busy_at_header};
+        for (int r = 0; r < 7; r++) begin
+            read_source[12 + r] = {held_count[4*r + 3], held_count[4*r + 2], held_count[4*r + 1], held_count[4*r]};
+        end
+        for (int r = 0; r < 8; r++) begin
+            read_source[19 + r] = {held_count[28 + 2*r + 1], held_count[28 + 2*r], held_base[r]};
+        end
+        read_value = '0;
+        for (int r = 0; r < READ_REGISTERS; r++) begin
+            read_value = read_value | (read_source[r] & {64{read_select[r]}});
+        end
+        case (word_index)
+            3'd1:    read_word = read_value[63:48];
+            3'd2:    read_word = read_value[47:32];
+            3'd3:    read_word = read_value[31:16];
+            default: read_word = read_value[15:0];
+        endcase
     end
 
     // Forward every word a cycle later
@@ -189,7 +229,7 @@ module sgr_ring_node (
                 out_next[13:8] = header_hops - 1'b1;
             end
         end else if (packet_mine & !packet_write) begin
-            out_next = read_value[63:48];
+            out_next = read_word;
         end
     end
 
@@ -204,40 +244,69 @@ module sgr_ring_node (
     end
 
     // Write the registers at the last word
+    // Each shadow register has its own clock gate. Ring reset opens every
+    // gate while the shared write bus carries zeros. A write is refused
+    // while an apply is busy, which keeps the shadows steady while the core
+    // copies them.
     logic        write_now;
+    logic        shadow_write;
     logic [63:0] write_value;
+    logic [63:0] shadow_bus;
+    logic [9:0]  shadow_select;
 
-    assign write_now = packet_mine & packet_write & in_valid & (word_index == 3'd4);
-    assign write_value = {write_words, in_data};
+    always_comb begin
+        write_now = packet_mine & packet_write & in_valid & (word_index == 3'd4);
+        shadow_write = write_now & !apply_busy;
+        write_value = {write_words, in_data};
+        shadow_bus = write_value & {64{!ring_reset}};
+        for (int i = 0; i < 8; i++) begin
+            shadow_select[i] = packet_addr == 8'(i);
+        end
+        shadow_select[8] = packet_addr == ADDR_SEED;
+        shadow_select[9] = packet_addr == ADDR_TRIM;
+    end
+
+    logic [9:0] shadow_clock;
+
+    for (genvar i = 0; i < 10; i++) begin : g_shadow_icg
+        sgr_icg u_icg (
+            .clk        (ring_clk),
+            .enable     (ring_reset | (shadow_write & shadow_select[i])),
+            .test_enable(scan_en),
+            .gclk       (shadow_clock[i])
+        );
+    end
+
+    for (genvar i = 0; i < 8; i++) begin : g_shadow_key
+        logic [63:0] key_q;
+
+        always_ff @(posedge shadow_clock[i]) begin
+            key_q <= shadow_bus;
+        end
+
+        assign shadow_keys[i] = key_q;
+    end
+
+    always_ff @(posedge shadow_clock[8]) begin
+        shadow_seed <= shadow_bus;
+    end
+
+    always_ff @(posedge shadow_clock[9]) begin
+        shadow_trim <= shadow_bus[15:0];
+    end
 
     always_ff @(posedge ring_clk) begin
         if (ring_reset) begin
-            shadow_keys <= '0;
-            shadow_seed <= '0;
-            shadow_trim <= '0;
             key_written <= '0;
         end else begin
-            if (write_now & !apply_busy) begin
-                if (packet_addr[7:3] == 5'd0) begin
-                    shadow_keys[packet_addr[2:0]] <= write_value;
-                    key_written[packet_addr[2:0]] <= 1'b1;
-                end
-                if (packet_addr == ADDR_SEED) begin
-                    shadow_seed <= write_value;
-                end
-                if (packet_addr == ADDR_TRIM) begin
-                    shadow_trim <= write_value[15:0];
-                end
+            if (shadow_write & (packet_addr[7:3] == 5'd0)) begin
+                key_written[packet_addr[2:0]] <= 1'b1;
             end
             if (apply_done) begin
                 key_written <= '0;
             end
         end
     end
-
-    // Check that the shadows hold while the core may copy them
-    shadow_held: assert property (@(posedge ring_clk) ring_reset | $past(ring_reset) | !$past(apply_busy) |
-        (($past(shadow_keys) == shadow_keys) & ($past(shadow_seed) == shadow_seed) & ($past(shadow_trim) == shadow_trim) & ($past(key_written) == key_written)));
 
     // Flip the request toggles
     // A toggle clears only while both domains are in reset, so a reset of

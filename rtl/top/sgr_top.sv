@@ -1,8 +1,7 @@
 // Chiniot-SGR top level
 
 module sgr_top #(
-    parameter int AM_INTERVAL = 16384,
-    parameter int LANE_DEPTH = 12
+    parameter int LANE_DEPTH = 14
 ) (
     input  logic         core_clk,
     input  logic         core_rst_n,
@@ -180,6 +179,7 @@ module sgr_top #(
     sgr_merge #(.LANE_DEPTH(LANE_DEPTH)) u_merge (
         .core_clk    (core_clk),
         .core_reset  (unit_reset[UNIT_MERGE]),
+        .scan_en     (scan_en),
         .lane_word   (lane_word),
         .lane_valid  (lane_valid),
         .lane_status (lane_status),
@@ -221,6 +221,7 @@ module sgr_top #(
     sgr_frame_align u_frame_align (
         .core_clk   (core_clk),
         .core_reset (unit_reset[UNIT_ALIGN]),
+        .scan_en    (scan_en),
         .beat_valid (beat_valid),
         .beat_abort (beat_abort),
         .beat_blocks(beat_blocks),
@@ -242,6 +243,7 @@ module sgr_top #(
     sgr_fcs u_fcs (
         .core_clk     (core_clk),
         .core_reset   (unit_reset[UNIT_FCS]),
+        .scan_en      (scan_en),
         .in_valid     (frame_valid),
         .in_data      (frame_data),
         .in_count     (frame_count),
@@ -273,6 +275,7 @@ module sgr_top #(
     sgr_fields u_fields (
         .core_clk      (core_clk),
         .core_reset    (unit_reset[UNIT_FIELDS]),
+        .scan_en       (scan_en),
         .group_blocks  (group_blocks),
         .prev_blocks   (prev_blocks),
         .group_load    (group_load),
@@ -311,12 +314,14 @@ module sgr_top #(
     logic             info_message;
     logic [2:0]       info_session;
     logic [7:0][31:0] session_base;
+    logic [7:0]       session_cleared;
     logic [7:0]       duplicate_event;
     logic [7:0]       beyond_event;
 
     sgr_seqcheck u_seqcheck (
         .core_clk          (core_clk),
         .core_reset        (unit_reset[UNIT_SEQCHECK]),
+        .scan_en           (scan_en),
         .msg_valid         (msg_valid),
         .msg_session       (msg_session),
         .msg_seq           (msg_seq),
@@ -342,6 +347,7 @@ module sgr_top #(
         .frame_info_message(info_message),
         .frame_info_session(info_session),
         .session_base      (session_base),
+        .session_cleared   (session_cleared),
         .duplicate_event   (duplicate_event),
         .beyond_event      (beyond_event)
     );
@@ -364,6 +370,7 @@ module sgr_top #(
     sgr_order_path u_order (
         .core_clk         (core_clk),
         .core_reset       (order_reset),
+        .scan_en          (scan_en),
         .ord_tdata        (ord_tdata),
         .ord_tkeep        (ord_tkeep),
         .ord_tlast        (ord_tlast),
@@ -459,6 +466,7 @@ module sgr_top #(
     sgr_ring_node u_ring_node (
         .ring_clk       (ring_clk),
         .ring_reset     (ring_reset),
+        .scan_en        (scan_en),
         .ring_in_data   (ring_in_data),
         .ring_in_valid  (ring_in_valid),
         .ring_out_data  (ring_out_data),
@@ -484,6 +492,7 @@ module sgr_top #(
         .core_clk         (core_clk),
         .core_reset       (unit_reset[UNIT_CONFIG]),
         .ring_reset       (ring_reset),
+        .scan_en          (scan_en),
         .apply_toggle     (apply_toggle),
         .sweep_toggle     (sweep_toggle),
         .snapshot_toggle  (snapshot_toggle),
@@ -519,6 +528,7 @@ module sgr_top #(
         .duplicate_event  (duplicate_event),
         .beyond_event     (beyond_event),
         .session_base     (session_base),
+        .session_cleared  (session_cleared),
         .held_count       (held_count),
         .held_base        (held_base),
         .held_status      (held_status)

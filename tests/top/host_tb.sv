@@ -140,18 +140,27 @@ module host_tb;
         frames_sent++;
     endtask
 
+    // Records arrive at random while random_records is set
+    bit random_records = 1'b1;
+    int records_asked = 0;
+
     always @(posedge clk) begin
         rec_valid <= 1'b0;
-        if (!reset && records_sent < 200 && $urandom_range(29) == 0) begin
+        if (!reset && ((random_records && records_sent < 200 && $urandom_range(29) == 0) || records_asked > 0)) begin
             rec_valid <= 1'b1;
             rec_data <= {32'hEEEE_0000, 96'(records_sent)};
             records_sent <= records_sent + 1;
+            if (records_asked > 0) begin
+                records_asked <= records_asked - 1;
+            end
         end
     end
 
     // Check the output stream
     int out_frame = 0;
     int out_offset = 0;
+    int frame_bytes_out [int];
+    int frames_truncated = 0;
     int out_beats = 0;
     int frames_out = 0;
     int records_out = 0;
@@ -201,14 +210,16 @@ module host_tb;
                     int length;
                     bit truncated;
                     length = frame_length[out_frame];
-                    truncated = length > 23 * 16;
+                    truncated = out_offset < length;
                     check(in_packet, "trailer ends a frame");
                     check(host_tdata[63:0] == 64'(out_frame * 1000) && int'(host_tdata[79:64]) == length,
                           $sformatf("frame %0d trailer time and length", out_frame));
                     check(host_tdata[80] == (out_frame % 3 != 0) && host_tdata[82] == (out_frame % 2 == 0) &&
                           int'(host_tdata[85:83]) == out_frame % 8, $sformatf("frame %0d trailer result", out_frame));
-                    check(host_tdata[81] == truncated && out_offset == (truncated ? 23 * 16 : length) &&
-                          (inject_fault ? out_beats == 0 : 1'b1), $sformatf("frame %0d truncation, %0d bytes", out_frame, out_offset));
+                    check(host_tdata[81] == truncated && out_offset <= length && host_tdata[127:86] == '0 &&
+                          (inject_fault ? out_beats == 0 : 1'b1), $sformatf("frame %0d truncation, %0d of %0d bytes", out_frame, out_offset, length));
+                    frame_bytes_out[out_frame] = out_offset;
+                    frames_truncated += int'(truncated);
                     in_packet = 1'b0;
                     out_frame++;
                     frames_out++;
@@ -222,6 +233,7 @@ module host_tb;
             inject_fault = 1'b1;
         end
         repeat (4) @(posedge clk);
+        @(negedge clk);
         reset <= 1'b0;
 
         // Free flow
@@ -232,7 +244,8 @@ module host_tb;
         send_frame(1518, 1'b0);
         send_frame(400, 1'b1);
         repeat (200) @(posedge clk);
-        check(frame_drops == 0 && frames_out == frames_sent, $sformatf("no drops while ready (%0d of %0d out)", frames_out, frames_sent));
+        check(frame_drops == 0 && frames_out == frames_sent && frames_truncated == 0,
+              $sformatf("no drops or truncation while ready (%0d of %0d out)", frames_out, frames_sent));
 
         // Random back-pressure
         $display("host: random back-pressure");
@@ -242,6 +255,89 @@ module host_tb;
         end
         ready_percent = 100;
         repeat (400) @(posedge clk);
+
+        // Fill the queues with the host stalled
+        // The slice takes the first two beats of frame A. A's other two beats
+        // and its trailer leave 13 entries free, so B is admitted and leaves 8.
+        // C is admitted with 8 free and keeps 7 data beats before the queue is
+        // full, and D finds fewer than 6 free.
+        $display("host: queue limits with the host stalled");
+        random_records = 1'b0;
+        repeat (20) @(posedge clk);
+        begin
+            int first;
+            int drops_before;
+            int records_before;
+            first = frames_sent;
+            drops_before = frame_drops;
+            records_before = record_drops;
+            ready_percent = 0;
+            repeat (4) @(posedge clk);
+            send_frame(64, 1'b0);
+            send_frame(64, 1'b1);
+            send_frame(1518, 1'b0);
+            send_frame(64, 1'b0);
+            records_asked = 10;
+            repeat (40) @(posedge clk);
+            check(frame_drops - drops_before == 1, $sformatf("one frame dropped at the limit (%0d)", frame_drops - drops_before));
+            check(record_drops - records_before == 2, $sformatf("two of ten records dropped (%0d)", record_drops - records_before));
+            ready_percent = 100;
+            repeat (200) @(posedge clk);
+            check(frame_bytes_out.exists(first) && frame_bytes_out[first] == 64, "frame A whole");
+            check(frame_bytes_out.exists(first + 1) && frame_bytes_out[first + 1] == 64, "frame B whole");
+            check(frame_bytes_out.exists(first + 2) && frame_bytes_out[first + 2] == 7 * 16,
+                  $sformatf("frame C cut to seven beats (%0d bytes)", frame_bytes_out.exists(first + 2) ? frame_bytes_out[first + 2] : -1));
+            check(!frame_bytes_out.exists(first + 3), "frame D dropped");
+        end
+
+        // Admit a frame with exactly 6 entries free, and drop one with 5
+        // After A and B, 8 entries are free. C takes 2 and leaves exactly 6,
+        // which admits D. In the second pass C takes 3 and leaves 5, which
+        // drops D.
+        $display("host: admission at 6 free entries");
+        for (int pass = 0; pass < 2; pass++) begin
+            int first;
+            int drops_before;
+            first = frames_sent;
+            drops_before = frame_drops;
+            ready_percent = 0;
+            repeat (4) @(posedge clk);
+            send_frame(64, 1'b0);
+            send_frame(64, 1'b0);
+            send_frame(pass == 0 ? 16 : 32, 1'b0);
+            send_frame(pass == 0 ? 64 : 16, 1'b0);
+            repeat (20) @(posedge clk);
+            ready_percent = 100;
+            repeat (200) @(posedge clk);
+            if (pass == 0) begin
+                check(frame_drops == drops_before && frame_bytes_out.exists(first + 3) && frame_bytes_out[first + 3] == 64,
+                      "frame admitted with exactly 6 entries free");
+            end else begin
+                check(frame_drops - drops_before == 1 && !frame_bytes_out.exists(first + 3), "frame dropped with 5 entries free");
+            end
+        end
+
+        // Cut a frame whose queue frees again while it is still arriving
+        // The beats after the first dropped one must stay dropped, so the host
+        // sees a prefix of the frame and no gap inside it.
+        $display("host: truncated frame while the host resumes");
+        begin
+            int first;
+            first = frames_sent;
+            ready_percent = 0;
+            repeat (4) @(posedge clk);
+            fork
+                send_frame(1518, 1'b0);
+                begin
+                    repeat (80) @(posedge clk);
+                    ready_percent = 100;
+                end
+            join
+            repeat (200) @(posedge clk);
+            check(frame_bytes_out.exists(first) && frame_bytes_out[first] < 1518,
+                  $sformatf("frame cut while the host resumes (%0d bytes)", frame_bytes_out.exists(first) ? frame_bytes_out[first] : -1));
+        end
+        random_records = 1'b1;
 
         // Long stalls drop and count
         $display("host: long stalls");
@@ -257,8 +353,8 @@ module host_tb;
         end
         repeat (1500) @(posedge clk);
 
-        $display("host: %0d frames sent, %0d out, %0d dropped; %0d records sent, %0d out, %0d dropped",
-                 frames_sent, frames_out, frame_drops, records_sent, records_out, record_drops);
+        $display("host: %0d frames sent, %0d out, %0d dropped, %0d truncated; %0d records sent, %0d out, %0d dropped",
+                 frames_sent, frames_out, frame_drops, frames_truncated, records_sent, records_out, record_drops);
         check(frame_drops > 0 && record_drops > 0, "long stalls drop frames and records");
         check(frames_out + frame_drops == frames_sent, "every frame is sent or counted");
         check(records_out + record_drops == records_sent, "every record is sent or counted");

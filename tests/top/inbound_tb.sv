@@ -5,7 +5,7 @@
 module inbound_tb;
 
     localparam int MARKER_WORDS = 8;
-    localparam int LANE_DEPTH = 12;
+    localparam int LANE_DEPTH = 14;
 
     logic clk = 1'b0;
     logic reset = 1'b1;
@@ -198,6 +198,7 @@ module inbound_tb;
     sgr_merge #(.LANE_DEPTH(LANE_DEPTH)) u_merge (
         .core_clk    (clk),
         .core_reset  (reset),
+        .scan_en     (1'b0),
         .lane_word   (lane_word),
         .lane_valid  (lane_valid),
         .lane_status (lane_status),
@@ -234,6 +235,7 @@ module inbound_tb;
     sgr_frame_align u_align (
         .core_clk   (clk),
         .core_reset (reset),
+        .scan_en    (1'b0),
         .beat_valid (beat_valid),
         .beat_abort (beat_abort),
         .beat_blocks(beat_blocks),
@@ -260,6 +262,7 @@ module inbound_tb;
     sgr_fcs u_fcs (
         .core_clk     (clk),
         .core_reset   (reset),
+        .scan_en      (1'b0),
         .in_valid     (frame_valid),
         .in_data      (frame_data),
         .in_count     (frame_count),
@@ -289,6 +292,7 @@ module inbound_tb;
     sgr_fields u_fields (
         .core_clk      (clk),
         .core_reset    (reset),
+        .scan_en       (1'b0),
         .group_blocks  (group_blocks),
         .prev_blocks   (prev_blocks),
         .group_load    (group_load),
@@ -480,7 +484,9 @@ module inbound_tb;
         end
         $display("inbound: %0d frames, %0d stream blocks", frames.size(), stream.size());
 
+        // Release the reset on the falling edge, away from the gated clocks
         repeat (5) @(posedge clk);
+        @(negedge clk);
         reset <= 1'b0;
         repeat (40000) begin
             @(posedge clk);

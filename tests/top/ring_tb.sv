@@ -50,6 +50,7 @@ module ring_tb;
     sgr_ring_node u_ring_node (
         .ring_clk       (ring_clk),
         .ring_reset     (ring_reset),
+        .scan_en        (1'b0),
         .ring_in_data   (ring_in_data),
         .ring_in_valid  (ring_in_valid),
         .ring_out_data  (ring_out_data),
@@ -90,6 +91,7 @@ module ring_tb;
         .core_clk         (core_clk),
         .core_reset       (core_reset),
         .ring_reset       (ring_reset),
+        .scan_en          (1'b0),
         .apply_toggle     (apply_toggle),
         .sweep_toggle     (sweep_toggle),
         .snapshot_toggle  (snapshot_toggle),
@@ -214,7 +216,9 @@ module ring_tb;
         if ($test$plusargs("inject_fault")) begin
             inject_fault = 1'b1;
         end
+        // Drive the resets on the falling edge, away from the gated clocks
         repeat (4) @(posedge ring_clk);
+        @(negedge ring_clk);
         core_reset <= 1'b0;
         ring_reset <= 1'b0;
         repeat (4) @(posedge ring_clk);
@@ -301,10 +305,11 @@ module ring_tb;
         // Ring reset alone
         $display("ring: ring reset alone");
         key_clears = 0;
-        @(posedge ring_clk);
+        @(negedge ring_clk);
         ring_reset <= 1'b1;
         repeat (6) @(posedge ring_clk);
         check(!ring_out_valid, "no output during ring reset");
+        @(negedge ring_clk);
         ring_reset <= 1'b0;
         packet(1'b0, 0, 3, 64'd0, header, data);
         check(header[14] && data == 64'd0, "first packet after ring reset is served, shadow back to 0");
@@ -315,14 +320,19 @@ module ring_tb;
 
         // Core reset alone
         $display("ring: core reset alone");
-        @(posedge core_clk);
+        @(negedge core_clk);
         core_reset <= 1'b1;
         repeat (10) @(posedge core_clk);
+        @(negedge core_clk);
         core_reset <= 1'b0;
         repeat (20) @(posedge ring_clk);
         check(session_keys[3] == 64'd0 && key_clears == 0, "core reset restores defaults and is no apply");
         read_register(8'h0B, data);
         check(data[2:0] == 3'b000, "nothing busy after core reset");
+        read_register(8'h14, data);
+        check(data == 64'd0, "core reset clears the held counters");
+        read_register(8'h1B, data);
+        check(data == 64'd0, "core reset clears the held session base");
         write_register(8'h06, KEY6);
         write_register(8'h0A, 64'd1);
         repeat (4) @(posedge ring_clk);
