@@ -44,9 +44,13 @@ module sgr_tb_ring_master (
             received_cycle.push_back(ring_cycle);
         end
 
-        // Inputs seen here were driven on the previous falling edge
+    end
+
+    // Take a word as sent at the rising edge that the node samples it on, half
+    // a cycle away from the falling edge that drives it
+    always @(posedge clk) begin
         if (outputs_live && in_valid) begin
-            sent_cycle.push_back(ring_cycle - 1);
+            sent_cycle.push_back(ring_cycle);
         end
     end
 
