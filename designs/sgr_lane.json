@@ -1,7 +1,10 @@
 {
   "top": "sgr_lane",
   "files": [
-    "rtl/common/*.sv",
+    "rtl/common/sgr_sync.sv",
+    "rtl/common/sgr_reset_sync.sv",
+    "rtl/common/sgr_icg.sv",
+    "rtl/common/sgr_async_flag.sv",
     "rtl/lane/*.sv"
   ],
   "inc": [],
@@ -32,6 +35,7 @@
   "bench": {
     "top": "sgr_top_tb",
     "files": [
+      "rtl/common/sgr_sram.sv",
       "rtl/order/*.sv",
       "rtl/top/*.sv",
       "tb/sgr_tb_pkg.sv",
