@@ -1,0 +1,122 @@
+# sgr_top functional mode
+
+source /opt/signoff/sdc.tcl
+
+# core_clk
+create_clock -name core_clk -period 888.89 [get_ports core_clk]
+set_clock_uncertainty -setup 25 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# rx_clk0 to rx_clk3
+foreach lane {0 1 2 3} {
+    create_clock -name rx_clk$lane -period 5119.4 [get_ports rx_clk$lane]
+    set_clock_uncertainty -setup 150 [get_clocks rx_clk$lane]
+    set_clock_uncertainty -hold 8 [get_clocks rx_clk$lane]
+}
+
+# ring_clk
+create_clock -name ring_clk -period 8000 [get_ports ring_clk]
+set_clock_uncertainty -setup 240 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks ring_clk]
+
+# Propagate once the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Scan shift is off in functional mode
+set_case_analysis 0 [get_ports scan_en]
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# SRAM variation
+# The fakeram has only a typical view, so its delays carry 10% instead of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# rx_clk interfaces
+# The SerDes launches each lane's data with its recovered clock at the pin, so
+# the budget counts from the rx_clk pin and not from the registers.
+foreach lane {0 1 2 3} {
+    set_input_delay -clock rx_clk$lane -max 2300 [get_ports rx_data$lane*]
+    set_input_delay -clock rx_clk$lane -min 400 [get_ports rx_data$lane*]
+}
+
+# core_clk interfaces
+set core_timing [at_mean_arrival core_clk]
+set order_ports [get_ports {ord_tdata* ord_tkeep* ord_tlast ord_tvalid rsd_tready}]
+set_input_delay {*}$core_timing -max 400 $order_ports
+set_input_delay {*}$core_timing -min 0 $order_ports
+set resend_ports [get_ports {rsd_tdata* rsd_tkeep* rsd_tlast rsd_tvalid ord_tready}]
+set_output_delay {*}$core_timing -max 400 $resend_ports
+set_output_delay {*}$core_timing -min 0 $resend_ports
+set_input_delay {*}$core_timing -max 490 [get_ports host_tready]
+set_input_delay {*}$core_timing -min 0 [get_ports host_tready]
+set host_ports [get_ports {host_tdata* host_tkeep* host_tuser host_tlast host_tvalid}]
+set_output_delay {*}$core_timing -max 490 $host_ports
+set_output_delay {*}$core_timing -min 0 $host_ports
+
+# ring_clk interface
+set ring_timing [at_mean_arrival ring_clk]
+set_input_delay {*}$ring_timing -max 3200 [get_ports ring_in_*]
+set_input_delay {*}$ring_timing -min 0 [get_ports ring_in_*]
+set_output_delay {*}$ring_timing -max 3200 [get_ports ring_out_*]
+set_output_delay {*}$ring_timing -min 0 [get_ports ring_out_*]
+
+# Synchronizer inputs
+set sync_inputs [get_pins -hierarchical *.sync_meta*/D]
+if {![llength $sync_inputs]} {
+    error "sync_inputs: nothing found"
+}
+# Every path into the first stage of a two-flop synchronizer comes from another
+# clock. Bound it at 700 ps, the Gray bus limit, and drop its hold check.
+set_max_delay 700 -ignore_clock_latency -to $sync_inputs
+set_false_path -hold -to $sync_inputs
+
+# Configuration and snapshots
+# The ring-side shadows are copied into the core only after the apply toggle
+# has passed a synchronizer, and the ring reads the core's held counters only
+# after the snapshot toggle has, so both sides hold their data for at least two
+# cycles of the receiving clock. Bound both directions at one core_clk period.
+set_max_delay 888.89 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay 888.89 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# Reset pins
+# Each reset is asserted asynchronously and released through a synchronizer in
+# its own domain. It takes that domain's clock only so that every input has a
+# clock, and each pin is bounded to its loads like a crossing.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
+foreach lane {0 1 2 3} {
+    set_input_delay -clock rx_clk$lane 0 [get_ports rx_rst_n$lane]
+}
+set reset_ports [get_ports {core_rst_n ring_rst_n rx_rst_n*}]
+set_max_delay 700 -ignore_clock_latency -from $reset_ports
+set_false_path -hold -from $reset_ports
+
+# Scan ports
+# Scan data moves only in shift, which has constraints of its own. In
+# functional mode the scan inputs are held at 0 and the scan outputs, which
+# follow the last flop of each chain, are not timed. Chains 0 to 3 are the
+# top's own on core_clk and chain 4 on ring_clk; chains 5 + 3N and 6 + 3N run
+# on lane N's rx_clk and chain 7 + 3N on core_clk.
+set_case_analysis 0 [get_ports scan_in*]
+set_output_delay -clock ring_clk 0 [get_ports {scan_out[4]}]
+foreach chain {0 1 2 3 7 10 13 16} {
+    set_output_delay -clock core_clk 0 [get_ports "scan_out\[$chain\]"]
+}
+foreach lane {0 1 2 3} {
+    set first [expr {5 + 3 * $lane}]
+    set_output_delay -clock rx_clk$lane 0 [get_ports [list "scan_out\[$first\]" "scan_out\[[expr {$first + 1}]\]"]]
+}
+set_false_path -to [get_ports scan_out*]

@@ -1,0 +1,3 @@
+# Lane floorplan hook
+
+source $::env(SGR_ROOT)/flow/scripts/scan_swap.tcl

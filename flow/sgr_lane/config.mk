@@ -1,0 +1,54 @@
+# sgr_lane flow settings
+
+export DESIGN_NAME = sgr_lane
+export DESIGN_NICKNAME = sgr_lane
+export PLATFORM = asap7
+
+# Reports come from the project's own placement report
+export SKIP_REPORT_METRICS = 1
+
+# Synthesis
+export VERILOG_FILES = $(SGR_LANE_FILES)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(SGR_ROOT)/constraints/sgr_lane.func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 889
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+export SYNTH_CANONICALIZE_TCL = $(SGR_ROOT)/flow/scripts/synth_sync_list.tcl
+# The stock ABC speed script and adder map leave the placed lane 0.15 ns clear
+export SYNTH_ARGS ?=
+export ABC_AREA ?= 0
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# Floorplan
+# The netlist grows by about 16% from synthesis to placement (scan flops are a
+# quarter larger than plain ones, then the port, scan_en and repair buffers),
+# and the clock tree and hold repair add about 2 points more. A core sized
+# for 48% of the synthesized area is 56% full at placement and near 58% once
+# the tree is built.
+export CORE_UTILIZATION ?= 48
+export CORE_ASPECT_RATIO = 1.7
+export CORE_MARGIN = 1.08
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export POST_FLOORPLAN_TCL = $(SGR_ROOT)/flow/scripts/lane_floorplan.tcl
+export PDN_TCL = $(SGR_ROOT)/flow/scripts/lane_pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.64
+export POST_GLOBAL_PLACE_TCL = $(SGR_ROOT)/flow/scripts/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(SGR_ROOT)/flow/scripts/scan_enable.tcl
+export POST_RESIZE_TCL = $(SGR_ROOT)/flow/scripts/place_repair.tcl
+export SCAN_CHAINS = rx_clk rx_clk core_clk
+export SCAN_EDGE = north
+export PRE_IO_PLACEMENT_TCL = $(SGR_ROOT)/flow/scripts/lane_pins.tcl
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(SGR_ROOT)/flow/scripts/post_cts.tcl
+export SGR_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.02
