@@ -130,11 +130,21 @@ def heartbeats(run, count, sessions=range(8), mode="normal", expect=0):
     return placed
 
 
-def finish(run, masks=None, drain_ns=3000):
+def finish(run, masks=None, drain_ns=3000, ranges=None, clean_line=False):
+    """Final counters against the model.
+
+    With clean_line, no BIP error may have been counted since power-up, which
+    takes in the marker that gave each lane its lock, ahead of the baseline.
+    """
     run.log("final counters")
     run.op(scenario.OP_DRAIN, a32=drain_ns)
     run.op(scenario.OP_CHECK_FRAMES, a32=run.frame_count, v64=20000)
     run.check_counters(masks)
+    for address, bounds in (ranges or {}).items():
+        run.ring_range(address, bounds)
+    if clean_line:
+        for lane in range(4):
+            run.ring_range(scenario.REG_LANE_COUNT + lane, {0: (0, 0)}, raw=True)
     run.end()
 
 
@@ -205,6 +215,10 @@ def workload():
     run.segment_start(before_marker=14000)
     marker_byte = 32 * 14000
 
+    # Damage the pattern and BIP3 of lane 0's next marker. The lane keeps marker lock, takes the
+    # block as a marker, and checks no BIP at it.
+    run.damage_marker(0, 1 | (1 << 24))
+
     # Lock the lanes 20 ns apart, then step them apart to the tolerance. No lane is popped until
     # all four lock, and at the full skew the early lane's flushes can lose the first marker, which
     # costs a marker period of simulation.
@@ -230,19 +244,21 @@ def workload():
     checkpoint(run)
     run.log("marker")
     dense_across(run, marker_byte)
-    finish(run)
+    finish(run, clean_line=True)
     return run
 
 
 def capacity():
     """Lanes 8% fast so that minimum frames come every 7 cycles, and every message must close."""
+    # Slips of 66 or more put every marker in the first block of a lane word. Lane 0 sits at aligner
+    # offset 64, which block lock reaches only after 64 slips from its reset offset.
     run = Run("capacity", seed=12, rx_period_ps=CAPACITY_PS, skew_ps=(4000, 0, 8000, 2000),
-              watchdog_us=200)
+              slips=(130, 101, 88, 70), logical_lanes=(2, 3, 0, 1), watchdog_us=200)
     setup(run, seed_value=run.rng.getrandbits(64))
     run.segment_start()
     run.log("rx 8% fast")
     traffic(run, bursts=50, extras=False, expect=scenario.CAPACITY_WINDOW)
-    finish(run)
+    finish(run, clean_line=True)
     return run
 
 
@@ -396,17 +412,17 @@ def function():
     run.idle(400)
     heartbeats(run, 4)
 
-    # one payload bit of physical lane 2 in an idle block, counted at the next marker
+    # one payload bit of each physical lane in an idle block, counted at the next marker, each lane
+    # on its own BIP bit
     run.idle(400)
-    flip_block = run.cursor // 8 + 16
-    while flip_block % 4 != run.logical_lanes[2]:
-        flip_block += 1
-    run.bip_flip(flip_block)
-    run.model.counters.lane[2][0] += 1
+    first_block = (run.cursor // 8 + 16) // 4 * 4
+    for lane, bit in enumerate((16, 41, 20, 63)):
+        run.bip_flip(first_block + run.logical_lanes[lane], bit=bit)
+        run.model.counters.lane[lane][0] += 1
     run.idle(400)
     heartbeats(run, 8)
     checkpoint(run)
-    counters_midway(run, {0x12: ~0xFFFF & ALL})
+    counters_midway(run, {0x10 + lane: ~0xFFFF & ALL for lane in range(4)})
 
     # full bucket, then an insert against a close in flight on one bucket
     run.log("table hazards")
@@ -530,8 +546,53 @@ def function():
     for address in (0, 5, 8, 9):
         run.ring_read(address, expect=0)
     heartbeats(run, 20)
-    finish(run, masks=LOSS_MASKS)
+    finish(run, masks=LOSS_MASKS, ranges={0x11: {1: (1, 64)}})
     return run
+
+
+def term_kinds(run):
+    """Frames that end in every terminate kind, in either half of a lane word, from both start positions."""
+    run.log("terminate kinds")
+    for kind in range(8):
+        for half in range(2):
+            start = max(run.layout.next_start(), (run.cursor + 3) // 4 * 4)
+            if start % 8 != 4 * ((kind + half) % 2):
+                start += 4
+            length = 64 + (kind - (start + 8)) % 8
+            if ((start + 8 + length) // 8 % 8) // 4 != half:
+                start += 32
+            session = run.rng.randrange(8)
+            run.venue(run.session_key[session], HEARTBEAT, length=length, start=start)
+    heartbeats(run, 4)
+
+
+def replay_each_session(run):
+    """A replay from the bank of every session, then an order of the wrong length that cannot be replayed."""
+    run.log("replay sessions")
+    batch = [run.new_order(run.session_key[session], order_id=run.pick_order_id()) for session in range(8)]
+    done = run.send_orders(batch)
+    run.skip(max(0, done - run.cursor))
+    run.idle(200)
+    for order in batch:
+        run.venue(order["key_index"], RESEND, order_id=order["seq"] << 32)
+        run.idle(150)
+
+    # the slot of a wrong order is poisoned in its own bank only
+    wrong_seq = run.seq_order[run.session_key[1]]
+    neighbour_seq = run.seq_order[run.session_key[5]]
+    while neighbour_seq % behaviour.REPLAY_SLOTS != wrong_seq % behaviour.REPLAY_SLOTS:
+        neighbour_seq += 1
+    neighbour = run.new_order(run.session_key[5], order_id=run.pick_order_id(), seq=neighbour_seq)
+    run.seq_order[run.session_key[5]] = neighbour_seq + 1
+    wrong = run.new_order(run.session_key[1], order_id=run.pick_order_id(), flags=frames.WRONG_TOTAL_LENGTH)
+    done = run.send_orders([neighbour, wrong])
+    run.skip(max(0, done - run.cursor))
+    run.idle(200)
+    run.venue(wrong["key_index"], RESEND, order_id=wrong["seq"] << 32)
+    run.idle(150)
+    run.venue(neighbour["key_index"], RESEND, order_id=neighbour["seq"] << 32)
+    run.idle(400)
+    run.op(scenario.OP_CHECK_RSD, a32=len(run.rsd), v64=20000)
 
 
 def restore_against_insert(run, latest, steps=24, first_cycle=28):
@@ -706,13 +767,17 @@ def sequence():
     run.log("core reset")
     run.idle((marker_byte - 30000 - run.cursor) / run.bytes_per_ns())
     heartbeats(run, 12, sessions=others)
-    maybe = maybe_block(run, sessions=others)
-    run.at(maybe[4]["start"])
+    # The reset comes while the long frame is in the FCS check, about 70 ns behind the line, so the
+    # first frame after it shows whether the check started again from its initial state
+    maybe = maybe_block(run, sessions=others, long_after=3)
+    run.at(maybe[6]["start"] + 1300)
     waiting = [run.new_order(0, order_id=run.pick_order_id()) for _ in range(3)]
     run.core_reset(orders_during=waiting)
     run.order_wait(waiting[-1]["index"] + 1)
     run.snapshot()
     run.ring_read(scenario.REG_TABLE_COUNT, expect=3 << 32, mask=0xFFFF << 32)
+    for lane in range(4):
+        run.ring_range(scenario.REG_LANE_COUNT + lane, {3: (0, 0)}, raw=True)
     run.apply()
     run.seq_out = [1] * 16
     run.seq_order = [1] * 16
@@ -777,16 +842,48 @@ def host_queues(run):
     checkpoint(run)
 
 
-def maybe_block(run, sessions=range(8)):
-    """Acks and heartbeats around a deskew loss; each may or may not take effect."""
+def maybe_block(run, sessions=range(8), long_after=None):
+    """Acks and heartbeats around a deskew loss; each may or may not take effect.
+
+    With long_after, a long frame of no session follows that many acks.
+    """
     batch = orders_for(run, 8, sessions=sessions)
     done = run.send_orders(batch)
     run.skip(max(0, done - run.cursor))
     maybe = []
-    for order in batch:
+    for number, order in enumerate(batch):
+        if number == long_after:
+            maybe.append(run.venue(FOREIGN, HEARTBEAT, seq=run.rng.getrandbits(32), length=1500, mode="maybe"))
         maybe.append(run.close(order, ACK, mode="maybe"))
         maybe.extend(heartbeats(run, 1, sessions=sessions, mode="maybe"))
     return maybe
+
+
+def held_way_pass(run):
+    """A close that misses while its bucket has a held way, with the held way in each of the four ways.
+
+    Four orders fill a bucket. A bad ack holds one way until its verdict, and
+    the ack of an order ID that the bucket never held follows within that time.
+    The held entry must not pass to the miss, so its order closes later with
+    a hit.
+    """
+    run.log("held way")
+    for way in range(4):
+        values = run.bucket_ids(5)
+        held = [run.new_order(2, order_id=value) for value in values[:4]]
+        done = run.send_orders(held)
+        run.skip(max(0, done - run.cursor))
+        run.idle(300)
+        run.orders_done(held[-1]["index"] + 1)
+        start = split_start(run)
+        bad = run.close(held[way], ACK, start=start, flags=frames.BAD_FCS)
+        run.venue(2, ACK, order_id=values[4])
+        run.idle(300)
+        run.close(held[way], ACK, seq=bad["venue"][2])
+        for order in held:
+            if order is not held[way]:
+                run.close(order, ACK)
+        heartbeats(run, 2, sessions=[1, 3])
 
 
 def resets():
@@ -819,7 +916,15 @@ def resets():
     if run.cursor > marker_byte - 150000:
         raise ValueError("resets: traffic reaches byte %d" % run.cursor)
     run.probe_reading()
-    run.idle((marker_byte - 150000 - run.cursor) / run.bytes_per_ns())
+    run.idle((marker_byte - 150000 - run.cursor) / run.bytes_per_ns() - 5000)
+
+    # Two bursts of 10 to 12 invalid headers 200 words apart, each in its own window of 64 headers,
+    # on an idle line: block lock and marker lock stay
+    run.log("sparse headers")
+    run.lane_loss(2, 5, repeats=2, spacing=200)
+    run.idle(2000)
+    run.status_locked(2, True)
+    run.idle(2500)
     batch = orders_for(run, 4)
     done = run.send_orders(batch)
     run.skip(max(0, done - run.cursor))
@@ -832,8 +937,15 @@ def resets():
     for _ in range(60):
         run.venue(FOREIGN, HEARTBEAT, seq=run.rng.getrandbits(32), length=1000, mode="maybe")
     run.op(scenario.OP_WAIT_NS, a32=1000)
-    run.op(scenario.OP_LANE_LOSS, p8=3, a32=100)
-    for lane in (2, 3, 0):
+
+    # Three bursts of 10 zero words, 70 words apart. Each is 20 or more invalid headers, and at
+    # least one falls within a single window of 64 headers, so lane 3 loses block lock and with it
+    # marker lock.
+    run.lane_loss(3, 10, repeats=3, spacing=70)
+    run.op(scenario.OP_WAIT_NS, a32=1200)
+    run.status_locked(3, False)
+    # Lane 3 is reset twice more, so that its writer waits for the read pointer at other positions
+    for lane in (2, 3, 0, 3, 3):
         run.op(scenario.OP_WAIT_NS, a32=1500)
         run.rx_reset(lane)
     run.segment_start()
@@ -846,16 +958,23 @@ def resets():
 
 
 def powerup():
-    """Power-up with rx_clk0 stopped until after every reset is released, then traffic."""
+    """Power-up with rx_clk0 stopped until after every reset is released, then traffic.
+
+    The traffic ends in every terminate kind, asks for a replay from every
+    session's bank, and closes orders around a held way in each way.
+    """
     run = Run("powerup", seed=43, rx_period_ps=NOMINAL_PS, skew_ps=(2000, 0, 6000, 3500),
-              logical_lanes=(3, 1, 0, 2), watchdog_us=200)
+              slips=(90, 20, 77, 40), logical_lanes=(3, 1, 0, 2), watchdog_us=200)
     run.op(scenario.OP_CLOCK_GATE, p8=0, p16=1)
     run.op(scenario.OP_WAIT_NS, a32=1200)
     run.op(scenario.OP_CLOCK_GATE, p8=0, p16=0)
     setup(run, seed_value=run.rng.getrandbits(64))
     run.segment_start()
     traffic(run, bursts=3)
-    finish(run)
+    term_kinds(run)
+    replay_each_session(run)
+    held_way_pass(run)
+    finish(run, clean_line=True)
     return run
 
 

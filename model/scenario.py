@@ -32,6 +32,7 @@ OP_CHECK_DROPS = 0x36
 OP_BASELINE = 0x37
 OP_CHECK_REPLAYS = 0x38
 OP_CHECK_DEFERRED = 0x39
+OP_RING_RANGE = 0x3A
 OP_CORE_RESET_ON = 0x40
 OP_RX_RESET_ON = 0x41
 OP_RING_RESET_ON = 0x42
@@ -45,6 +46,7 @@ OP_CLOCK_GATE = 0x61
 OP_OVERRUN = 0x62
 OP_LANE_PERIOD = 0x63
 OP_LANE_PHASE = 0x64
+OP_MARKER_DAMAGE = 0x65
 OP_CHECK_FRAMES = 0x70
 OP_CHECK_RSD = 0x71
 OP_DRAIN = 0x72
@@ -239,6 +241,34 @@ class Run:
 
     def snapshot(self):
         self.op(OP_SNAPSHOT)
+
+    def ring_range(self, address, ranges, raw=False):
+        """Read a register and hold each listed 16-bit field within its bounds.
+
+        ranges maps a field number (0 for bits 15:0) to (low, high). A raw read
+        is not taken relative to the baseline.
+        """
+        fields = 0
+        low = 0
+        high = 0
+        for number, (least, most) in ranges.items():
+            fields |= 1 << number
+            low |= field(least, 16 * number, 16)
+            high |= field(most, 16 * number, 16)
+        self.op(OP_RING_RANGE, p8=address, p16=1 if raw else 0, a32=fields, m64=low, v64=high)
+
+    def status_locked(self, lane, locked):
+        """Snapshot, then expect STATUS to show physical lane with or without marker lock."""
+        self.snapshot()
+        bit = 1 << (8 + lane)
+        self.ring_read(REG_STATUS, expect=bit if locked else 0, mask=bit)
+
+    def lane_loss(self, lane, cycles, repeats=1, spacing=0):
+        """The lane sends zero words, so both sync headers of each are invalid."""
+        self.op(OP_LANE_LOSS, p8=lane, a32=cycles, p16=repeats, m64=spacing)
+
+    def damage_marker(self, lane, mask):
+        self.op(OP_MARKER_DAMAGE, p8=lane, m64=mask)
 
     def check_counters(self, masks=None):
         """Snapshot, then read every counter register against the model."""

@@ -434,6 +434,13 @@ module sgr_tb_host_monitor (
         if (reset_active && tvalid) begin
             fail("host_tvalid is 1 during core reset");
         end
+
+        // Drop a packet that core reset cut short, since the output starts empty after it
+        if (reset_active && beats.size() > 0) begin
+            note($sformatf("host packet of %0d beats cut short by core reset", beats.size()));
+            beats.delete();
+            keeps.delete();
+        end
         held = tvalid && !ready;
         held_data = tdata;
         held_keep = tkeep;

@@ -18,6 +18,11 @@ module sgr_tb_lane_tx #(
     longint unsigned data_index;
     longint unsigned word_index;
     int loss_cycles;
+    int loss_length;
+    int loss_repeats;
+    int loss_spacing;
+    int loss_countdown;
+    logic [63:0] marker_damage;
     bit started;
     logic [131:0] word_check [longint unsigned];
     logic [7:0] marker_bytes [4][3];
@@ -29,6 +34,11 @@ module sgr_tb_lane_tx #(
         data_index = 0;
         word_index = 0;
         loss_cycles = 0;
+        loss_length = 0;
+        loss_repeats = 0;
+        loss_spacing = 0;
+        loss_countdown = 0;
+        marker_damage = '0;
         bip = 0;
         started = 0;
         marker_bytes[0] = '{8'h90, 8'h76, 8'h47};
@@ -50,8 +60,18 @@ module sgr_tb_lane_tx #(
         started = 1;
     endtask
 
-    task automatic lose(int cycles);
+    // Send zeros for cycles words, repeats times, one burst every spacing words
+    task automatic lose(int cycles, int repeats = 1, int spacing = 0);
         loss_cycles = cycles;
+        loss_length = cycles;
+        loss_repeats = repeats - 1;
+        loss_spacing = spacing;
+        loss_countdown = spacing;
+    endtask
+
+    // Flip these payload bits of the next marker, which is then sent with its BIP3 over the damaged bits
+    task automatic damage_next_marker(logic [63:0] mask);
+        marker_damage = mask;
     endtask
 
     function automatic logic [7:0] bip_of(logic [65:0] block);
@@ -86,6 +106,8 @@ module sgr_tb_lane_tx #(
         if (position >= longint'(first_marker) && (position - longint'(first_marker)) % AM_INTERVAL == 0) begin
             payload = {~bip, ~marker_bytes[logical][2], ~marker_bytes[logical][1], ~marker_bytes[logical][0],
                        bip, marker_bytes[logical][2], marker_bytes[logical][1], marker_bytes[logical][0]};
+            payload = payload ^ marker_damage;
+            marker_damage = '0;
             block = {payload, SYNC_CONTROL};
             bip = bip_of(block);
             position += 1;
@@ -131,6 +153,14 @@ module sgr_tb_lane_tx #(
             if (loss_cycles > 0) begin
                 loss_cycles -= 1;
                 word = '0;
+            end
+            if (loss_repeats > 0) begin
+                loss_countdown -= 1;
+                if (loss_countdown <= 0) begin
+                    loss_repeats -= 1;
+                    loss_countdown = loss_spacing;
+                    loss_cycles = loss_length;
+                end
             end
             rx_data <= word;
         end

@@ -223,7 +223,7 @@ package sgr_tb_pkg;
         end else begin
             build = tail[91:84];
             key = key_table[tail[95:92]];
-            put_bytes(data, 0, 64'h020000000001, 6);
+            put_bytes(data, 0, 64'h020000000031, 6);
             put_bytes(data, 6, 64'h020000000002, 6);
             put_bytes(data, 12, build[BAD_ETHERTYPE] ? 64'h86DD : 64'h0800, 2);
             ipv4_header(data, length - 18, build[BAD_PROTOCOL] ? 6 : 17,
@@ -315,7 +315,7 @@ package sgr_tb_pkg;
             data[offset] = 0;
         end
         put_bytes(data, 0, 64'h020000000002, 6);
-        put_bytes(data, 6, 64'h020000000001, 6);
+        put_bytes(data, 6, 64'h020000000031, 6);
         put_bytes(data, 12, 64'h0800, 2);
         total_length = length - 14;
         if (entry[116]) begin

@@ -30,6 +30,7 @@ module sgr_top_tb;
     localparam logic [7:0] OP_BASELINE = 8'h37;
     localparam logic [7:0] OP_CHECK_REPLAYS = 8'h38;
     localparam logic [7:0] OP_CHECK_DEFERRED = 8'h39;
+    localparam logic [7:0] OP_RING_RANGE = 8'h3A;
     localparam logic [7:0] OP_CORE_RESET_ON = 8'h40;
     localparam logic [7:0] OP_RX_RESET_ON = 8'h41;
     localparam logic [7:0] OP_RING_RESET_ON = 8'h42;
@@ -43,6 +44,7 @@ module sgr_top_tb;
     localparam logic [7:0] OP_OVERRUN = 8'h62;
     localparam logic [7:0] OP_LANE_PERIOD = 8'h63;
     localparam logic [7:0] OP_LANE_PHASE = 8'h64;
+    localparam logic [7:0] OP_MARKER_DAMAGE = 8'h65;
     localparam logic [7:0] OP_CHECK_FRAMES = 8'h70;
     localparam logic [7:0] OP_CHECK_RSD = 8'h71;
     localparam logic [7:0] OP_DRAIN = 8'h72;
@@ -869,6 +871,7 @@ module sgr_top_tb;
         int pc;
         logic [63:0] value;
         int lane;
+        int repeats;
         clocks_enabled = 0;
         core_rst_n = 1'b0;
         rx_rst_n = 4'b0000;
@@ -1080,6 +1083,21 @@ module sgr_top_tb;
                     end
                     note($sformatf("%0d frames and %0d records dropped and counted", value[15:0], value[31:16]));
                 end
+                OP_RING_RANGE: begin
+                    read_register(word[183:176], value);
+                    if (!word[160]) begin
+                        value = since_baseline(word[183:176], value);
+                    end
+                    for (int field_index = 0; field_index < 4; field_index++) begin
+                        if (word[128 + field_index] && (value[16 * field_index +: 16] < word[64 + 16 * field_index +: 16]
+                            || value[16 * field_index +: 16] > word[16 * field_index +: 16])) begin
+                            fail($sformatf("register %02h bits %0d:%0d read %0d, expected %0d to %0d", word[183:176],
+                                           16 * field_index + 15, 16 * field_index, value[16 * field_index +: 16],
+                                           word[64 + 16 * field_index +: 16], word[16 * field_index +: 16]));
+                        end
+                    end
+                    note($sformatf("register %02h reads %016h, within its range", word[183:176], value));
+                end
                 OP_CHECK_DEFERRED: begin
                     if (register_mismatches > 0) begin
                         fail($sformatf("%0d counter registers differ from the model", register_mismatches));
@@ -1136,13 +1154,24 @@ module sgr_top_tb;
                     u_resend.set_ready(int'(word[183:176]), int'(word[175:160]), int'(word[159:128]));
                 end
                 OP_LANE_LOSS: begin
+                    repeats = (word[175:160] == 0) ? 1 : int'(word[175:160]);
                     case (word[177:176])
-                        2'd0: u_lane_tx0.lose(int'(word[159:128]));
-                        2'd1: u_lane_tx1.lose(int'(word[159:128]));
-                        2'd2: u_lane_tx2.lose(int'(word[159:128]));
-                        default: u_lane_tx3.lose(int'(word[159:128]));
+                        2'd0: u_lane_tx0.lose(int'(word[159:128]), repeats, int'(word[127:64]));
+                        2'd1: u_lane_tx1.lose(int'(word[159:128]), repeats, int'(word[127:64]));
+                        2'd2: u_lane_tx2.lose(int'(word[159:128]), repeats, int'(word[127:64]));
+                        default: u_lane_tx3.lose(int'(word[159:128]), repeats, int'(word[127:64]));
                     endcase
-                    note($sformatf("lane %0d sends zeros for %0d cycles", word[177:176], word[159:128]));
+                    note($sformatf("lane %0d sends zeros for %0d cycles, %0d times, every %0d cycles", word[177:176],
+                                   word[159:128], repeats, word[127:64]));
+                end
+                OP_MARKER_DAMAGE: begin
+                    case (word[177:176])
+                        2'd0: u_lane_tx0.damage_next_marker(word[127:64]);
+                        2'd1: u_lane_tx1.damage_next_marker(word[127:64]);
+                        2'd2: u_lane_tx2.damage_next_marker(word[127:64]);
+                        default: u_lane_tx3.damage_next_marker(word[127:64]);
+                    endcase
+                    note($sformatf("lane %0d damages its next marker with %016h", word[177:176], word[127:64]));
                 end
                 OP_CLOCK_GATE: begin
                     lane_gated[word[179:176]] = word[160];
