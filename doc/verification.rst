@@ -59,6 +59,45 @@ Own tests
    * - ``make own-tests-fault``, ``make bench-fault``
      - Each test fails on its deliberate bad input.
 
+Mutants
+-------
+
+The mutant check of each level draws 30 mutants over all modules and 20 more
+in control logic, and the runs of the testbench must catch 85% and 70% of
+them. CI runs it at both levels. At commit a4840c7 (runs ``mt_top_2`` and
+``mt_lane_2`` of ``signoff run --only mutants``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control logic
+   * - ``sgr_top``
+     - 27 of 30 (90%)
+     - 15 of 20 (75%)
+   * - ``sgr_lane``
+     - 27 of 30 (90%)
+     - 17 of 20 (85%)
+
+Survivors that remain, and why the ports cannot show them:
+
+- A lane that counts invalid headers while hunting, or whose block lock
+  starts set after an rx reset, moves block-lock timing by tens to hundreds of
+  rx cycles, always before the marker that marker lock waits for.
+- A writer that keeps writing after an rx reset writes words that are never
+  markers, and the merge discards them while it seeks markers.
+- A wrongly synchronized block-lock status bit: ``sgr_top`` does not read
+  ``lane_status[0]``, and no register reports it.
+- The overrun's guard step stuck at 0 is seen one core cycle later through the
+  other guard test, and the merge never pops in that cycle.
+
+Two survivors are reachable and still lack a test: a frame crossing the
+marker that gives lock when that marker is in block 0, and a lane at aligner
+offset 0 to 3 that loses block lock and relocks without an rx reset. A replay
+whose first beat waits in the second entry of the ``rsd_`` slice is also
+untested. These are listed as open.
+
 Results
 -------
 
