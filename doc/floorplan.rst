@@ -11,11 +11,14 @@ Lane
 
 The lane is a rectangle about 1:1.7, taller than wide, sized by the flow for
 58% utilization once the clock tree and repair are in. Data enters on the
-south edge and leaves on the north edge, and the cells follow the data:
+south edge and leaves on the north edge, and the placer, which has no fences,
+puts the cells along that flow (``runs/sgr_lane_place.png``, made by
+``make lane-picture``):
 
 - the rx side (input register, aligner, marker lock, descrambler, decode and
-  the lane buffer's write side) fills the lower part;
-- the lane buffer entries sit above it;
+  the lane buffer's write side) fills the west and the lower part;
+- the lane buffer entries fill the east side, from the rx side up to the
+  north band;
 - the core side (read multiplexer, head register, synchronizers and status)
   lies in a band along the north edge.
 
