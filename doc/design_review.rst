@@ -162,4 +162,6 @@ testbench, unit tests are ``make lane-test``, ``make order-test`` and
      - major
      - A discarded partial frame receives a bad verdict, so its close is
        restored and its record withdrawn.
-     - bench ``capacity`` and ``function`` (overrun in the window), ``resets``
+     - ``make bench-window`` (an overrun and an rx reset at each of 40
+       positions across the window, in CI); bench ``function`` (overrun in
+       the window) and ``resets`` (rx reset in the window)
