@@ -113,8 +113,10 @@ testbench, unit tests are ``make lane-test``, ``make order-test`` and
      - major
      - SRAM clock pins on the register tree beside the registers that drive
        them; about two hold cells an input budgeted.
-     - the top's clock-tree run (skew to SRAM clock pins and the hold-cell
-       count in runs/)
+     - ``make top-sram-hold`` on the placed top (``runs/top_sram_hold_01.rst``:
+       every SRAM input meets hold with ideal clocks, by 8 ps at the worst);
+       the skew to the SRAM clock pins and the hold-cell count after the
+       clock tree are still to be run
    * - 12
      - A bad-FCS restore wrote order A back over order B, which an insert had
        put into A's cleared way through the bypass.
