@@ -83,6 +83,14 @@ if {![llength $sync_inputs]} {
 set_max_delay 700 -ignore_clock_latency -to $sync_inputs
 set_false_path -hold -to $sync_inputs
 
+# Lane pointer reset flag
+# Inside each lane, core_reset also clears the rx-side pointer reset flag
+# asynchronously, and the lane's timing model shows that as a check of
+# core_reset against the lane's rx_clk, the only path from core_clk to an rx
+# clock. Bound it like a synchronizer input, as the lane's own constraints do.
+set_max_delay 700 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk*]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk*]
+
 # Configuration and snapshots
 # The ring-side shadows are copied into the core only after the apply toggle
 # has passed a synchronizer, and the ring reads the core's held counters only

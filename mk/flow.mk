@@ -18,15 +18,18 @@ DONT_USE_BASE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_*
 DONT_USE_SYNTH = $(DONT_USE_BASE) SDFH* *_ASAP7_75t_SL
 
 LANE_WORK = $(FLOW_ROOT)/sgr_lane
+LANE_RESULTS = $(LANE_WORK)/results/asap7/sgr_lane/base
+LANE_VIEWS = $(LANE_WORK)/views
 LANE_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/sgr_lane/config.mk WORK_HOME=$(LANE_WORK) \
 	NUM_CORES=$(FLOW_THREADS) SGR_ROOT=$(CURDIR) SGR_LANE_FILES="$(LANE_FILES)"
-LANE_RESULTS = $(LANE_WORK)/results/asap7/sgr_lane/base
 
 TOP_WORK = $(FLOW_ROOT)/sgr_top
+TOP_RESULTS = $(TOP_WORK)/results/asap7/sgr_top/base
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/sgr_top/config.mk WORK_HOME=$(TOP_WORK) \
 	NUM_CORES=$(FLOW_THREADS) SGR_ROOT=$(CURDIR) SGR_TOP_FILES="$(TOP_SYNTH_FILES)" \
 	SGR_LANE_VIEWS=$(LANE_VIEWS)
-TOP_RESULTS = $(TOP_WORK)/results/asap7/sgr_top/base
+
+CHECK_FLOORPLAN = openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 # Lane stages
 lane-synth:
@@ -35,14 +38,13 @@ lane-synth:
 lane-floorplan: lane-synth
 	$(LANE_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" floorplan
 
-lane-place: lane-floorplan
-	$(LANE_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" place
-
 lane-gp: lane-floorplan
 	$(LANE_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" $(LANE_RESULTS)/3_3_place_gp.odb
 
+lane-place: lane-floorplan
+	$(LANE_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" place
+
 # Write the lane views, one openroad session a corner
-LANE_VIEWS = $(LANE_WORK)/views
 LANE_VIEW = $(LANE_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
 	SGR_ODB=$(LANE_RESULTS)/3_place.odb SGR_VIEWS=$(LANE_VIEWS)
 
@@ -52,7 +54,10 @@ lane-abstract: lane-place
 $(LANE_VIEWS)/sgr_lane_slow.lib: $(LANE_RESULTS)/3_place.odb
 	$(LANE_VIEW) RUN_LOG_NAME_STEM=views_slow SGR_CORNER=slow
 
-$(LANE_VIEWS)/sgr_lane_fast.lib: $(LANE_VIEWS)/sgr_lane_slow.lib
+$(LANE_VIEWS)/sgr_lane_typical.lib: $(LANE_VIEWS)/sgr_lane_slow.lib
+	$(LANE_VIEW) RUN_LOG_NAME_STEM=views_typical SGR_CORNER=typical
+
+$(LANE_VIEWS)/sgr_lane_fast.lib: $(LANE_VIEWS)/sgr_lane_typical.lib
 	$(LANE_VIEW) RUN_LOG_NAME_STEM=views_fast SGR_CORNER=fast
 
 # Top stages
@@ -65,40 +70,13 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" place
 
-# Check the placed lane against its floorplan and scan targets
-CHECK_FLOORPLAN = openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+# Run one stage again without the dependency checks, for example
+# make top-do STAGE=place, when only that stage's settings changed
+lane-do:
+	$(LANE_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-$(STAGE)
 
-lane-check: lane-place
-	CHECK_LEVEL=sgr_lane CHECK_DB=$(LANE_RESULTS)/3_place.odb CHECK_CONFIG=flow/sgr_lane/config.mk \
-		CHECK_CHAINS=$(LANE_RESULTS)/scan_chains.txt $(CHECK_FLOORPLAN)
-
-top-check: top-place
-	CHECK_LEVEL=sgr_top CHECK_DB=$(TOP_RESULTS)/3_place.odb CHECK_CONFIG=flow/sgr_top/config.mk \
-		CHECK_CHAINS=$(TOP_RESULTS)/scan_chains.txt $(CHECK_FLOORPLAN)
-
-# The check must fail on a lane that misses its targets
-lane-check-bad:
-	@if CHECK_LEVEL=sgr_lane CHECK_DB=tests/cases/floorplan/bad_lane.def \
-		CHECK_CONFIG=tests/cases/floorplan/bad_lane.mk CHECK_CHAINS=tests/cases/floorplan/bad_lane_chains.txt \
-		$(CHECK_FLOORPLAN); then \
-		echo "check_floorplan passed the bad lane"; exit 1; \
-	else \
-		echo "check_floorplan failed the bad lane, as it must"; \
-	fi
-
-.PHONY: lane-synth lane-floorplan lane-place lane-gp lane-abstract lane-check lane-check-bad top-check
-.PHONY: top-synth top-floorplan top-place ci-flow
-
-# Report placed timing, cells and the SLVT share
-lane-report:
-	$(LANE_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl \
-		RUN_LOG_NAME_STEM=report_place SGR_ODB=$(LANE_RESULTS)/3_place.odb
-
-top-report:
-	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl \
-		RUN_LOG_NAME_STEM=report_place SGR_ODB=$(TOP_RESULTS)/3_place.odb
-
-.PHONY: lane-report top-report
+top-do:
+	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-$(STAGE)
 
 # Start a level again from its floorplan
 lane-clean-floorplan:
@@ -107,7 +85,14 @@ lane-clean-floorplan:
 top-clean-floorplan:
 	$(TOP_ORFS) clean_floorplan clean_place
 
-.PHONY: lane-clean-floorplan top-clean-floorplan
+# Report placed timing at both corners, cells and the SLVT share
+lane-report:
+	$(LANE_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl \
+		RUN_LOG_NAME_STEM=report_place SGR_ODB=$(LANE_RESULTS)/3_place.odb
+
+top-report:
+	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl \
+		RUN_LOG_NAME_STEM=report_place SGR_ODB=$(TOP_RESULTS)/3_place.odb
 
 # Check constraints, placement and supplies of the placed lane in each mode
 lane-ci-checks: lane-place
@@ -125,7 +110,26 @@ lane-ci-checks-bad:
 		echo "ci_checks failed the bad lane, as it must"; \
 	fi
 
-# Hold the placed lane's constraints to its limits
+# Check each placed level against its floorplan and scan targets
+lane-check: lane-place
+	CHECK_LEVEL=sgr_lane CHECK_DB=$(LANE_RESULTS)/3_place.odb CHECK_CONFIG=flow/sgr_lane/config.mk \
+		CHECK_CHAINS=$(LANE_RESULTS)/scan_chains.txt $(CHECK_FLOORPLAN)
+
+top-check: top-place
+	CHECK_LEVEL=sgr_top CHECK_DB=$(TOP_RESULTS)/3_place.odb CHECK_CONFIG=flow/sgr_top/config.mk \
+		CHECK_CHAINS=$(TOP_RESULTS)/scan_chains.txt $(CHECK_FLOORPLAN)
+
+# The floorplan check must fail on a lane that misses its targets
+lane-check-bad:
+	@if CHECK_LEVEL=sgr_lane CHECK_DB=tests/cases/floorplan/bad_lane.def \
+		CHECK_CONFIG=tests/cases/floorplan/bad_lane.mk CHECK_CHAINS=tests/cases/floorplan/bad_lane_chains.txt \
+		$(CHECK_FLOORPLAN); then \
+		echo "check_floorplan passed the bad lane"; exit 1; \
+	else \
+		echo "check_floorplan failed the bad lane, as it must"; \
+	fi
+
+# Hold each level's constraints to its limits before routing
 lane-early: lane-place
 	signoff run signoff/sgr_lane.toml --early $(LANE_RESULTS)/3_place.odb
 
@@ -136,14 +140,6 @@ top-early: top-synth
 ci-flow: lane-place
 	$(MAKE) --no-print-directory lane-ci-checks lane-ci-checks-bad lane-early lane-check lane-check-bad
 
-.PHONY: lane-ci-checks lane-ci-checks-bad lane-early top-early
-
-# Run one stage again without the dependency checks, for example
-# make top-do STAGE=place, when only that stage's settings changed
-lane-do:
-	$(LANE_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-$(STAGE)
-
-top-do:
-	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-$(STAGE)
-
-.PHONY: lane-do top-do
+.PHONY: lane-synth lane-floorplan lane-gp lane-place lane-abstract top-synth top-floorplan top-place
+.PHONY: lane-do top-do lane-clean-floorplan top-clean-floorplan lane-report top-report
+.PHONY: lane-ci-checks lane-ci-checks-bad lane-check top-check lane-check-bad lane-early top-early ci-flow

@@ -2,3 +2,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 lane_place_01,sgr_lane,detailed placement,-1.458,-192.231,not measured,not routed,not routed,1777
 lane_place_02,sgr_lane,detailed placement,0.145,0.000,0.013,not routed,not routed,1766
 lane_place_03,sgr_lane,detailed placement,0.148,0.000,0.013,not routed,not routed,1937
+top_place_01,sgr_top,global placement,-0.646,-78.797,-0.001,not routed,not routed,9773
+top_place_02,sgr_top,detailed placement,-0.001,-0.001,-0.001,not routed,not routed,10037

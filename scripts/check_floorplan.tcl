@@ -282,7 +282,7 @@ if {$record_path eq "" || ![file exists $record_path]} {
         lappend problems "$unchained scan flops in no chain"
     }
     report chains [expr {[llength $problems] == 0}] \
-        "[dict size $chained] flops in [dict size $chains] chains, each in one clock domain and connected[expr {[llength $problems] ? "; [lrange $problems 0 4]" : ""}]"
+        [expr {[llength $problems] ? "[lrange $problems 0 4]" : "[dict size $chained] flops in [dict size $chains] chains, each in one clock domain and connected"}]
 }
 
 # Check the top's macros: lane row, facing SRAM pairs, grid and halos
@@ -401,6 +401,36 @@ if {$level eq "sgr_top"} {
             incr reserved [expr {[$box xMax] - [$box xMin]}]
         }
     }
+    set reserved_boxes {}
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] eq "M7"} {
+            lappend reserved_boxes [list [$box xMin] [$box xMax]]
+        }
+    }
+    set crossing 0
+    set straps 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M7"} {
+                    continue
+                }
+                incr straps
+                foreach stripe $reserved_boxes {
+                    lassign $stripe left right
+                    if {[$wire xMax] > $left && [$wire xMin] < $right} {
+                        incr crossing
+                        break
+                    }
+                }
+            }
+        }
+    }
+    report m7_straps [expr {$straps > 0 && $crossing == 0}] "$straps M7 power straps, $crossing of them inside a reserved stripe"
     set share [expr {$reserved / double([$die xMax] - [$die xMin])}]
     report m7_reservation [expr {abs($share - [dict get $target reserved_share]) <= [dict get $target reserved_tolerance]}] \
         [format "%.1f%% of the M7 width reserved, target %.1f%%" [expr {100 * $share}] [expr {100 * [dict get $target reserved_share]}]]

@@ -20,7 +20,7 @@ sdc = ["constraints/sgr_top.shift.sdc"]
 name = "sgr_lane"
 lef = "build/flow/sgr_lane/views/sgr_lane.lef"
 gds = "build/flow/sgr_lane/results/asap7/sgr_lane/base/6_final.gds"
-lib = { slow = "build/flow/sgr_lane/views/sgr_lane_slow.lib", fast = "build/flow/sgr_lane/views/sgr_lane_fast.lib" }
+lib = { slow = "build/flow/sgr_lane/views/sgr_lane_slow.lib", typical = "build/flow/sgr_lane/views/sgr_lane_typical.lib", fast = "build/flow/sgr_lane/views/sgr_lane_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

@@ -58,7 +58,7 @@ close $file
 
 # Find the register that drives a net, past buffers and inverters
 proc driving_register {net} {
-    for {set depth 0} {$depth < 16} {incr depth} {
+    for {set depth 0} {$depth < 64} {incr depth} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
             return "NULL"
@@ -78,7 +78,7 @@ proc driving_register {net} {
 
 # Find the input port that drives a net, past buffers
 proc driving_port {net} {
-    for {set depth 0} {$depth < 16} {incr depth} {
+    for {set depth 0} {$depth < 64} {incr depth} {
         foreach bterm [$net getBTerms] {
             return [$bterm getName]
         }
@@ -102,7 +102,7 @@ proc gate_held_open {inst} {
         return 0
     }
     set net [[$inst findITerm CLK] getNet]
-    for {set depth 0} {$depth < 32} {incr depth} {
+    for {set depth 0} {$depth < 64} {incr depth} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
             return 0
@@ -121,19 +121,34 @@ proc gate_held_open {inst} {
     return 0
 }
 
-# Find whether an endpoint is captured or launched behind such a gate
+# Find whether an endpoint is captured behind such a gate, or launched only
+# from registers behind such gates
 proc behind_open_gate {name} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $name]
     if {$bterm ne "NULL"} {
-        return [gate_held_open [driving_register [$bterm getNet]]]
+        set endpoint [get_ports $name]
+    } else {
+        set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $name]]]
+        if {$inst eq "NULL"} {
+            return 0
+        }
+        if {[gate_held_open $inst]} {
+            return 1
+        }
+        set endpoint [get_pins $name]
     }
-    set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $name]]]
-    if {$inst eq "NULL"} {
+    set starts [get_fanin -to $endpoint -startpoints_only -flat]
+    if {![llength $starts]} {
         return 0
     }
-    set pin [$inst findITerm [file tail $name]]
-    return [expr {[gate_held_open $inst] || ($pin ne "NULL" && [gate_held_open [driving_register [$pin getNet]]])}]
+    foreach start $starts {
+        set start_inst [$block findInst [string map {[ \\[ ] \\]} [file dirname [get_full_name $start]]]]
+        if {$start_inst eq "NULL" || ![gate_held_open $start_inst]} {
+            return 0
+        }
+    }
+    return 1
 }
 
 # OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in

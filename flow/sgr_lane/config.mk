@@ -19,10 +19,11 @@ export SYNTH_CANONICALIZE_TCL = $(SGR_ROOT)/flow/scripts/synth_sync_list.tcl
 export SYNTH_ARGS ?=
 export ABC_AREA ?= 0
 
-# Corners
+# Corners, with a typical list for the lane's typical view only
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
 # Floorplan
 # The netlist grows by about 16% from synthesis to placement (scan flops are a
