@@ -116,8 +116,8 @@ set_false_path -hold -from $reset_ports
 # Scan data moves only in shift, which has constraints of its own. In
 # functional mode the scan inputs are held at 0 and the scan outputs, which
 # follow the last flop of each chain, are not timed. Chains 0 to 3 are the
-# top's own on core_clk and chain 4 on ring_clk; chains 5 + 3N and 6 + 3N run
-# on lane N's rx_clk and chain 7 + 3N on core_clk.
+# top's own on core_clk, and chain 4 is on ring_clk. Chains 5 + 3N and 6 + 3N
+# run on lane N's rx_clk, and chain 7 + 3N on core_clk.
 set_case_analysis 0 [get_ports scan_in*]
 set_output_delay -clock ring_clk 0 [get_ports {scan_out[4]}]
 foreach chain {0 1 2 3 7 10 13 16} {

@@ -13,7 +13,8 @@ TOP_FILES ?= $(call design_files,designs/sgr_top.json)
 LANE_OWN_FILES = $(filter-out $(abspath rtl/common)/%,$(LANE_FILES))
 TOP_SYNTH_FILES = $(filter-out $(LANE_OWN_FILES),$(TOP_FILES))
 
-# Keep DFFHQx4 out (it has no scan twin); keep SLVT out of synthesis so that only repair brings it in
+# Keep DFFHQx4 out, since it has no scan twin, and keep SLVT out of synthesis
+# so that only timing repair brings it in
 DONT_USE_BASE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_*
 DONT_USE_SYNTH = $(DONT_USE_BASE) SDFH* *_ASAP7_75t_SL
 

@@ -3,4 +3,6 @@ lane_place_01,sgr_lane,detailed placement,-1.458,-192.231,not measured,not route
 lane_place_02,sgr_lane,detailed placement,0.145,0.000,0.013,not routed,not routed,1766
 lane_place_03,sgr_lane,detailed placement,0.148,0.000,0.013,not routed,not routed,1937
 top_place_01,sgr_top,global placement,-0.646,-78.797,-0.001,not routed,not routed,9773
+lane_place_04,sgr_lane,detailed placement,0.154,0.000,0.013,not routed,not routed,1945
 top_place_02,sgr_top,detailed placement,-0.001,-0.001,-0.001,not routed,not routed,10037
+top_place_03,sgr_top,detailed placement,0.004,0.000,-0.001,not routed,not routed,10034

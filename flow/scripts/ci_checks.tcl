@@ -56,26 +56,6 @@ set file [open $setup_log]
 set findings [split [string trim [read $file]] "\n"]
 close $file
 
-# Find the register that drives a net, past buffers and inverters
-proc driving_register {net} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return "NULL"
-        }
-        set inst [$driver getInst]
-        if {[$inst findITerm CLK] ne "NULL"} {
-            return $inst
-        }
-        set input [$inst findITerm A]
-        if {$input eq "NULL"} {
-            return "NULL"
-        }
-        set net [$input getNet]
-    }
-    return "NULL"
-}
-
 # Find the input port that drives a net, past buffers
 proc driving_port {net} {
     for {set depth 0} {$depth < 64} {incr depth} {
@@ -153,7 +133,7 @@ proc behind_open_gate {name} {
 
 # OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in
 # shift it reports the registers behind such gates as unconstrained. Those are
-# counted apart, because sign-off times them; anything else fails.
+# counted apart, because sign-off times them. Anything else fails.
 set gated 0
 set other {}
 foreach line $findings {

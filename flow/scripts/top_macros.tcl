@@ -8,8 +8,8 @@ set core_bottom [expr {[$core yMin] / $micron}]
 set core_right [expr {[$core xMax] / $micron}]
 set core_top [expr {[$core yMax] / $micron}]
 
-# Round down to the placement sites and rows; place_macro then moves each
-# macro by less than a track so that its pins land on the routing tracks
+# Round down to the placement sites and rows. place_macro then moves each
+# macro by less than a track, so that its pins land on the routing tracks.
 proc on_site {x} {
     return [format %.3f [expr {floor($x / 0.054 + 1e-6) * 0.054}]]
 }
