@@ -66,7 +66,8 @@ The chip keeps a third of the M7 tracks over the block.
 ``flow/scripts/top_floorplan.tcl`` models this as north-south M7 routing
 obstructions, 6.4 um wide every 19.2 um. The grid
 (``flow/scripts/top_pdn.tcl``) runs M1 and M2 rails, M5 and M6 straps every
-5.4 um, M7 straps of 1.056 um between the reserved stripes (11% of M7), and an
+5.4 um, M7 straps of 1.056 um between the reserved stripes (about 13% of M7,
+against the 11% budgeted in :doc:`sizing`), and an
 M8 and M9 mesh every 19.2 um with its pins on M9. The lanes join the grid from
 their M6 pins through M7, and the SRAMs through M4 and M5. The vias between M6
 and M7 use a cut pitch of 0.078 um and those between M8 and M9 0.114 um, which

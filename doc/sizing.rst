@@ -159,7 +159,9 @@ The chip keeps a third of the M7 tracks over the block for host buses that
 cross it. These are modelled as M7 routing obstructions in north-south stripes.
 M6 and M8 are both horizontal, so the grid reaches the lanes' M6 pins and the
 SRAM grids only through M7 straps, which take about 11% of the tracks between
-the stripes. The remaining 56% of M7 carries the top's signals.
+the stripes. The remaining 56% of M7 carries the top's signals. The grid as
+built (``flow/scripts/top_pdn.tcl``) reserves 33.2% of M7 and its straps take
+about 13%, which leaves 54% for signals.
 
 IR drop
 -------
