@@ -61,7 +61,7 @@ Open items:
   Gray-bus report and the SLVT share.
 - Coverage in CI.
 - Three reachable mutant survivors without a test (`doc/verification.rst`).
-- CI takes about 31 minutes, against an aim of 20.
+- CI takes about 30 minutes (a clean clone with an empty HOME, commit 5cd0fad), against an aim of 20.
 
 ## Using the repository
 
