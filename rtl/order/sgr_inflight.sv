@@ -533,19 +533,33 @@ module sgr_inflight (
         end
     end
 
-    no_insert_into_held_way: assert property (@(posedge clk) disable iff (reset)
+    // Enable the checks once a reset has been seen
+    // From the random start of a two-state or gate-level simulation the
+    // state means nothing until the first reset. Synthesis drops these flops
+    // with the assertions.
+    logic reset_seen = 1'b0;
+    logic checks_enabled = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            reset_seen <= 1'b1;
+        end
+        checks_enabled <= reset_seen & !reset;
+    end
+
+    no_insert_into_held_way: assert property (@(posedge clk) disable iff (reset || !checks_enabled)
         !(compare && !lookup_close && |(free_select & held_mask)));
-    no_second_waiting_close: assert property (@(posedge clk) disable iff (reset)
+    no_second_waiting_close: assert property (@(posedge clk) disable iff (reset || !checks_enabled)
         !(close_new && close_waiting));
-    no_restore_in_close_compare: assert property (@(posedge clk) disable iff (reset)
+    no_restore_in_close_compare: assert property (@(posedge clk) disable iff (reset || !checks_enabled)
         !(compare && lookup_close && restore_write));
-    no_close_during_close_compare: assert property (@(posedge clk) disable iff (reset)
+    no_close_during_close_compare: assert property (@(posedge clk) disable iff (reset || !checks_enabled)
         !(close_new && compare && lookup_close));
-    no_close_compare_before_fill: assert property (@(posedge clk) disable iff (reset)
+    no_close_compare_before_fill: assert property (@(posedge clk) disable iff (reset || !checks_enabled)
         !(compare && lookup_close && result_valid && result_close));
-    close_count_within_seven: assert property (@(posedge clk) disable iff (reset)
+    close_count_within_seven: assert property (@(posedge clk) disable iff (reset || !checks_enabled)
         !(close_waiting && lookup_delay == 2'd3));
-    no_lookup_write_in_sweep: assert property (@(posedge clk) disable iff (reset)
+    no_lookup_write_in_sweep: assert property (@(posedge clk) disable iff (reset || !checks_enabled)
         !(result_writes && (sweep_active || sweep_start)));
 
 endmodule

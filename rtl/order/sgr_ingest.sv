@@ -480,11 +480,25 @@ module sgr_ingest (
 
     assign ord_tready = ready_q;
 
-    no_queue_overflow: assert property (@(posedge clk) disable iff (reset)
+    // Enable the checks once a reset has been seen
+    // From the random start of a two-state or gate-level simulation the
+    // state means nothing until the first reset. Synthesis drops these flops
+    // with the assertions.
+    logic reset_seen = 1'b0;
+    logic checks_enabled = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            reset_seen <= 1'b1;
+        end
+        checks_enabled <= reset_seen & !reset;
+    end
+
+    no_queue_overflow: assert property (@(posedge clk) disable iff (reset || !checks_enabled)
         !(queue_push && queue_count == 3'(QUEUE_DEPTH) && !queue_pop));
-    no_insert_overflow: assert property (@(posedge clk) disable iff (reset)
+    no_insert_overflow: assert property (@(posedge clk) disable iff (reset || !checks_enabled)
         !(insert_push && insert_count == 2'd2 && !insert_pop));
-    no_insert_over_head: assert property (@(posedge clk) disable iff (reset)
+    no_insert_over_head: assert property (@(posedge clk) disable iff (reset || !checks_enabled)
         !(beat_fourth && insert_count == 2'd2));
 
 endmodule

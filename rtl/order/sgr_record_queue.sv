@@ -300,13 +300,27 @@ module sgr_record_queue (
         end
     end
 
-    no_record_overflow: assert property (@(posedge clk) disable iff (reset)
+    // Enable the checks once a reset has been seen
+    // From the random start of a two-state or gate-level simulation the
+    // state means nothing until the first reset. Synthesis drops these flops
+    // with the assertions.
+    logic reset_seen = 1'b0;
+    logic checks_enabled = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            reset_seen <= 1'b1;
+        end
+        checks_enabled <= reset_seen & !reset;
+    end
+
+    no_record_overflow: assert property (@(posedge clk) disable iff (reset || !checks_enabled)
         !(msg_valid && count == 3'(DEPTH) && !release_entry));
-    no_early_verdict: assert property (@(posedge clk) disable iff (reset)
+    no_early_verdict: assert property (@(posedge clk) disable iff (reset || !checks_enabled)
         !(msg_verdict_valid && count == 3'd0));
-    no_fill_without_entry: assert property (@(posedge clk) disable iff (reset)
+    no_fill_without_entry: assert property (@(posedge clk) disable iff (reset || !checks_enabled)
         !(fill_valid && entry_done[fill_tag]));
-    no_release_before_fill: assert property (@(posedge clk) disable iff (reset)
+    no_release_before_fill: assert property (@(posedge clk) disable iff (reset || !checks_enabled)
         !(release_entry && fill_valid));
 
 endmodule

@@ -276,8 +276,22 @@ module sgr_config (
         held_status <= {deskewed, lock_now} & {5{!core_reset}};
     end
 
+    // Enable the checks once a reset has been seen
+    // From the random start of a two-state or gate-level simulation the
+    // state means nothing until the first reset. Synthesis drops these flops
+    // with the assertions.
+    logic reset_seen = 1'b0;
+    logic checks_enabled = 1'b0;
+
+    always_ff @(posedge core_clk) begin
+        if (core_reset) begin
+            reset_seen <= 1'b1;
+        end
+        checks_enabled <= reset_seen & !core_reset;
+    end
+
     // Check that each toggle loads the working keys or the held copy once
-    apply_once: assert property (@(posedge core_clk) core_reset | !(apply_fire & $past(apply_fire)));
-    snapshot_once: assert property (@(posedge core_clk) core_reset | !(snapshot_fire & $past(snapshot_fire)));
+    apply_once: assert property (@(posedge core_clk) disable iff (!checks_enabled) core_reset | !(apply_fire & $past(apply_fire)));
+    snapshot_once: assert property (@(posedge core_clk) disable iff (!checks_enabled) core_reset | !(snapshot_fire & $past(snapshot_fire)));
 
 endmodule

@@ -240,8 +240,22 @@ module sgr_host_out (
         assign trailer_result[i] = result_q & {5{trailer_read_select[i]}};
     end
 
+    // Enable the checks once a reset has been seen
+    // From the random start of a two-state or gate-level simulation the
+    // state means nothing until the first reset. Synthesis drops these flops
+    // with the assertions.
+    logic reset_seen = 1'b0;
+    logic checks_enabled = 1'b0;
+
+    always_ff @(posedge core_clk) begin
+        if (core_reset) begin
+            reset_seen <= 1'b1;
+        end
+        checks_enabled <= reset_seen & !core_reset;
+    end
+
     // Check that the result queue does not overflow
-    result_queue_bound: assert property (@(posedge core_clk) core_reset | !frame_ends | info_valid | ((result_tail - result_head) != 5'(RESULT_ENTRIES)));
+    result_queue_bound: assert property (@(posedge core_clk) disable iff (!checks_enabled) core_reset | !frame_ends | info_valid | ((result_tail - result_head) != 5'(RESULT_ENTRIES)));
 
     // Queue the records
     logic [RECORD_ENTRIES-1:0][127:0] record_data;

@@ -165,11 +165,25 @@ module sgr_seqcheck #(
         end
     end
 
+    // Enable the checks once a reset has been seen
+    // From the random start of a two-state or gate-level simulation the
+    // state means nothing until the first reset. Synthesis drops these flops
+    // with the assertions.
+    logic reset_seen = 1'b0;
+    logic checks_enabled = 1'b0;
+
+    always_ff @(posedge core_clk) begin
+        if (core_reset) begin
+            reset_seen <= 1'b1;
+        end
+        checks_enabled <= reset_seen & !core_reset;
+    end
+
     // Check that neither queue overflows
     // At most one message frame completes per group, so four messages and
     // eight verdicts are enough at every rate the merge can deliver.
-    message_queue_bound: assert property (@(posedge core_clk) core_reset | !msg_valid | message_pop | (message_count != 3'(MESSAGE_ENTRIES)));
-    verdict_queue_bound: assert property (@(posedge core_clk) core_reset | !verdict_valid | verdict_pop | (verdict_count != 4'(VERDICT_ENTRIES)));
+    message_queue_bound: assert property (@(posedge core_clk) disable iff (!checks_enabled) core_reset | !msg_valid | message_pop | (message_count != 3'(MESSAGE_ENTRIES)));
+    verdict_queue_bound: assert property (@(posedge core_clk) disable iff (!checks_enabled) core_reset | !verdict_valid | verdict_pop | (verdict_count != 4'(VERDICT_ENTRIES)));
 
     // Check one message verdict at a time
     typedef enum logic [1:0] {

@@ -11,3 +11,7 @@ lint_off -rule SYNCASYNCNET -file "*rtl/order/sgr_replay.sv" -match "*request_po
 
 // Kit SRAM model
 lint_off -file "*fakeram_256x128.v"
+
+// Assertion enables start at 0 so that the checks hold off from a random start
+lint_off -rule PROCASSINIT -file "*rtl/order/*.sv" -match "*'reset_seen'*"
+lint_off -rule PROCASSINIT -file "*rtl/order/*.sv" -match "*'checks_enabled'*"

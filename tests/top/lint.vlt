@@ -16,3 +16,7 @@ lint_off -rule SYNCASYNCNET -file "*rtl/top/sgr_seqcheck.sv" -match "*u_seqcheck
 lint_off -rule SYNCASYNCNET -file "*rtl/top/sgr_host_out.sv" -match "*u_host_out.main_enable*"
 lint_off -rule SYNCASYNCNET -file "*rtl/top/sgr_host_out.sv" -match "*u_host_out.skid_enable*"
 lint_off -rule SYNCASYNCNET -file "*rtl/top/sgr_top.sv" -match "*sgr_top.frame_valid*"
+
+// Assertion enables start at 0 so that the checks hold off from a random start
+lint_off -rule PROCASSINIT -file "*rtl/top/*.sv" -match "*'reset_seen'*"
+lint_off -rule PROCASSINIT -file "*rtl/top/*.sv" -match "*'checks_enabled'*"
