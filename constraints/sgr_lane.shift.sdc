@@ -81,8 +81,9 @@ if {![llength $flag_clear]} {
 }
 # The flag is cleared asynchronously while rx_rst_n and core_reset are both
 # asserted, and is read only through a synchronizer. Bound the core_reset side
-# like a synchronizer input. The rx_rst_n side is bounded with its pin below.
-set_max_delay 700 -ignore_clock_latency -from [get_clocks core_clk] -to $flag_clear
+# like a synchronizer input, after the 3.5 ns that shift gives core_reset
+# outside the lane. The rx_rst_n side is bounded with its pin below.
+set_max_delay 4200 -ignore_clock_latency -from [get_clocks core_clk] -to $flag_clear
 set_false_path -hold -from [get_clocks core_clk] -to $flag_clear
 
 # rx_rst_n

@@ -45,14 +45,23 @@ lane-gp: lane-floorplan
 lane-place: lane-floorplan
 	$(LANE_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" place
 
+lane-cts: lane-place
+	$(LANE_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" cts
+
+lane-route: lane-cts
+	$(LANE_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" route
+
+lane-final: lane-route
+	$(LANE_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" finish
+
 # Write the lane views, one openroad session a corner
 LANE_VIEW = $(LANE_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
-	SGR_ODB=$(LANE_RESULTS)/3_place.odb SGR_VIEWS=$(LANE_VIEWS)
+	SGR_ODB=$(LANE_RESULTS)/6_final.odb SGR_SPEF=$(LANE_RESULTS)/6_final.spef SGR_VIEWS=$(LANE_VIEWS)
 
-lane-abstract: lane-place
+lane-abstract: lane-final
 	$(MAKE) --no-print-directory $(LANE_VIEWS)/sgr_lane_fast.lib
 
-$(LANE_VIEWS)/sgr_lane_slow.lib: $(LANE_RESULTS)/3_place.odb
+$(LANE_VIEWS)/sgr_lane_slow.lib: $(LANE_RESULTS)/6_final.odb
 	$(LANE_VIEW) RUN_LOG_NAME_STEM=views_slow SGR_CORNER=slow
 
 $(LANE_VIEWS)/sgr_lane_typical.lib: $(LANE_VIEWS)/sgr_lane_slow.lib
@@ -61,8 +70,21 @@ $(LANE_VIEWS)/sgr_lane_typical.lib: $(LANE_VIEWS)/sgr_lane_slow.lib
 $(LANE_VIEWS)/sgr_lane_fast.lib: $(LANE_VIEWS)/sgr_lane_typical.lib
 	$(LANE_VIEW) RUN_LOG_NAME_STEM=views_fast SGR_CORNER=fast
 
+# Write views of the placed lane, with ideal clocks, for the top's synthesis
+# and early checks in CI, which don't route the lane
+LANE_PLACE_VIEWS = $(LANE_WORK)/place_views
+
+lane-place-views: lane-place
+	for corner in slow typical fast; do \
+		$(LANE_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
+			SGR_ODB=$(LANE_RESULTS)/3_place.odb SGR_SPEF= SGR_VIEWS=$(LANE_PLACE_VIEWS) \
+			RUN_LOG_NAME_STEM=place_views_$$corner SGR_CORNER=$$corner || exit 1; \
+	done
+
 # Top stages
-top-synth: lane-abstract
+TOP_LANE_VIEWS ?= lane-abstract
+
+top-synth: $(TOP_LANE_VIEWS)
 	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_SYNTH)" synth
 
 top-floorplan: top-synth
@@ -70,6 +92,15 @@ top-floorplan: top-synth
 
 top-place: top-floorplan
 	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" place
+
+top-cts: top-place
+	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" cts
+
+top-route: top-cts
+	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" route
+
+top-final: top-route
+	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" finish
 
 # Run one stage again without the dependency checks, for example
 # make top-do STAGE=place, when only that stage's settings changed
@@ -113,16 +144,16 @@ lane-ci-checks-bad:
 
 # Check each placed level against its floorplan and scan targets
 lane-check: lane-place
-	CHECK_LEVEL=sgr_lane CHECK_DB=$(LANE_RESULTS)/3_place.odb CHECK_CONFIG=flow/sgr_lane/config.mk \
+	CHECK_LEVEL=sgr_lane CHECK_STAGE=placed CHECK_DB=$(LANE_RESULTS)/3_place.odb CHECK_CONFIG=flow/sgr_lane/config.mk \
 		CHECK_CHAINS=$(LANE_RESULTS)/scan_chains.txt $(CHECK_FLOORPLAN)
 
 top-check: top-place
-	CHECK_LEVEL=sgr_top CHECK_DB=$(TOP_RESULTS)/3_place.odb CHECK_CONFIG=flow/sgr_top/config.mk \
-		CHECK_CHAINS=$(TOP_RESULTS)/scan_chains.txt $(CHECK_FLOORPLAN)
+	CHECK_LEVEL=sgr_top CHECK_STAGE=placed CHECK_DB=$(TOP_RESULTS)/3_place.odb CHECK_CONFIG=flow/sgr_top/config.mk \
+		CHECK_CHAINS=$(TOP_RESULTS)/scan_chains.txt CHECK_LANE_DB=$(LANE_RESULTS)/3_place.odb $(CHECK_FLOORPLAN)
 
 # The floorplan check must fail on a lane that misses its targets
 lane-check-bad:
-	@if CHECK_LEVEL=sgr_lane CHECK_DB=tests/cases/floorplan/bad_lane.def \
+	@if CHECK_LEVEL=sgr_lane CHECK_STAGE=placed CHECK_DB=tests/cases/floorplan/bad_lane.def \
 		CHECK_CONFIG=tests/cases/floorplan/bad_lane.mk CHECK_CHAINS=tests/cases/floorplan/bad_lane_chains.txt \
 		$(CHECK_FLOORPLAN); then \
 		echo "check_floorplan passed the bad lane"; exit 1; \
@@ -130,17 +161,71 @@ lane-check-bad:
 		echo "check_floorplan failed the bad lane, as it must"; \
 	fi
 
+# Check each routed level against the same targets, its wires' layers, the
+# SLVT share and, at the top, the M7 reservation. These read the databases
+# as they stand and start no stage of the flow.
+LANE_LAYOUT_DB ?= $(LANE_RESULTS)/6_final.odb
+TOP_LAYOUT_DB ?= $(TOP_RESULTS)/6_final.odb
+
+lane-layout-check:
+	CHECK_LEVEL=sgr_lane CHECK_STAGE=routed CHECK_DB=$(LANE_LAYOUT_DB) CHECK_CONFIG=flow/sgr_lane/config.mk \
+		CHECK_CHAINS=$(LANE_RESULTS)/scan_chains.txt $(CHECK_FLOORPLAN)
+
+top-layout-check:
+	CHECK_LEVEL=sgr_top CHECK_STAGE=routed CHECK_DB=$(TOP_LAYOUT_DB) CHECK_CONFIG=flow/sgr_top/config.mk \
+		CHECK_CHAINS=$(TOP_RESULTS)/scan_chains.txt CHECK_LANE_DB=$(LANE_LAYOUT_DB) $(CHECK_FLOORPLAN)
+
+# The layout check must fail each bad routed case on every item that the case
+# breaks, and a database without wires when it is checked as routed
+LAYOUT_CASES = tests/cases/floorplan
+LAYOUT_CHECK_DIR = $(BUILD)/layout_check
+BAD_LANE_ITEMS = utilization outline slvt_share supply_layers wires signal_layers
+BAD_TOP_ITEMS = slvt_share pin_sides lane_row lane_channels lane_database slvt_share_design supply_layers \
+	wires signal_layers m7_reserved_tracks m7_free_tracks
+UNROUTED_ITEMS = wires signal_layers
+expect_failures = $(CHECK_FLOORPLAN) > $(LAYOUT_CHECK_DIR)/$(1).log 2>&1; status=$$?; \
+	tail -n 1 $(LAYOUT_CHECK_DIR)/$(1).log; \
+	if [ $$status -eq 0 ]; then echo "check_floorplan passed $(1)"; exit 1; fi; \
+	for item in $(2); do \
+		grep -q "^FAIL $$item:" $(LAYOUT_CHECK_DIR)/$(1).log || { echo "check_floorplan did not fail $$item on $(1)"; exit 1; }; \
+	done; \
+	echo "check_floorplan failed $(1) on $(2), as it must"
+
+layout-check-bad:
+	@mkdir -p $(LAYOUT_CHECK_DIR)/cases
+	@tclsh $(LAYOUT_CASES)/bad_layout.tcl $(LAYOUT_CHECK_DIR)/cases
+	@for file in bad_lane_routed.def bad_top_routed.def bad_top_lane.lef; do \
+		cmp $(LAYOUT_CHECK_DIR)/cases/$$file $(LAYOUT_CASES)/$$file || { echo "$$file differs from its generator's output"; exit 1; }; \
+	done
+	@CHECK_LEVEL=sgr_lane CHECK_STAGE=routed CHECK_DB=$(LAYOUT_CASES)/bad_lane_routed.def \
+		CHECK_CONFIG=$(LAYOUT_CASES)/bad_lane.mk CHECK_CHAINS=$(LAYOUT_CASES)/bad_lane_chains.txt \
+		$(call expect_failures,bad_lane_routed,$(BAD_LANE_ITEMS))
+	@CHECK_LEVEL=sgr_top CHECK_STAGE=routed CHECK_DB=$(LAYOUT_CASES)/bad_top_routed.def \
+		CHECK_CONFIG=$(LAYOUT_CASES)/bad_top.mk CHECK_LANE_DB=$(LAYOUT_CASES)/bad_lane_routed.def \
+		CHECK_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(LAYOUT_CASES)/bad_top_lane.lef" \
+		$(call expect_failures,bad_top_routed,$(BAD_TOP_ITEMS))
+	@CHECK_LEVEL=sgr_lane CHECK_STAGE=routed CHECK_DB=$(LAYOUT_CASES)/bad_lane.def \
+		CHECK_CONFIG=$(LAYOUT_CASES)/bad_lane.mk CHECK_CHAINS=$(LAYOUT_CASES)/bad_lane_chains.txt \
+		$(call expect_failures,bad_lane_unrouted,$(UNROUTED_ITEMS))
+
 # Hold each level's constraints to its limits before routing
 lane-early: lane-place
 	signoff run signoff/sgr_lane.toml --early $(LANE_RESULTS)/3_place.odb
 
 top-early: top-synth
-	signoff run signoff/sgr_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
+	signoff run signoff/sgr_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -D lane_views=$(LANE_VIEWS)
+
+# The top's synthesis and early check in CI, on the placed lane's views and in
+# a work area of its own
+ci-top-early:
+	$(MAKE) --no-print-directory top-early TOP_LANE_VIEWS=lane-place-views \
+		LANE_VIEWS=$(LANE_PLACE_VIEWS) TOP_WORK=$(FLOW_ROOT)/ci_top
 
 # The lane through placement, with every check that CI runs on it
 ci-flow: lane-place
-	$(MAKE) --no-print-directory lane-ci-checks lane-ci-checks-bad lane-early lane-check lane-check-bad
+	$(MAKE) --no-print-directory lane-ci-checks lane-ci-checks-bad lane-early lane-check lane-check-bad layout-check-bad
 
-.PHONY: lane-synth lane-floorplan lane-gp lane-place lane-abstract top-synth top-floorplan top-place
+.PHONY: lane-synth lane-floorplan lane-gp lane-place lane-cts lane-route lane-final lane-abstract lane-place-views ci-top-early top-synth top-floorplan top-place top-cts top-route top-final
 .PHONY: lane-do top-do lane-clean-floorplan top-clean-floorplan lane-report top-report
-.PHONY: lane-ci-checks lane-ci-checks-bad lane-check top-check lane-check-bad lane-early top-early ci-flow
+.PHONY: lane-ci-checks lane-ci-checks-bad lane-check top-check lane-check-bad lane-layout-check top-layout-check layout-check-bad
+.PHONY: lane-early top-early ci-flow

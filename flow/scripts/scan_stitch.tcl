@@ -147,3 +147,59 @@ foreach index [lsort -integer [dict keys $chains]] {
     puts "Scan chain $index on $clock: [llength $cells] flops"
 }
 close $record
+
+# Put a buffer between a scan port and the logic behind it, where it has none
+proc buffer_port {bterm} {
+    set block [ord::get_db_block]
+    set net [$bterm getNet]
+    set name [string map {[ _ ] {}} [$bterm getName]]
+    if {[$bterm getIoType] eq "INPUT"} {
+        set loads [$net getITerms]
+        if {[llength $loads] == 1} {
+            set load_master [[[lindex $loads 0] getInst] getMaster]
+            if {[string match BUF* [$load_master getName]]} {
+                return 0
+            }
+        }
+    } else {
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] ${name}_buffer]
+    set inner [odb::dbNet_create $block ${name}_buffered]
+    if {[$bterm getIoType] eq "INPUT"} {
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    } else {
+        $bterm disconnect
+        $bterm connect $inner
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    }
+
+    # Place it inside the core next to the pin, for the legalizer to finish
+    set core [$block getCoreArea]
+    set pin [$bterm getBBox]
+    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return 1
+}
+
+# Buffer the scan ports
+# The flow buffers ports before the chains exist, while the scan ports are
+# unused, so they get their buffers here.
+set buffered 0
+foreach bterm [$block getBTerms] {
+    if {[string match scan_in* [$bterm getName]] || [string match scan_out* [$bterm getName]]} {
+        incr buffered [buffer_port $bterm]
+    }
+}
+puts "Scan port buffers added: $buffered"

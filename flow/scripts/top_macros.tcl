@@ -61,13 +61,14 @@ proc place_pair {west east x y channel width} {
     place_macro -macro_name $east -location [list [on_site [expr {$x + $width + $channel}]] [on_row $y]] -orientation R0
 }
 
-# Stack two rows of SRAMs between the lane row and the host band at the north
+# Stack two rows of SRAMs on the lanes, with plain channels between the rows,
+# and keep the rest of the core's height for the host band at the north
 set row_gap 10.8
 set host_band 16.2
-set upper [expr {$core_top - $host_band - $sram_height}]
-set lower [expr {$upper - $row_gap - $sram_height}]
-if {$lower < $lane_top + $row_gap} {
-    utl::error FLW 911 "The SRAM rows do not fit above the lanes"
+set lower [expr {$lane_top + $row_gap}]
+set upper [expr {$lower + $sram_height + $row_gap}]
+if {$upper + $sram_height + $host_band > $core_top} {
+    utl::error FLW 911 "The SRAM rows and the host band do not fit above the lanes"
 }
 
 # Place the replay banks as four facing pairs in the east half

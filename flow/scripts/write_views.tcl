@@ -8,13 +8,24 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $::env(SGR_ODB)
 
-# Read the constraints without input drivers
+# Read the constraints without input drivers, and the parasitics
+# A routed lane gives its extracted parasitics and its built tree. A placed
+# lane, which only the top's synthesis and early checks read, gives estimates
+# and ideal clocks.
 set ::sgr_views 1
-read_sdc $::env(SGR_SDC)
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+if {$::env(SGR_SPEF) ne ""} {
+    set ::clock_tree_built 1
+    read_sdc $::env(SGR_SDC)
+    read_spef $::env(SGR_SPEF)
+} else {
+    read_sdc $::env(SGR_SDC)
+    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    estimate_parasitics -placement
+}
 
 # Write the timing model and, once, the abstract
+# The model's clock ports carry the lane's own tree as clock tree path arcs,
+# which the top's tree builder takes as each lane's insertion delay.
 file mkdir $::env(SGR_VIEWS)
 write_timing_model -library_name sgr_lane_$corner -cell_name sgr_lane $::env(SGR_VIEWS)/sgr_lane_$corner.lib
 if {$corner eq "slow"} {

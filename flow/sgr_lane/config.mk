@@ -10,7 +10,7 @@ export SKIP_REPORT_METRICS = 1
 # Synthesis
 export VERILOG_FILES = $(SGR_LANE_FILES)
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE = $(SGR_ROOT)/constraints/sgr_lane.func.sdc
+export SDC_FILE = $(SGR_ROOT)/constraints/sgr_lane.flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 889
 export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT
@@ -28,10 +28,10 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 # Floorplan
 # The netlist grows by about 16% from synthesis to placement (scan flops are a
 # quarter larger than plain ones, then the port, scan_en and repair buffers),
-# and the clock tree and hold repair add about 2 points more. A core sized
-# for 48% of the synthesized area is 56% full at placement and near 58% once
-# the tree is built.
-export CORE_UTILIZATION ?= 48
+# and the clock tree and hold repair of the scan links add about 8 points more
+# (run lane_route_01: 56.4% placed, 64.5% routed in a core sized for 48%). A
+# core sized for 42% of the synthesized area ends near 58% once routed.
+export CORE_UTILIZATION ?= 42
 export CORE_ASPECT_RATIO = 1.7
 export CORE_MARGIN = 1.08
 export MIN_ROUTING_LAYER = M2
@@ -49,7 +49,11 @@ export SCAN_EDGE = north
 export PRE_IO_PLACEMENT_TCL = $(SGR_ROOT)/flow/scripts/lane_pins.tcl
 
 # Clock tree
+export PRE_CTS_TCL = $(SGR_ROOT)/flow/scripts/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SGR_ROOT)/flow/scripts/post_cts.tcl
 export SGR_SDC = $(SDC_FILE)
+# Sign-off's extraction read scan link hold 5 ps worse than the flow's with a
+# 10 ps margin (lane_route_01), and flat timing reads hold inside a block a
+# few ps worse than the block alone
 export HOLD_SLACK_MARGIN = 0.02

@@ -10,7 +10,7 @@ export SKIP_REPORT_METRICS = 1
 # Synthesis
 export VERILOG_FILES = $(SGR_TOP_FILES)
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE = $(SGR_ROOT)/constraints/sgr_top.func.sdc
+export SDC_FILE = $(SGR_ROOT)/constraints/sgr_top.flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 889
 export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT
@@ -34,8 +34,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(SGR_LANE_VIEWS)/sgr_l
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(SGR_LANE_VIEWS)/sgr_lane_fast.lib
 
 # Floorplan
-export DIE_AREA = 0 0 270 290
-export CORE_AREA = 1.08 1.08 268.92 288.9
+export DIE_AREA = 0 0 270 296
+export CORE_AREA = 1.08 1.08 268.92 294.84
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MACRO_PLACEMENT_TCL = $(SGR_ROOT)/flow/scripts/top_macros.tcl
@@ -59,7 +59,13 @@ export SCAN_CHAINS = core_clk core_clk core_clk core_clk ring_clk
 export SCAN_EDGE = west
 
 # Clock tree
+export PRE_CTS_TCL = $(SGR_ROOT)/flow/scripts/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SGR_ROOT)/flow/scripts/post_cts.tcl
 export SGR_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 0.02
+# Flat timing reads hold inside a block a few ps worse than the block alone
+export HOLD_SLACK_MARGIN = 0.01
+# Repair the worst fifth of the failing endpoints after the tree. Repair over
+# every endpoint ran more than 550 passes with the worst slack stuck near
+# -28 ps (runs/top_cts_01.rst).
+export TNS_END_PERCENT = 20
