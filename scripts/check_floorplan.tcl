@@ -1,6 +1,6 @@
-# Floorplan and scan check
+# Floorplan, scan and layout check
 
-# Floorplan targets of each level
+# Targets of each level
 set targets {
     sgr_lane {
         utilization 58.0
@@ -8,14 +8,20 @@ set targets {
         aspect 1.7
         aspect_tolerance 0.05
         chains {rx_clk rx_clk core_clk}
+        slvt_share 32.0
         max_layer M6
         supply_pin_layer M6
+        supply_top_layer M6
+        supply_only_layers {}
         grid_layers {M1 M2 M5 M6}
     }
     sgr_top {
         chains {core_clk core_clk core_clk core_clk ring_clk}
+        slvt_share 32.0
         max_layer M7
         supply_pin_layer M9
+        supply_top_layer M9
+        supply_only_layers {M8 M9}
         grid_layers {M1 M2 M5 M6 M7 M8 M9}
         lane_channel 12.0
         reserved_share 0.333
@@ -24,8 +30,10 @@ set targets {
 }
 
 set failures 0
+set items 0
 proc report {item passed detail} {
-    global failures
+    global failures items
+    incr items
     if {$passed} {
         puts "PASS $item: $detail"
     } else {
@@ -79,7 +87,7 @@ proc source_port {net} {
     return ""
 }
 
-# Find the instance output that drives a net, past buffers
+# Find the instance output that drives a net, past buffers and hold buffers
 proc source_cell {net} {
     for {set depth 0} {$depth < 64} {incr depth} {
         if {$net eq "NULL"} {
@@ -90,7 +98,7 @@ proc source_cell {net} {
             return ""
         }
         set inst [$driver getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} {
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
             return [$inst getName]
         }
         set net [[$inst findITerm A] getNet]
@@ -98,22 +106,113 @@ proc source_cell {net} {
     return ""
 }
 
+# Sort a master into logic cell, tap, fill or macro
+# ASAP7 gives its decaps the fill class (CORE SPACER), so decap counts as fill.
+proc cell_kind {master} {
+    set name [$master getName]
+    if {![$master isCore]} {
+        return macro
+    }
+    if {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* $name]} {
+        return tap
+    }
+    if {[$master getType] eq "CORE_SPACER" || [string match FILLER* $name] || [string match DECAP* $name]} {
+        return fill
+    }
+    return cell
+}
+
+# Count the cells of a block by kind and threshold voltage, and the area that
+# utilization counts (cells, taps and macros, without fill and decap)
+proc count_cells {block} {
+    set micron [$block getDbUnitsPerMicron]
+    set counts [dict create cell 0 tap 0 fill 0 macro 0 LVT 0 SLVT 0 RVT 0 unknown 0 area 0.0]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set kind [cell_kind $master]
+        dict incr counts $kind
+        if {$kind ne "fill"} {
+            dict set counts area [expr {[dict get $counts area] + [$master getWidth] * [$master getHeight] / double($micron * $micron)}]
+        }
+        if {$kind ne "cell"} {
+            continue
+        }
+        switch -regexp -- [$master getName] {
+            {_ASAP7_75t_SL$} { dict incr counts SLVT }
+            {_ASAP7_75t_L$} { dict incr counts LVT }
+            {_ASAP7_75t_R$} { dict incr counts RVT }
+            default { dict incr counts unknown }
+        }
+    }
+    return $counts
+}
+
+# Read the technology and standard cells, then any further LEF, into a database
+proc read_kit_lefs {db} {
+    set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
+    set lefs [list $lef_dir/asap7_tech_1x_201209.lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+    if {[info exists ::env(CHECK_LEFS)]} {
+        lappend lefs {*}$::env(CHECK_LEFS)
+    }
+    foreach lef $lefs {
+        odb::read_lef $db $lef
+    }
+}
+
+# Open a level's database, ODB or DEF, in a database of its own
+proc open_block {path} {
+    set db [odb::dbDatabase_create]
+    if {[file extension $path] eq ".def"} {
+        read_kit_lefs $db
+        odb::read_def [$db getTech] $path
+    } else {
+        odb::read_db $db $path
+    }
+    return [[$db getChip] getBlock]
+}
+
+# Give the M7 boxes of a via placed at x y
+# Only the via's own M7 box counts, because its M6 enclosure reaches further
+# sideways and would mark a free neighbouring track as used.
+set via_boxes {}
+proc via_m7_boxes {via x y m7} {
+    global via_boxes
+    set name [$via getName]
+    if {![dict exists $via_boxes $name]} {
+        set boxes {}
+        foreach box [$via getBoxes] {
+            if {[$box getTechLayer] eq $m7} {
+                lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        dict set via_boxes $name $boxes
+    }
+    return [lmap box [dict get $via_boxes $name] {
+        lassign $box left bottom right top
+        list [expr {$left + $x}] [expr {$bottom + $y}] [expr {$right + $x}] [expr {$top + $y}]
+    }]
+}
+
 # Load the design
-set level $::env(CHECK_LEVEL)
+set level [expr {[info exists ::env(CHECK_LEVEL)] ? $::env(CHECK_LEVEL) : ""}]
 if {![dict exists $targets $level]} {
-    puts "FAIL level: no targets for $level"
+    puts "FAIL level: no targets for '$level'"
     exit 1
 }
 set target [dict get $targets $level]
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : ""}]
+if {$stage ni {placed routed}} {
+    puts "FAIL stage: CHECK_STAGE is '$stage', not placed or routed"
+    exit 1
+}
 set database $::env(CHECK_DB)
-puts "Checking $level in $database"
+puts "Checking the $stage $level in $database"
 if {![file exists $database]} {
     puts "FAIL database: $database does not exist"
     exit 1
 }
 if {[file extension $database] eq ".def"} {
-    read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
-    read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef
+    read_kit_lefs [ord::get_db]
     read_def $database
 } else {
     read_db $database
@@ -125,28 +224,38 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set core_width [expr {([$core xMax] - [$core xMin]) / double($micron)}]
 set core_height [expr {([$core yMax] - [$core yMin]) / double($micron)}]
+set die_width [expr {([$die xMax] - [$die xMin]) / double($micron)}]
+set die_height [expr {([$die yMax] - [$die yMin]) / double($micron)}]
+set counts [count_cells $block]
 
 # Check utilization over the core
 if {[dict exists $target utilization]} {
-    set area 0.0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($micron * $micron)}]
-    }
-    set utilization [expr {100.0 * $area / ($core_width * $core_height)}]
+    set utilization [expr {100.0 * [dict get $counts area] / ($core_width * $core_height)}]
     set goal [dict get $target utilization]
     set tolerance [dict get $target utilization_tolerance]
     report utilization [expr {abs($utilization - $goal) <= $tolerance}] \
-        [format "%.1f%% of a %.1f x %.1f um core, target %.0f%% +/- %.0f points" $utilization $core_width $core_height $goal $tolerance]
+        [format "%.1f%% of a %.1f x %.1f um core (%d cells and %d taps, %d fill and decap left out), target %.0f%% +/- %.0f points" \
+            $utilization $core_width $core_height [dict get $counts cell] [dict get $counts tap] [dict get $counts fill] $goal $tolerance]
 }
 
-# Check the outline's aspect, height over width
+# Check the outline: a rectangle of the planned aspect, taller than wide
 if {[dict exists $target aspect]} {
-    set aspect [expr {$core_height / $core_width}]
+    set aspect [expr {$die_height / $die_width}]
     set goal [dict get $target aspect]
-    report aspect [expr {abs($aspect - $goal) <= [dict get $target aspect_tolerance]}] \
-        [format "core height over width %.2f, target %.2f" $aspect $goal]
+    set rectangle [[$block getDieAreaPolygon] isRect]
+    report outline [expr {$rectangle && $die_height > $die_width && abs($aspect - $goal) <= [dict get $target aspect_tolerance]}] \
+        [format "die %.2f x %.2f um%s, height over width %.3f (core %.3f), target %.2f +/- %.2f" \
+            $die_width $die_height [expr {$rectangle ? "" : ", not a rectangle"}] $aspect [expr {$core_height / $core_width}] \
+            $goal [dict get $target aspect_tolerance]]
 }
+
+# Check the SLVT share of the level's own cells
+set slvt_limit [dict get $target slvt_share]
+set own_cells [dict get $counts cell]
+set slvt_share [expr {$own_cells ? 100.0 * [dict get $counts SLVT] / $own_cells : 0.0}]
+report slvt_share [expr {$own_cells > 0 && [dict get $counts unknown] == 0 && $slvt_share <= $slvt_limit}] \
+    [format "LVT %d, SLVT %d, RVT %d, unknown %d of %d cells (fill, decap and taps left out), SLVT %.1f%%, limit %.0f%%" \
+        [dict get $counts LVT] [dict get $counts SLVT] [dict get $counts RVT] [dict get $counts unknown] $own_cells $slvt_share $slvt_limit]
 
 # Check that every cell keeps inside the core, clear of the pin margin
 set outside 0
@@ -173,21 +282,31 @@ proc pin_edge {bterm} {
 }
 
 # Check pin sides
+# A port that no rule names has no side, so a new port fails until it is given one.
 proc expected_edge {level name} {
     if {$level eq "sgr_lane"} {
-        return [expr {[string match rx_* $name] ? "south" : "north"}]
+        switch -glob -- $name {
+            rx_* { return south }
+            core_* - lane_* - scan_* { return north }
+            default { return "no side" }
+        }
     }
     switch -glob -- $name {
         host_* { return north }
         ord_* - rsd_* { return east }
         rx_* { return south }
-        default { return west }
+        ring_* - core_clk - core_rst_n - scan_* { return west }
+        default { return "no side" }
     }
 }
+set lanes {}
 set lane_spans {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "sgr_lane" && [regexp {([0-9]+)$} [$inst getName] -> lane]} {
-        dict set lane_spans $lane [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+    if {[[$inst getMaster] getName] eq "sgr_lane"} {
+        lappend lanes $inst
+        if {[regexp {([0-9]+)$} [$inst getName] -> lane]} {
+            dict set lane_spans $lane [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+        }
     }
 }
 set misplaced {}
@@ -197,19 +316,25 @@ foreach bterm [$block getBTerms] {
         continue
     }
     incr pins
+    set name [$bterm getName]
     set edge [pin_edge $bterm]
-    if {$edge ne [expected_edge $level [$bterm getName]]} {
-        lappend misplaced "[$bterm getName] on $edge"
-    } elseif {$level eq "sgr_top" && [regexp {^rx_[a-z_]+?([0-9])} [$bterm getName] -> lane]} {
+    set expected [expected_edge $level $name]
+    if {$edge ne $expected} {
+        lappend misplaced "$name on $edge, expected $expected"
+    } elseif {$level eq "sgr_top" && [regexp {^rx_[a-z_]+?([0-9])} $name -> lane]} {
+        if {![dict exists $lane_spans $lane]} {
+            lappend misplaced "$name has no lane $lane"
+            continue
+        }
         lassign [dict get $lane_spans $lane] left right
         set box [$bterm getBBox]
         if {[$box xMin] < $left || [$box xMax] > $right} {
-            lappend misplaced "[$bterm getName] not below lane $lane"
+            lappend misplaced "$name not below lane $lane"
         }
     }
 }
 report pin_sides [expr {$pins > 0 && [llength $misplaced] == 0}] \
-    "[expr {$pins - [llength $misplaced]}] of $pins pins on their edges[expr {[llength $misplaced] ? ", first misplaced: [lrange $misplaced 0 4]" : ""}]"
+    "[expr {$pins - [llength $misplaced]}] of $pins pins on their edges[expr {[llength $misplaced] ? ", first misplaced: [join [lrange $misplaced 0 4] {; }]" : ""}]"
 
 # Check scan chains: count, clock domain, connection and coverage
 set expected_chains [dict get $target chains]
@@ -220,13 +345,16 @@ if {$record_path eq "" || ![file exists $record_path]} {
     report chains 0 "no chain record at '$record_path'"
 } else {
     set chains {}
+    set unread {}
     set file [open $record_path]
     foreach line [split [read $file] "\n"] {
         if {[regexp {^chain (\d+) (\S+) (\S+) (\S+) (\d+)$} $line -> index clock scan_in scan_out length]} {
             set current $index
             dict set chains $index [dict create clock $clock scan_in $scan_in scan_out $scan_out length $length cells {}]
-        } elseif {[regexp {^cell (.+)$} $line -> name]} {
+        } elseif {[regexp {^cell (.+)$} $line -> name] && [info exists current]} {
             dict with chains $current { lappend cells $name }
+        } elseif {[string trim $line] ne "" && ![string match #* $line]} {
+            lappend unread $line
         }
     }
     close $file
@@ -281,20 +409,55 @@ if {$record_path eq "" || ![file exists $record_path]} {
     if {$unchained} {
         lappend problems "$unchained scan flops in no chain"
     }
+    if {[llength $unread]} {
+        lappend problems "[llength $unread] lines of the chain record not read, first '[lindex $unread 0]'"
+    }
     report chains [expr {[llength $problems] == 0}] \
         [expr {[llength $problems] ? "[lrange $problems 0 4]" : "[dict size $chained] flops in [dict size $chains] chains, each in one clock domain and connected"}]
 }
 
-# Check the top's macros: lane row, facing SRAM pairs, grid and halos
+# Give the gap between two boxes that face each other, and the box between them
+proc facing_gap {a b} {
+    lassign $a a_left a_bottom a_right a_top
+    lassign $b b_left b_bottom b_right b_top
+    set left [expr {max($a_left, $b_left)}]
+    set right [expr {min($a_right, $b_right)}]
+    set bottom [expr {max($a_bottom, $b_bottom)}]
+    set top [expr {min($a_top, $b_top)}]
+    if {$right > $left && $b_bottom >= $a_top} {
+        return [list [expr {$b_bottom - $a_top}] [list $left $a_top $right $b_bottom]]
+    }
+    if {$right > $left && $a_bottom >= $b_top} {
+        return [list [expr {$a_bottom - $b_top}] [list $left $b_top $right $a_bottom]]
+    }
+    if {$top > $bottom && $b_left >= $a_right} {
+        return [list [expr {$b_left - $a_right}] [list $a_right $bottom $b_left $top]]
+    }
+    if {$top > $bottom && $a_left >= $b_right} {
+        return [list [expr {$a_left - $b_right}] [list $b_right $bottom $a_left $top]]
+    }
+    return {}
+}
+
+# Tell whether two boxes overlap
+proc overlaps {a b} {
+    lassign $a a_left a_bottom a_right a_top
+    lassign $b b_left b_bottom b_right b_top
+    return [expr {$a_left < $b_right && $b_left < $a_right && $a_bottom < $b_top && $b_bottom < $a_top}]
+}
+
+# Give the outline of an instance as a list
+proc box_of {inst} {
+    set box [$inst getBBox]
+    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Check the top's macros: lane row, channels, facing SRAM pairs, grid and halos
 if {$level eq "sgr_top"} {
-    set lanes {}
     set srams {}
     set macros {}
     foreach inst [$block getInsts] {
-        set master [[$inst getMaster] getName]
-        if {$master eq "sgr_lane"} {
-            lappend lanes $inst
-        } elseif {$master eq "fakeram_256x128"} {
+        if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
             lappend srams $inst
         }
         if {[[$inst getMaster] isBlock]} {
@@ -302,32 +465,87 @@ if {$level eq "sgr_top"} {
         }
     }
     report outline [expr {[$die xMax] - [$die xMin] <= 270 * $micron && [$die yMax] - [$die yMin] <= 290 * $micron}] \
-        [format "die %.1f x %.1f um, plan 270 x 290 um at most" [expr {([$die xMax] - [$die xMin]) / double($micron)}] [expr {([$die yMax] - [$die yMin]) / double($micron)}]]
+        [format "die %.1f x %.1f um, plan 270 x 290 um at most" $die_width $die_height]
 
-    # Lanes side by side on the south edge, lane 0 at the west
-    set ordered [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $lanes]
-    set names [lmap inst $ordered {$inst getName}]
+    # Check the lane row: four lanes flush with the south core edge, in index
+    # order from west to east, none overlapping
     set problems {}
-    if {$names ne [lsort -dictionary $names] || [llength $lanes] != 4} {
-        lappend problems "lanes from west to east: $names"
+    set by_index {}
+    foreach inst $lanes {
+        if {[regexp {([0-9]+)$} [$inst getName] -> index]} {
+            dict set by_index $index $inst
+        } else {
+            lappend problems "[$inst getName] has no index"
+        }
     }
-    set widest 0.0
-    set previous ""
+    if {[lsort -integer [dict keys $by_index]] ne {0 1 2 3} || [llength $lanes] != 4} {
+        lappend problems "lanes '[lsort -dictionary [lmap inst $lanes {$inst getName}]]', expected indices 0 to 3"
+    }
+    set ordered [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $lanes]
+    set order [lmap inst $ordered {expr {[regexp {([0-9]+)$} [$inst getName] -> index] ? $index : "?"}}]
+    if {$order ne [lsort -integer $order]} {
+        lappend problems "lanes from west to east: $order"
+    }
     foreach inst $ordered {
-        set box [$inst getBBox]
-        if {[$box yMin] - [$core yMin] > 2 * $micron} {
-            lappend problems "[$inst getName] is [expr {([$box yMin] - [$core yMin]) / double($micron)}] um above the core's south edge"
+        set offset [expr {[[$inst getBBox] yMin] - [$core yMin]}]
+        if {$offset != 0} {
+            lappend problems [format "%s is %.3f um off the core's south edge" [$inst getName] [expr {$offset / double($micron)}]]
         }
-        if {$previous ne ""} {
-            set widest [expr {max($widest, ([$box xMin] - [[$previous getBBox] xMax]) / double($micron))}]
-        }
-        set previous $inst
     }
-    if {$widest > [dict get $target lane_channel]} {
-        lappend problems "channel of $widest um"
+    foreach a $lanes {
+        foreach b $lanes {
+            if {[string compare [$a getName] [$b getName]] < 0 && [overlaps [box_of $a] [box_of $b]]} {
+                lappend problems "[$a getName] overlaps [$b getName]"
+            }
+        }
     }
     report lane_row [expr {[llength $problems] == 0}] \
-        [expr {[llength $problems] ? $problems : [format "%d lanes on the south edge, lane 0 west, channels up to %.1f um" [llength $lanes] $widest]}]
+        [expr {[llength $problems] ? [join $problems {; }] : "[llength $lanes] lanes flush with the south core edge, lane 0 to 3 from west to east, none overlapping"}]
+
+    # Check the channels on every side of each lane, to the neighbouring lane or
+    # to any other macro that faces it with nothing between them
+    set channels {}
+    foreach lane $lanes {
+        foreach other $macros {
+            if {$other eq $lane || ([[$other getMaster] getName] eq "sgr_lane" && [string compare [$other getName] [$lane getName]] < 0)} {
+                continue
+            }
+            set facing [facing_gap [box_of $lane] [box_of $other]]
+            if {$facing eq ""} {
+                continue
+            }
+            lassign $facing gap between
+            set blocked 0
+            foreach third $macros {
+                if {$third ne $lane && $third ne $other && [overlaps $between [box_of $third]]} {
+                    set blocked 1
+                    break
+                }
+            }
+            if {!$blocked} {
+                lappend channels [list [expr {$gap / double($micron)}] [$lane getName] [$other getName]]
+            }
+        }
+    }
+    set limit [dict get $target lane_channel]
+    set wide {}
+    set widest {0.0 {} {}}
+    foreach channel [lsort -real -decreasing -index 0 $channels] {
+        lassign $channel width first second
+        if {$width > [lindex $widest 0]} {
+            set widest $channel
+        }
+        if {$width > $limit} {
+            lappend wide [format "%.2f um between %s and %s" $width $first $second]
+        }
+    }
+    if {[llength $channels] == 0} {
+        report lane_channels 0 "no lane faces another macro"
+    } elseif {[llength $wide]} {
+        report lane_channels 0 "[llength $wide] of [llength $channels] lane channels over $limit um: [join [lrange $wide 0 3] {; }]"
+    } else {
+        report lane_channels 1 [format "%d lane channels, widest %.2f um between %s and %s, limit %.0f um" [llength $channels] {*}$widest $limit]
+    }
 
     # SRAMs in facing pairs: pins on the west edge at R0 and the east edge at MY
     set problems {}
@@ -395,17 +613,17 @@ if {$level eq "sgr_top"} {
 
     # M7 reservation: a third of the tracks under north-south obstructions
     set reserved 0
-    foreach obstruction [$block getObstructions] {
-        set box [$obstruction getBBox]
-        if {[[$box getTechLayer] getName] eq "M7" && [$box yMin] <= [$die yMin] && [$box yMax] >= [$die yMax]} {
-            incr reserved [expr {[$box xMax] - [$box xMin]}]
-        }
-    }
     set reserved_boxes {}
+    set stripes {}
     foreach obstruction [$block getObstructions] {
         set box [$obstruction getBBox]
-        if {[[$box getTechLayer] getName] eq "M7"} {
-            lappend reserved_boxes [list [$box xMin] [$box xMax]]
+        if {[[$box getTechLayer] getName] ne "M7"} {
+            continue
+        }
+        lappend reserved_boxes [list [$box xMin] [$box xMax]]
+        if {[$box yMin] <= [$die yMin] && [$box yMax] >= [$die yMax]} {
+            incr reserved [expr {[$box xMax] - [$box xMin]}]
+            lappend stripes [list [$box xMin] [$box xMax]]
         }
     }
     set crossing 0
@@ -434,13 +652,49 @@ if {$level eq "sgr_top"} {
     set share [expr {$reserved / double([$die xMax] - [$die xMin])}]
     report m7_reservation [expr {abs($share - [dict get $target reserved_share]) <= [dict get $target reserved_tolerance]}] \
         [format "%.1f%% of the M7 width reserved, target %.1f%%" [expr {100 * $share}] [expr {100 * [dict get $target reserved_share]}]]
+
+    # Check that the lane database is the one that the top places
+    set lane_database [expr {[info exists ::env(CHECK_LANE_DB)] ? $::env(CHECK_LANE_DB) : ""}]
+    if {$lane_database eq "" || ![file exists $lane_database]} {
+        report lane_database 0 "no lane database at '$lane_database'"
+        report slvt_share_design 0 "the lane's cells are not read"
+    } else {
+        puts "Reading the lane's cells from $lane_database"
+        set lane_block [open_block $lane_database]
+        set lane_micron [$lane_block getDbUnitsPerMicron]
+        set lane_die [$lane_block getDieArea]
+        set lane_size [format "%.3f x %.3f um with %d pins" [expr {([$lane_die xMax] - [$lane_die xMin]) / double($lane_micron)}] \
+            [expr {([$lane_die yMax] - [$lane_die yMin]) / double($lane_micron)}] [llength [$lane_block getBTerms]]]
+        set placed_size "no lane"
+        if {[llength $lanes]} {
+            set master [[lindex $lanes 0] getMaster]
+            set placed_size [format "%.3f x %.3f um with %d pins" [expr {[$master getWidth] / double($micron)}] \
+                [expr {[$master getHeight] / double($micron)}] [llength [$master getMTerms]]]
+        }
+        report lane_database [expr {$lane_size eq $placed_size}] "lane database $lane_size, the top's sgr_lane $placed_size"
+
+        # Check the SLVT share of the whole design, counting each lane instance
+        set lane_counts [count_cells $lane_block]
+        set copies [llength $lanes]
+        set design_cells [expr {$own_cells + $copies * [dict get $lane_counts cell]}]
+        set design {}
+        foreach vt {LVT SLVT RVT unknown} {
+            dict set design $vt [expr {[dict get $counts $vt] + $copies * [dict get $lane_counts $vt]}]
+        }
+        set design_share [expr {$design_cells ? 100.0 * [dict get $design SLVT] / $design_cells : 0.0}]
+        report slvt_share_design [expr {$copies > 0 && $design_cells > 0 && [dict get $design unknown] == 0 && $design_share <= $slvt_limit}] \
+            [format "top %d + %d x lane %d = %d cells, LVT %d, SLVT %d, RVT %d, unknown %d, SLVT %.1f%%, limit %.0f%%" \
+                $own_cells $copies [dict get $lane_counts cell] $design_cells [dict get $design LVT] [dict get $design SLVT] \
+                [dict get $design RVT] [dict get $design unknown] $design_share $slvt_limit]
+    }
 }
 
 # Check routing layers in the settings and on the pins and grid
+set tech [ord::get_db_tech]
 set max_layer [dict get $target max_layer]
 report routing_layers [expr {[dict exists $settings MAX_ROUTING_LAYER] && [dict get $settings MAX_ROUTING_LAYER] eq $max_layer}] \
     "MAX_ROUTING_LAYER is '[expr {[dict exists $settings MAX_ROUTING_LAYER] ? [dict get $settings MAX_ROUTING_LAYER] : ""}]', target $max_layer"
-set max_level [[[ord::get_db_tech] findLayer $max_layer] getRoutingLevel]
+set max_level [[$tech findLayer $max_layer] getRoutingLevel]
 set high {}
 set supply_layers {}
 foreach bterm [$block getBTerms] {
@@ -460,13 +714,18 @@ set supply_target [dict get $target supply_pin_layer]
 report supply_pins [expr {$supply_layers eq [list $supply_target]}] "supply pins on '$supply_layers', target $supply_target"
 report signal_pins [expr {[llength $high] == 0}] "[llength $high] signal pins above $max_layer"
 set grid_layers {}
+set supply_wire_layers {}
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} {
         continue
     }
     foreach swire [$net getSWires] {
         foreach wire [$swire getWires] {
-            if {![$wire isVia] && [$wire getWireShapeType] in {STRIPE FOLLOWPIN RING}} {
+            if {[$wire isVia]} {
+                continue
+            }
+            dict set supply_wire_layers [[$wire getTechLayer] getRoutingLevel] [[$wire getTechLayer] getName]
+            if {[$wire getWireShapeType] in {STRIPE FOLLOWPIN RING}} {
                 lappend grid_layers [[$wire getTechLayer] getName]
             }
         }
@@ -475,9 +734,230 @@ foreach net [$block getNets] {
 set grid_layers [lsort -unique $grid_layers]
 report grid_layers [expr {$grid_layers eq [lsort [dict get $target grid_layers]]}] "grid on '$grid_layers', target '[lsort [dict get $target grid_layers]]'"
 
+# Check supply wires: none above the level's supply layer, and present on
+# each layer that carries supply only
+set supply_names [lmap level_number [lsort -integer [dict keys $supply_wire_layers]] {dict get $supply_wire_layers $level_number}]
+set supply_top [dict get $target supply_top_layer]
+set supply_top_level [[$tech findLayer $supply_top] getRoutingLevel]
+set problems {}
+foreach {level_number name} $supply_wire_layers {
+    if {$level_number > $supply_top_level} {
+        lappend problems "supply wire on $name"
+    }
+}
+foreach name [dict get $target supply_only_layers] {
+    if {$name ni $supply_names} {
+        lappend problems "no supply wire on $name"
+    }
+}
+report supply_layers [expr {[llength $supply_names] > 0 && [llength $problems] == 0}] \
+    "supply wires on '$supply_names', highest allowed $supply_top[expr {[llength [dict get $target supply_only_layers]] ? ", supply only on '[dict get $target supply_only_layers]'" : ""}][expr {[llength $problems] ? ": [join $problems {; }]" : ""}]"
+
+# Check the routed wires
+if {$stage eq "placed"} {
+    puts "Routed wires not checked: the database is placed"
+} else {
+    puts "Reading the routed wires of [llength [$block getNets]] nets"
+    set m7 [$tech findLayer M7]
+
+    # Read every signal and clock shape: its layer, and its extent on M7
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set iterator [odb::dbWirePathItr]
+    set m7_shapes {}
+    set signal_layers {}
+    set above 0
+    set above_nets {}
+    set shapes 0
+    set nets 0
+    set unrouted {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set net_shapes 0
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            $iterator begin $wire
+            while {[$iterator getNextPath $path]} {
+                while {[$iterator getNextShape $path_shape]} {
+                    set shape [$path_shape cget -shape]
+                    incr net_shapes
+                    if {[$shape isVia]} {
+                        set via [$shape getTechVia]
+                        if {$via eq "NULL"} {
+                            set via [$shape getVia]
+                        }
+                        set layer [$via getTopLayer]
+                        set bottom_layer [$via getBottomLayer]
+                        dict set signal_layers [$bottom_layer getRoutingLevel] [$bottom_layer getName]
+                        if {$layer eq $m7 || $bottom_layer eq $m7} {
+                            lassign [$shape getViaXY] x y
+                            lappend m7_shapes {*}[via_m7_boxes $via $x $y $m7]
+                        }
+                    } else {
+                        set layer [$shape getTechLayer]
+                        if {$layer eq $m7} {
+                            lappend m7_shapes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                        }
+                    }
+                    set routing_level [$layer getRoutingLevel]
+                    dict set signal_layers $routing_level [$layer getName]
+                    if {$routing_level > $max_level} {
+                        incr above
+                        dict set above_nets [$net getName] 1
+                    }
+                }
+            }
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                incr net_shapes
+                if {[$box isVia]} {
+                    set via [$box getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$box getBlockVia]
+                    }
+                    set layer [$via getTopLayer]
+                } else {
+                    set layer [$box getTechLayer]
+                }
+                if {$layer eq $m7 || ([$box isVia] && [$via getBottomLayer] eq $m7)} {
+                    lappend m7_shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+                dict set signal_layers [$layer getRoutingLevel] [$layer getName]
+                if {[$layer getRoutingLevel] > $max_level} {
+                    incr above
+                    dict set above_nets [$net getName] 1
+                }
+            }
+        }
+        incr shapes $net_shapes
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+            incr nets
+            if {$net_shapes == 0} {
+                lappend unrouted [$net getName]
+            }
+        }
+    }
+
+    # Check that the database carries wires on every net with two or more pins
+    report wires [expr {$shapes > 0 && [llength $unrouted] == 0}] \
+        "[expr {$nets - [llength $unrouted]}] of $nets signal and clock nets with two or more pins routed, $shapes shapes[expr {[llength $unrouted] ? ", first unrouted: [lrange $unrouted 0 4]" : ""}]"
+
+    # Check that no signal or clock wire runs above the level's top layer
+    set layer_names [lmap level_number [lsort -integer [dict keys $signal_layers]] {dict get $signal_layers $level_number}]
+    report signal_layers [expr {$shapes > 0 && $above == 0}] \
+        "signal and clock wires on '$layer_names', $above shapes above $max_layer[expr {$above ? " on [dict size $above_nets] nets, first [lrange [dict keys $above_nets] 0 4]" : ""}]"
+
+    # Check the M7 reservation as routed
+    if {$level eq "sgr_top"} {
+        # Add the supply straps, the pins and any macro geometry on M7
+        foreach net [$block getNets] {
+            if {[$net getSigType] ni {POWER GROUND}} {
+                continue
+            }
+            foreach swire [$net getSWires] {
+                foreach box [$swire getWires] {
+                    if {![$box isVia] && [$box getTechLayer] eq $m7} {
+                        lappend m7_shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    }
+                }
+            }
+        }
+        foreach bterm [$block getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    if {[$box getTechLayer] eq $m7} {
+                        lappend m7_shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    }
+                }
+            }
+        }
+        # Count a macro with any M7 geometry as covering M7 over its whole outline
+        foreach inst $macros {
+            set master [$inst getMaster]
+            set boxes [$master getObstructions]
+            foreach mterm [$master getMTerms] {
+                foreach mpin [$mterm getMPins] {
+                    lappend boxes {*}[$mpin getGeometry]
+                }
+            }
+            foreach box $boxes {
+                if {[$box getTechLayer] eq $m7} {
+                    lappend m7_shapes [box_of $inst]
+                    break
+                }
+            }
+        }
+
+        # Find the M7 tracks, and those that lie inside a full-height reserved stripe
+        set track_grid [$block findTrackGrid $m7]
+        set tracks [expr {$track_grid eq "NULL" ? {} : [lsort -integer -unique [$track_grid getGridX]]}]
+        set reserved_tracks {}
+        for {set index 0} {$index < [llength $tracks]} {incr index} {
+            set x [lindex $tracks $index]
+            foreach stripe $stripes {
+                lassign $stripe left right
+                if {$x > $left && $x < $right} {
+                    dict set reserved_tracks $index {}
+                    break
+                }
+            }
+        }
+
+        # Mark each track that a shape comes within a wire's half width and its
+        # spacing of, since another wire could not run on that track there
+        set keepout [expr {[$m7 getWidth] / 2 + [$m7 getSpacing]}]
+        set used {}
+        foreach shape $m7_shapes {
+            lassign $shape left bottom right top
+            set index [expr {[lsearch -integer -sorted -bisect $tracks [expr {$left - $keepout}]] + 1}]
+            while {$index < [llength $tracks] && [lindex $tracks $index] < $right + $keepout} {
+                dict set used $index 1
+                if {[dict exists $reserved_tracks $index]} {
+                    dict lappend reserved_tracks $index [list $bottom $top]
+                }
+                incr index
+            }
+        }
+
+        # Measure the used length of each reserved track over the die height
+        set touched 0
+        set worst 0.0
+        foreach index [dict keys $reserved_tracks] {
+            set length 0
+            set reach [$die yMin]
+            foreach span [lsort -integer -index 0 [dict get $reserved_tracks $index]] {
+                lassign $span bottom top
+                set bottom [expr {max($bottom, $reach)}]
+                set top [expr {min($top, [$die yMax])}]
+                if {$top > $bottom} {
+                    incr length [expr {$top - $bottom}]
+                    set reach $top
+                }
+            }
+            if {$length > 0} {
+                incr touched
+                set worst [expr {max($worst, 100.0 * $length / ([$die yMax] - [$die yMin]))}]
+            }
+        }
+        set track_count [llength $tracks]
+        set reserved_count [dict size $reserved_tracks]
+        report m7_reserved_tracks [expr {$shapes > 0 && $reserved_count > 0 && $touched == 0}] \
+            [format "%d of %d M7 tracks reserved, %d of them used, largest used share %.1f%% of the track length, %d M7 shapes read" \
+                $reserved_count $track_count $touched $worst [llength $m7_shapes]]
+
+        # Check that a third of the tracks stay free over the whole die height
+        set free [expr {$track_count - [dict size $used]}]
+        report m7_free_tracks [expr {$shapes > 0 && $track_count > 0 && 3 * $free >= $track_count}] \
+            [format "%d of %d M7 tracks (%.2f%%) free of the top's wires, straps and pins over the whole die height, target a third" \
+                $free $track_count [expr {$track_count ? 100.0 * $free / $track_count : 0.0}]]
+    }
+}
+
+puts "check_floorplan: $items items, $failures failed"
 if {$failures} {
-    puts "check_floorplan: $failures items failed"
     exit 1
 }
-puts "check_floorplan: all items passed"
 exit 0
