@@ -59,13 +59,66 @@ Own tests
    * - ``make own-tests-fault``, ``make bench-fault``
      - Each test fails on its deliberate bad input.
 
+Implementation checks
+---------------------
+
+The sign-off command judges each level alone, and the top reads the lane as
+a Liberty model. The project's own scripts cover what it does not see. Each
+prints its progress, ends with a PASS or FAIL line and exits non-zero on a
+miss or on anything it can't read. ``make signoff`` runs them after both
+levels are built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it checks
+   * - ``make scan-shift``
+     - Shifts a pattern through every chain of the lane's and the top's final
+       netlists in Icarus (the top with the lane's netlist under each lane
+       instance, 17 chains) and compares each ``scan_out`` with what entered
+       ``scan_in`` one chain length earlier, inverted once for each link,
+       since every SDFH link drives its ``QN``.
+   * - ``make flat-timing``
+     - Setup and hold over the whole design in ``sta`` at SS and FF in both
+       modes: both final netlists linked, the top's SPEF and each lane
+       instance's SPEF read with ``-path``, the top's constraints and the
+       lane's own exceptions for each instance
+       (``constraints/sgr_top.flat.sdc``).
+   * - ``make clock-report``
+     - From the same sessions: ``core_clk`` from the top pin to every
+       register, top and lanes together (insertion 595 ps or less, skew
+       100 ps or less), and each lane's ``rx_clk`` from its lane pin (350 ps,
+       80 ps). Insertion is the latest late arrival; skew is the spread of the
+       registers' mid arrivals. Each SRAM clock pin is reported against the
+       registers in the fan-in of its inputs.
+   * - ``make gray-bus-report``
+     - The eight Gray buses (write and read pointer of each lane instance) at
+       SS and FF: each bit's delay from its launching register's clock pin to
+       the first synchronizer stage (700 ps or less) and the bus's spread,
+       the latest late arrival less the earliest early arrival, each counted
+       from the launching edge at the top pin (200 ps or less). The report is
+       a hand-off item.
+   * - ``make lane-layout-check``, ``make top-layout-check``
+     - The routed databases against the floorplan targets: the lane's outline
+       and utilization, the lanes in a row on the top's south edge and the
+       channels, pin sides, routing and supply layers, the M7 reservation as
+       routed, and the SLVT share of cells at each level and over the whole
+       design.
+
+Each of these is seen to fail on a bad input by ``make scan-shift-bad`` (a
+chain with one link moved), ``make timing-scripts-bad`` (SPEF fragments that
+make a Gray bit and a lane's clock root late) and ``make layout-check-bad``
+(generated databases that break each layout item).
+
 Mutants
 -------
 
 The mutant check of each level draws 30 mutants over all modules and 20 more
 in control logic, and the runs of the testbench must catch 85% and 70% of
-them. CI runs it at both levels. At commit a4840c7 (runs ``mt_top_2`` and
-``mt_lane_2`` of ``signoff run --only mutants``):
+them. CI runs it at both levels, with the directed runs of the coverage
+section as extra benches. On the RTL with the assertion enables (CI's run
+folders ``ci_top_function`` and ``ci_lane_function``):
 
 .. list-table::
    :header-rows: 1
@@ -74,11 +127,18 @@ them. CI runs it at both levels. At commit a4840c7 (runs ``mt_top_2`` and
      - All modules
      - Control logic
    * - ``sgr_top``
-     - 27 of 30 (90%)
-     - 15 of 20 (75%)
+     - 28 of 30 (93%)
+     - 16 of 20 (80%)
    * - ``sgr_lane``
-     - 27 of 30 (90%)
-     - 17 of 20 (85%)
+     - 28 of 30 (93%)
+     - 18 of 20 (90%)
+
+Without the directed runs (commit a4840c7, runs ``mt_top_2`` and
+``mt_lane_2``) the figures were 27 and 15 at the top and 27 and 17 in the
+lane. The ``relock`` run catches a lane that relocks at aligner offset 0 to 3
+without an rx reset and a frame beside the locking marker in block 0, and the
+``directed`` run a replay whose first beat waits in the second entry of the
+``rsd_`` slice.
 
 Survivors that remain, and why the ports cannot show them:
 
@@ -92,11 +152,139 @@ Survivors that remain, and why the ports cannot show them:
 - The overrun's guard step stuck at 0 is seen one core cycle later through the
   other guard test, and the merge never pops in that cycle.
 
-Two survivors are reachable and still lack a test: a frame crossing the
-marker that gives lock when that marker is in block 0, and a lane at aligner
-offset 0 to 3 that loses block lock and relocks without an rx reset. A replay
-whose first beat waits in the second entry of the ``rsd_`` slice is also
-untested. These are listed as open.
+The ``relock`` run's catch of the block-0 frame depends on deskew resuming at
+the markers that give the lock, which the specification leaves open. If
+deskew resumes at the next markers instead, the run still passes and that
+mutant survives again.
+
+Coverage
+--------
+
+The coverage check of ``signoff`` needs 90% of the RTL's lines and of its
+branches at each level, over every run of every bench. The lane is measured as
+``dut.u_lane0`` of the top-level testbench. CI runs the check with the rest of
+``make function-top`` and ``make function-lane``. To run it alone::
+
+    signoff run signoff/sgr_top.toml --only coverage --out build/signoff/top_coverage
+    signoff run signoff/sgr_lane.toml --only coverage --out build/signoff/lane_coverage
+
+What no run reached is listed in ``coverage/uncovered.txt`` under the output
+folder.
+
+Directed runs
+~~~~~~~~~~~~~
+
+Two directed runs are added to the sign-off runs as ``[[extra_bench]]`` entries.
+They use the testbench as it is, with their own vectors in
+``tests/cases/coverage``, which ``python3 tests/cases/coverage/generate.py``
+writes from the reference model. The top runs both, and the lane runs
+``relock``. They count for coverage and mutants, but not at a release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``relock``
+     - Lane 0 sits at aligner offset 1, with every marker in block 0 of its
+       lane word. Ten zero words take its block lock, and it must hunt through
+       the aligner's wrap and lock again at the second marker after the loss,
+       without an rx reset. ``STATUS`` must show lane 0 without marker lock
+       after the loss and with it after the relock, and ``LANE_COUNT0`` one
+       marker lock loss. Frames start in the first block after the markers
+       that give the lock. Deskew may resume at those markers or at the next
+       ones, so these frames may be missing, but any that arrives must be
+       whole.
+   * - ``directed``
+     - With ``rsd_tready`` low, a request of session 1 fills the output
+       register of the ``rsd_`` slice and the first beat of a replay waits in
+       its second entry. A request of session 3 waits behind them, is replaced
+       when its base moves and is withdrawn when its gap closes, so
+       ``REPLAY_COUNT`` must show one request sent. The run goes on with 31
+       messages above base and then base, which fill the window at once, a bad
+       ack and an execution report back to back for the order in way 2 of its
+       bucket, an order of ten beats, frames cut by an error block, and five
+       replay requests whose slot is written again around the read.
+
+A frame cut at its first data block leaves no host frame in the RTL, although
+it counts as an FCS error. The specification does not say whether such a frame
+reaches the host, so ``directed`` accepts either. The restore count of the
+held way is held to 0 or 1, because the execution report takes the held entry
+over without a restore write only while the ack's verdict is still open.
+
+The directed runs catch the three survivors named under Mutants. With them,
+``signoff run --only mutants`` catches 28 of 30 and 16 of 20 at ``sgr_top``,
+and 28 of 30 and 18 of 20 at ``sgr_lane``.
+
+Figures
+~~~~~~~
+
+These are the figures of ``signoff run --only coverage`` at both levels, with
+the exclusion below applied. The figures for the sign-off runs alone are those
+that the command prints beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Runs
+     - Lines
+     - Branches
+   * - ``sgr_top``
+     - sign-off runs
+     - 98.1%
+     - 97.4%
+   * - ``sgr_top``
+     - with the directed runs
+     - 99.44% (1945 of 1956)
+     - 98.95% (659 of 666)
+   * - ``sgr_lane``
+     - sign-off runs
+     - 98.5%
+     - 98.6%
+   * - ``sgr_lane``
+     - with ``relock``
+     - 98.47% (321 of 326)
+     - 98.56% (137 of 139)
+
+The lane's run adds no line of the lane to what the sign-off runs reach. It is
+there for the mutants.
+
+Code that is not reached
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Why
+   * - ``sgr_lane_marker_lock``: a candidate whose second marker is missing,
+       and four bad markers in a row while locked
+     - Damaged markers reach both, but they cost two and four marker periods
+       (84 and 168 us) of simulation, so they are left out to keep CI short.
+   * - ``sgr_ingest``: the beat count held at 15
+     - It needs an order of 17 beats or more. The bench's order vectors hold
+       lengths up to 255 bytes.
+   * - ``sgr_frame_align``: a start block followed by a terminate block with
+       data bytes, or by another start block, and the frame length held at
+       0xFFFF
+     - These need frames of 1 to 7 bytes, or of more than 65,535 bytes. The
+       bench builds frames of 16 to 2048 bytes.
+   * - ``sgr_merge``: deskew dropped while seeking markers
+     - It needs a buffer event, a reset event or a missing marker in the few
+       tens of nanoseconds of a seek, which costs a marker period to recover
+       from.
+
+One place is excluded in ``signoff/sgr_top.toml``, because no input reaches it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Reason
+   * - ``sgr_replay``: the ``default`` arm of the engine's state case
+     - Reset loads ``IDLE``, and no assignment gives a code other than
+       ``IDLE``, ``READ`` or ``SEND``.
 
 Results
 -------

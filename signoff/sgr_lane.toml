@@ -57,3 +57,44 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and the chains stitched after global placement"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_write.wr_gray", "u_write.wr_position[2]", "u_read.rd_gray", "u_read.rd_position[2]", "u_block_lock.block_lock", "u_marker_lock.marker_lock", "u_marker_lock.logical_lane", "u_status.bip_toggle", "u_status.reset_toggle", "u_reset.u_ptr_reset_pending.q"]
+reason = "Gray pointers of the lane buffer (synthesis merges each top bit with the binary position's), lock levels and event toggles, each bit into its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_entries.g_entry[*].entry_q"]
+to = ["u_read.lane_word"]
+reason = "an entry is read into the head register only after the write pointer that covers it has passed its synchronizer, so it has been held for two core_clk cycles"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+reason = "rx_rst_n is released through the rx_clk reset synchronizer, and together with core_reset it clears the pointer reset flag, which is set again through its own two-flop chain on rx_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_reset"]
+to = ["u_reset.u_release_meta.q", "u_reset.u_ptr_reset_pending.q"]
+reason = "core_reset, a core_clk input everywhere else, reaches the rx side only as the asynchronous clear of the pointer reset flag's two-flop chain"
+
+# Directed run on the sign-off bench, with vectors of its own
+[[extra_bench]]
+top = "sgr_top_tb"
+files = [
+    "rtl/common/sgr_sram.sv",
+    "rtl/order/*.sv",
+    "rtl/top/*.sv",
+    "tb/sgr_tb_pkg.sv",
+    "tb/sgr_tb_lane_tx.sv",
+    "tb/sgr_tb_order_source.sv",
+    "tb/sgr_tb_host_monitor.sv",
+    "tb/sgr_tb_resend_monitor.sv",
+    "tb/sgr_tb_ring_master.sv",
+    "tb/sgr_top_tb.sv",
+]
+timescale = "1ns/1ps"
+plusargs = ["+test=relock +vectors=tests/cases/coverage"]
