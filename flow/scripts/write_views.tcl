@@ -27,7 +27,20 @@ if {$::env(SGR_SPEF) ne ""} {
 # The model's clock ports carry the lane's own tree as clock tree path arcs,
 # which the top's tree builder takes as each lane's insertion delay.
 file mkdir $::env(SGR_VIEWS)
-write_timing_model -library_name sgr_lane_$corner -cell_name sgr_lane $::env(SGR_VIEWS)/sgr_lane_$corner.lib
+set model $::env(SGR_VIEWS)/sgr_lane_$corner.lib
+write_timing_model -library_name sgr_lane_$corner -cell_name sgr_lane $model
+
+# Drop the supply pins, which the model lists as signal inputs
+set file [open $model]
+set text [read $file]
+close $file
+set dropped [regsub -all {\n    pin\("(VDD|VSS)"\) \{\n      direction : input;\n      capacitance : [0-9.]+;\n    \}} $text {} text]
+if {$dropped != 2} {
+    utl::error FLW 920 "Expected the VDD and VSS pins in $model, found $dropped"
+}
+set file [open $model w]
+puts -nonewline $file $text
+close $file
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $::env(SGR_VIEWS)/sgr_lane.lef
 }
