@@ -4,6 +4,7 @@
 set targets {
     sgr_lane {
         utilization 58.0
+        utilization_placed 51.5
         utilization_tolerance 4.0
         aspect 1.7
         aspect_tolerance 0.05
@@ -233,6 +234,13 @@ if {[dict exists $target utilization]} {
     set utilization [expr {100.0 * [dict get $counts area] / ($core_width * $core_height)}]
     set goal [dict get $target utilization]
     set tolerance [dict get $target utilization_tolerance]
+
+    # Hold a placed lane to the share that reaches 58% once routed
+    # The clock tree and hold repair add about 6.5 points (run lane_route_02:
+    # 49.5% placed, 56.0% routed).
+    if {$stage eq "placed" && [dict exists $target utilization_placed]} {
+        set goal [dict get $target utilization_placed]
+    }
     report utilization [expr {abs($utilization - $goal) <= $tolerance}] \
         [format "%.1f%% of a %.1f x %.1f um core (%d cells and %d taps, %d fill and decap left out), target %.0f%% +/- %.0f points" \
             $utilization $core_width $core_height [dict get $counts cell] [dict get $counts tap] [dict get $counts fill] $goal $tolerance]
