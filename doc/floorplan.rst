@@ -10,7 +10,9 @@ Lane
 ----
 
 The lane is a rectangle about 1:1.7, taller than wide, sized by the flow for
-58% utilization once the clock tree and repair are in. Data enters on the
+58% utilization once the clock tree and repair are in (a core for 42% of the
+synthesized area; the routed lane fills 56% of a 48.4 x 82.1 um core, run
+lane_route_02). Data enters on the
 south edge and leaves on the north edge, and the placer, which has no fences,
 puts the cells along that flow (``runs/sgr_lane_place.png``, made by
 ``make lane-picture``):
@@ -31,7 +33,9 @@ the scan ports on the north edge. The lane routes on M2 to M6. Its grid
 Top
 ---
 
-The top's die is 270 um by 290 um.
+The top's die is 270 um by 296 um. The lanes sit in a row on the south edge,
+and the two SRAM rows are stacked on them with plain 10.8 um channels, which
+leaves the rest of the height for the host band at the north.
 
 .. list-table::
    :header-rows: 1
@@ -76,15 +80,32 @@ the kit's via spacing rules need. The top signals route on M2 to M7.
 Clocks
 ------
 
-``core_clk`` enters on the west edge. The top delivers it to each lane's
-``core_clk`` pin early by the lane's own insertion delay (about 120 ps), so that
-every ``core_clk`` flop, top and lanes together, is within 100 ps of one arrival
-and within 595 ps of the top pin. The SRAM clock pins hang on the register tree
-beside the registers that drive their inputs, which keeps that skew under
-20 ps and the hold cells to about two for each SRAM input. Each ``rx_clkN``
-goes straight from its pin to lane N, where it stays within 350 ps of
-insertion and 80 ps of skew. The clock trees are built in a later pass: the
-figures here are the targets, and runs/ gives what was measured.
+``core_clk`` enters on the west edge. The lane's timing views carry its own
+tree as clock tree path arcs (about 150 ps at SS on ``core_clk``), and the
+top's tree builder takes them as each lane's insertion, so it delivers
+``core_clk`` to the lane pins early by that much and the lanes' flops land
+with the top's. Every ``core_clk`` flop, top and lanes together, must be
+within 100 ps of skew and 595 ps of the top pin; ``make clock-report``
+measures it flat. Each ``rx_clkN`` goes straight from its pin to lane N,
+where it stays within 350 ps of insertion and 80 ps of skew.
+
+Two hooks shape the trees (``flow/scripts/cts_prepare.tcl`` and
+``post_cts.tcl``). Before the tree, clock wires are estimated on M5, since
+the platform's clock wire estimate is about three times the resistance of
+the M4 to M6 wires that clock nets use, and the SRAM clock pins are taken off
+``core_clk``. The tree builder would otherwise put the SRAMs on its macro
+tree, clocked well ahead of the registers around them. After the tree,
+``flow/scripts/sram_clocks.tcl`` hangs each SRAM clock pin on the nearest
+leaf of the ungated register tree, which it then shares with the registers
+beside it that hold its inputs and take its read data
+(``runs/top_cts_01.rst`` gives the trials behind this). The constraints are
+then read again with the tree built, and the flow repairs setup at SS and
+hold at FF, with a hold margin of 20 ps in the lane and 10 ps at the top.
+
+Both levels time one mode in the flow. Their flow constraints
+(``constraints/sgr_lane.flow.sdc``, ``sgr_top.flow.sdc``) are the functional
+ones with shift's minimum delays added on the scan inputs and ``rx_data``, so
+that hold repair covers scan shift as well.
 
 Scan
 ----

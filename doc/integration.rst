@@ -46,6 +46,27 @@ top), Liberty timing models at SS and FF written each in a session of its own
 corner, the netlist, SPEF, the SDC of each mode, and the Gray-bus report. The
 Makefile builds them from a clean checkout.
 
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Where ``make`` writes it
+   * - GDS, netlist, SPEF, database
+     - ``build/flow/LEVEL/results/asap7/LEVEL/base/6_final.{gds,v,spef,odb}``
+   * - Lane LEF abstract and Liberty at SS, TT and FF
+     - ``build/flow/sgr_lane/views/`` (``make lane-abstract``)
+   * - SDC of each mode
+     - ``constraints/LEVEL.func.sdc`` and ``LEVEL.shift.sdc``
+   * - Gray-bus report
+     - ``build/timing/gray_bus_report.txt`` (``make gray-bus-report``)
+
+The lane's Liberty models are written from the routed lane with its
+extracted parasitics, its built tree and constraints without input drivers,
+since the model would otherwise count the clock port's driving cell into every
+arc. Each clock port carries the lane's own insertion as clock tree path arcs,
+which the top's tree builder reads. The supply pins, which the model would
+list as signal inputs, are left out.
+
 Short marker spacing
 --------------------
 

@@ -1,21 +1,21 @@
-# Layout pictures of the placed levels, committed under runs/
+# Layout pictures of the routed levels, committed under runs/
 
 PICTURE_DIR := $(BUILD)/pictures
 
 .PHONY: lane-picture top-picture
 
-# Draw the placed lane, coloured by unit
+# Draw the routed lane, coloured by unit
 lane-picture:
 	mkdir -p $(PICTURE_DIR)
-	PICTURE_DB=$(LANE_RESULTS)/3_place.odb PICTURE_BOXES=$(PICTURE_DIR)/sgr_lane.boxes \
+	PICTURE_DB=$(LANE_RESULTS)/6_final.odb PICTURE_BOXES=$(PICTURE_DIR)/sgr_lane.boxes \
 		openroad -exit -no_splash scripts/layout_picture.tcl
-	PICTURE_BOXES=$(PICTURE_DIR)/sgr_lane.boxes PICTURE_PNG=runs/sgr_lane_place.png PICTURE_PIXELS=300 \
+	PICTURE_BOXES=$(PICTURE_DIR)/sgr_lane.boxes PICTURE_PNG=runs/sgr_lane.png PICTURE_PIXELS=300 \
 		$(PYTHON_EXE) scripts/layout_picture.py
 
-# Draw the placed top, coloured by unit, with the lanes and SRAMs as macros
+# Draw the routed top, coloured by unit, with the lanes and SRAMs as macros
 top-picture:
 	mkdir -p $(PICTURE_DIR)
-	PICTURE_DB=$(TOP_RESULTS)/3_place.odb PICTURE_BOXES=$(PICTURE_DIR)/sgr_top.boxes \
+	PICTURE_DB=$(TOP_RESULTS)/6_final.odb PICTURE_BOXES=$(PICTURE_DIR)/sgr_top.boxes \
 		openroad -exit -no_splash scripts/layout_picture.tcl
-	PICTURE_BOXES=$(PICTURE_DIR)/sgr_top.boxes PICTURE_PNG=runs/sgr_top_place.png PICTURE_PIXELS=600 \
+	PICTURE_BOXES=$(PICTURE_DIR)/sgr_top.boxes PICTURE_PNG=runs/sgr_top.png PICTURE_PIXELS=600 \
 		$(PYTHON_EXE) scripts/layout_picture.py

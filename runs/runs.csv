@@ -6,3 +6,7 @@ top_place_01,sgr_top,global placement,-0.646,-78.797,-0.001,not routed,not route
 lane_place_04,sgr_lane,detailed placement,0.154,0.000,0.013,not routed,not routed,1945
 top_place_02,sgr_top,detailed placement,-0.001,-0.001,-0.001,not routed,not routed,10037
 top_place_03,sgr_top,detailed placement,0.004,0.000,-0.001,not routed,not routed,10034
+lane_route_01,sgr_lane,GDS and sign-off,0.071,0.000,-0.005,0,0,2228
+top_place_04,sgr_top,detailed placement,0.000,0.000,not measured,not routed,not routed,not measured
+top_cts_01,sgr_top,clock tree trials (stopped in repair),-0.120,not measured,-0.103,not routed,not routed,not measured
+lane_route_02,sgr_lane,GDS and sign-off,0.127,0.000,-0.031,0,0,2200

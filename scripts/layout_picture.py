@@ -1,4 +1,4 @@
-# Layout picture of a placed level, coloured by unit
+# Layout picture of a level, coloured by unit
 
 import os
 import re

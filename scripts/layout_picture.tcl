@@ -1,4 +1,4 @@
-# Instance boxes of a placed level, for its layout picture
+# Instance boxes of a level, for its layout picture
 
 read_db $::env(PICTURE_DB)
 set block [ord::get_db_block]

@@ -71,15 +71,15 @@ to = ["u_read.lane_word"]
 reason = "an entry is read into the head register only after the write pointer that covers it has passed its synchronizer, so it has been held for two core_clk cycles"
 
 [[crossing]]
-scheme = "reset"
-from = ["rx_rst_n"]
-reason = "rx_rst_n is released through the rx_clk reset synchronizer, and together with core_reset it clears the pointer reset flag, which is set again through its own two-flop chain on rx_clk"
+scheme = "other"
+from = ["rx_rst_n", "core_reset"]
+to = ["u_reset.u_release_meta.q", "u_reset.u_ptr_reset_pending.q"]
+reason = "the pointer reset flag is cleared asynchronously while rx_rst_n and core_reset are both asserted and set again two rx_clk edges after either is released, through its first flop (release_meta); the flag holds itself set, so it is a state and not a synchronizer stage, and its value reaches the core side only through u_read.u_pending_sync (the lane unit test and the bench's powerup run cover both power-up orders)"
 
 [[crossing]]
 scheme = "reset"
-from = ["core_reset"]
-to = ["u_reset.u_release_meta.q", "u_reset.u_ptr_reset_pending.q"]
-reason = "core_reset, a core_clk input everywhere else, reaches the rx side only as the asynchronous clear of the pointer reset flag's two-flop chain"
+from = ["rx_rst_n"]
+reason = "rx_rst_n is released through the rx_clk reset synchronizer"
 
 # Directed run on the sign-off bench, with vectors of its own
 [[extra_bench]]
