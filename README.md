@@ -13,55 +13,71 @@ The design has two levels: the lane partition `sgr_lane`, hardened once and
 placed four times, and the top `sgr_top` with its own logic and 12
 `fakeram_256x128` SRAMs.
 
-![Placed lane](runs/sgr_lane_place.png)
+![Routed lane](runs/sgr_lane.png)
 
-The placed lane (`runs/sgr_lane_place.png`, drawn by `make lane-picture` from
-run lane_place_03): rx side in blue, lane buffer entries in orange, the
-core-side band in green, other logic in grey. The placed top, with its four
-lanes on the south edge and the twelve SRAMs in facing pairs, is
-`runs/sgr_top_place.png` (`make top-picture`, run top_place_03).
+The routed lane (`runs/sgr_lane.png`, drawn by `make lane-picture` from run
+lane_route_02): rx side in blue, lane buffer entries in orange, the core-side
+band in green, other logic and the hold buffers in grey. The top after its
+clock tree, with its four lanes on the south edge and the twelve SRAMs in
+facing pairs stacked on them, is `runs/sgr_top.png` (`make top-picture
+TOP_PICTURE_DB=.../4_cts.odb`, run top_route_01).
 
 ## Targets and measured results
 
-SS is 0.63 V and 100 C; FF is the fast corner. Bench figures are from
-`signoff run --only lock,design,bench` at both levels; placement figures are
-from the flow's own report on the placed database (ideal clocks, no routing).
+SS is 0.63 V and 100 C; FF is the fast corner. Lane figures are from
+`signoff run signoff/sgr_lane.toml` on the routed lane (run lane_route_02,
+sign-off run at commit dd932a9); top figures are from the flow's own reports,
+since the top is not yet detail-routed. Bench, coverage and mutant figures
+are from CI's `signoff run --only lock,design,bench,mutants,coverage`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| core_clk period | 0.889 ns | met at placement in the lane (WNS +0.148 ns at SS, func) | lane_place_03, 63f04a6 |
-| core_clk period, top | 0.889 ns, WNS no worse than about -0.044 ns placed | met at placement (WNS +0.0042 ns, TNS 0 at SS, func) | top_place_03, 5cd0fad |
-| Hold at FF, placed, ideal clocks | 0 ns | lane +0.013 ns; top -0.0009 ns (TNS -0.0024 ns), before hold repair | lane_place_03; top_place_03 |
-| Order interval | 7 cycles or less | 5.000 cycles | bench, every run, a4840c7 |
-| Inbound interval, rx clocks 8% fast | 7 cycles or less | 6.999 cycles | bench `capacity`, a4840c7 |
-| Close latency | 10 cycles or less | 6 cycles | bench, every run, a4840c7 |
-| Lane skew tolerance at LANE_DEPTH 14 | (14 - 4) x 5.12 ns = 51.2 ns | locks and merges 20 us at 51.2 ns with lanes at four ppm offsets | `make short-marker-test`, 32d92d2 |
-| Lane cells | about 19,000 | 10,508 at the first synthesis (LANE_DEPTH 14) | lane_place_03, runs/sizes.rst |
-| Top's own cells | about 18,000 | 55,251 at the first synthesis | top_place_01, runs/sizes.rst |
-| Lane outline | 1:1.7, 58% utilization | 45.3 x 77.0 um core (1.70), 56.4% placed | CI floorplan check, 63f04a6 |
-| Top outline | lanes side by side on the south edge, channels 12 um or less | 270 x 290 um die, 10.8 um lane channels, 33.2% of M7 reserved, 55% utilization | top_place_02, top_place_03 |
-| SLVT share | 32% or less | lane 0%, top 0.3% (144 of 56,286 cells) | lane_place_03, top_place_03 |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 90% and 75%, lane 90% and 85% | `signoff run --only mutants`, a4840c7 |
-| Insertion and skew of core_clk and rx_clk, Gray buses, IR drop, DRC, LVS | as in the requirements | not measured: no clock tree or routing yet | |
+| core_clk period, lane | 0.889 ns | setup +0.127 ns at SS, +0.238 ns at FF (sign-off, extracted) | lane_route_02, dd932a9 |
+| Hold, lane | 0 ns, every corner and mode | -2.1 ps at FF in func (47 scan links), -30.7 ps at SS in shift (1 scan input) | lane_route_02, dd932a9 |
+| core_clk period, top | 0.889 ns | -35 ps WNS, -1.36 ns TNS at SS after the tree (flow estimate) | top_route_01, 4db0d26 |
+| Order interval | 7 cycles or less | 5.000 cycles | bench, every run |
+| Inbound interval, rx clocks 8% fast | 7 cycles or less | 6.999 cycles | bench `capacity` |
+| Close latency | 10 cycles or less | 6 cycles | bench, every run |
+| Lane skew tolerance at LANE_DEPTH 14 | (14 - 4) x 5.12 ns = 51.2 ns | locks and merges 20 us at 51.2 ns with lanes at four ppm offsets | `make short-marker-test` |
+| rx_clk in the lane | 350 ps insertion, 80 ps skew | 209 ps, 27 ps at SS (sign-off, from the lane pin) | lane_route_02 |
+| core_clk, flat over top and lanes | 595 ps insertion, 100 ps skew | not measured: the top is not routed; placement estimate 435 to 533 ps at the top's registers (runs/top_cts_01.rst) | |
+| Gray buses | 200 ps spread, 700 ps delay at SS and FF | not measured on final data: the top is not routed | |
+| Lane cells | about 19,000 | 10,467 synthesized, 9,797 logic cells (LANE_DEPTH 14) | lane_route_02, runs/sizes.rst |
+| Top's own cells | about 18,000 (sign-off limit 54,000 logic cells) | 54,493 synthesized, 50,346 logic cells | top_route_01, `signoff --only size` |
+| Lane outline | 1:1.7, 58% utilization | 50.6 x 84.5 um die (1.67), 56.0% routed | `make lane-layout-check`, lane_route_02 |
+| Top outline | lanes side by side on the south edge, channels 12 um or less | 270 x 296 um die, 10.8 um channels between lanes and to the SRAM rows | top_route_01 |
+| SLVT share | 32% or less | lane 0.3% (39 of 11,715 cells) | `make lane-layout-check`, lane_route_02 |
+| IR drop, lane | 1.0% (its share of 3%) | 0.24% | lane_route_02 |
+| DRC, LVS, lane | no marker beyond a stock block's | 0 markers; LVS passes | lane_route_02 |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 93% and 80%, lane 93% and 90% | CI, da260ed |
+| Coverage | 90% of lines and branches | top 99.4% and 99.0%, lane 98.5% and 98.6% | CI, da260ed |
 
 ## Status
 
-The RTL of both levels is complete at full size, and the sign-off testbench
-passes on it at both levels in CI, with the mutant bars met. Both levels are
-placed at the real clocks on their own floorplans. Nothing is signed off: the
-clock trees, routing, GDS and the full `signoff` runs have not been done, and
-every check that needs them stands in `signoff/pending`. The lane and the top
-are both far from the planned cell counts, in opposite directions, and
-`runs/sizes.rst` says why.
+The RTL of both levels is complete at full size. The lane is routed to GDS
+with its hand-off views, and `signoff` passes 24 of its checks, with hold
+misses of 2 ps and 31 ps on scan paths listed in `signoff/pending`. The top
+is placed and has its clock tree; its routing, GDS and sign-off are still to
+come, and the project's flat timing, clock and Gray-bus scripts need its
+routed netlist. Nothing is signed off.
 
 Open items:
 
-- Clock trees, routing, GDS, hand-off views and full sign-off at both levels.
-- The project's own scripts for flat timing, clock insertion and skew, the
-  Gray-bus report and the SLVT share.
-- Coverage in CI.
-- Three reachable mutant survivors without a test (`doc/verification.rst`).
-- CI takes about 30 minutes (a clean clone with an empty HOME, commit 5cd0fad), against an aim of 20.
+- The top's floorplan: the placer fills the narrow channels between SRAMs
+  with logic, and global routing of run top_route_01 needed repeated passes to
+  clear overflow there. A soft placement blockage over the replay banks is
+  being tried (`flow/scripts/top_macros.tcl`).
+- The top's routing, GDS and full sign-off, then flat timing, clock insertion
+  and skew, and the Gray-bus report on final data.
+- The lane's hold misses on scan links, for a hold ECO on the routed database
+  or a wider margin.
+- The merge's combinational path from a lane's head word to every lane's
+  `lane_pop` crosses the top twice and missed by 119 ps after the tree in the
+  trials of runs/top_cts_01.rst, before repair.
+- RTL freeze is not yet declared: the top's routing may still call for an
+  RTL change.
+- CI takes about 40 minutes on four threads (a clean clone with an empty
+  HOME), against an aim of 20.
 
 ## Using the repository
 
@@ -73,7 +89,11 @@ Open items:
 | `make lane-test`, `make order-test`, `make top-rtl-test` | each RTL area's unit tests |
 | `make model` | the Murphi models (needs rumur; outside CI) |
 | `make lane-place`, `make top-place` | each level through placement |
+| `make lane-final`, `make top-final` | each level to GDS |
+| `make lane-abstract` | the lane's LEF abstract and Liberty views from the routed lane |
 | `make ci-flow` | the lane through global placement with its checks |
+| `make scan-shift`, `make flat-timing`, `make clock-report`, `make gray-bus-report` | the project's own checks on the final netlists (`doc/verification.rst`) |
+| `make lane-layout-check`, `make top-layout-check` | the routed levels against the floorplan targets |
 | `make signoff` | every level to GDS, then `signoff` and the project's own scripts |
 
 Builds go to `build/`. The documents are in `doc/`, starting at
