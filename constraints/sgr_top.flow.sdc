@@ -2,7 +2,7 @@
 
 # The flow times one mode at a time, so it reads the functional constraints
 # and adds the scan shift mode's port timing on top. Hold repair then covers
-# the scan ports and the rx_data minimum of shift as well.
+# the scan ports as well.
 source $::env(SGR_ROOT)/constraints/sgr_top.func.sdc
 
 # Scan inputs with the shift minimum
@@ -13,10 +13,13 @@ foreach lane {0 1 2 3} {
     set rx_shift [at_mean_arrival rx_clk$lane]
     set rx_scan [get_ports [list "scan_in\[[expr {5 + 3 * $lane}]\]" "scan_in\[[expr {6 + 3 * $lane}]\]"]]
     set_input_delay {*}$rx_shift 0 $rx_scan
-
-    # rx_data minimum as in shift, where the SerDes gives no 400 ps
-    set_input_delay {*}$rx_shift -min 0 [get_ports rx_data$lane*]
 }
+
+# Leave rx_data's shift minimum to the lanes
+# Each rx_data pin goes straight to its lane, whose own flow repairs hold on
+# these inputs. Repaired here too, the delay cells went beside the lanes and
+# their nets ran under them, which stopped global routing (top_route_01).
+
 set core_shift [at_mean_arrival core_clk]
 set core_scan [get_ports [lmap chain {0 1 2 3 7 10 13 16} {format {scan_in[%d]} $chain}]]
 set_input_delay {*}$core_shift 0 $core_scan

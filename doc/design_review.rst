@@ -115,8 +115,10 @@ testbench, unit tests are ``make lane-test``, ``make order-test`` and
        them; about two hold cells an input budgeted.
      - ``make top-sram-hold`` on the placed top (``runs/top_sram_hold_01.rst``:
        every SRAM input meets hold with ideal clocks, by 8 ps at the worst);
-       the skew to the SRAM clock pins and the hold-cell count after the
-       clock tree are still to be run
+       after the tree of run top_route_01 the top's hold repair took 2,870
+       cells in all, and the in-flight SRAMs' write data inputs were its last
+       endpoints (``runs/top_route_01.rst``); the skew to each SRAM clock pin
+       is measured by ``make clock-report`` once the top is routed
    * - 12
      - A bad-FCS restore wrote order A back over order B, which an insert had
        put into A's cleared way through the bypass.

@@ -147,10 +147,15 @@ Top
     Four lanes of 51 um with three 12 um channels make a row 240 um wide on the
     south edge. Twelve SRAMs of 16.72 by 84 um take 16,850 um2. The top's own
     logic of about 18,000 cells and about 3,300 SRAM hold cells sit between and
-    north of them. The first outline is 270 um by 290 um.
+    north of them. The first outline was 270 um by 290 um; with the routed
+    lane's 84.5 um and the SRAM rows stacked on the lanes with 10.8 um
+    channels, the die is 270 um by 296 um.
 
-The figures measured at the first synthesis and placement are in
-``runs/``, and :doc:`floorplan` gives the outlines that the flow uses.
+The routed lane came out at 50.6 um by 84.5 um with 2,200 um2 of cells, 56%
+of its core (run lane_route_02), close to the plan above although it has
+fewer cells, because hold repair of its scan links added about 700 cells. The
+figures measured at each run are in ``runs/``, and :doc:`floorplan` gives the
+outlines that the flow uses.
 
 M7 budget
 ---------
