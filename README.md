@@ -57,16 +57,18 @@ are from CI's `signoff run --only lock,design,bench,mutants,coverage`.
 The RTL of both levels is complete at full size. The lane is routed to GDS
 with its hand-off views, and `signoff` passes 24 of its checks, with hold
 misses of 2 ps and 31 ps on scan paths listed in `signoff/pending`. The top
-is placed and has its clock tree; its routing, GDS and sign-off are still to
-come, and the project's flat timing, clock and Gray-bus scripts need its
-routed netlist. Nothing is signed off.
+is placed and has its clock tree, but its global routing stopped with
+overflow (run top_route_01); its routing, GDS and sign-off are still to come,
+and the project's flat timing, clock and Gray-bus scripts need its routed
+netlist. Nothing is signed off.
 
 Open items:
 
-- The top's floorplan: the placer fills the narrow channels between SRAMs
-  with logic, and global routing of run top_route_01 needed repeated passes to
-  clear overflow there. A soft placement blockage over the replay banks is
-  being tried (`flow/scripts/top_macros.tcl`).
+- The top's global routing (run top_route_01) stopped with overflow under the
+  lanes: the top's hold repair had put delay cells on every `rx_data` net
+  for the shift minimum, beside the lanes. The top's flow constraints now
+  leave that minimum to the lanes, and the top's clock tree and global route
+  are being run again from the same placement.
 - The top's routing, GDS and full sign-off, then flat timing, clock insertion
   and skew, and the Gray-bus report on final data.
 - The lane's hold misses on scan links, for a hold ECO on the routed database
@@ -76,8 +78,8 @@ Open items:
   trials of runs/top_cts_01.rst, before repair.
 - RTL freeze is not yet declared: the top's routing may still call for an
   RTL change.
-- CI takes about 40 minutes on four threads (a clean clone with an empty
-  HOME), against an aim of 20.
+- CI takes 35 minutes (a clean clone of 02ed287 with an empty HOME, eight
+  threads, `test: 6 passed, 0 failed`), against an aim of 20.
 
 ## Using the repository
 
