@@ -2,7 +2,7 @@ Top route 1: clock tree done, global routing stopped on congestion at the rx pin
 ===================================================================================
 
 The top was built from an empty work area (``make top-final``, 10 threads,
-commit 4db0d26 with the flow changes of that day) against the views of
+the flow of commit 4bd1123) against the views of
 lane_route_02: the 270 x 296 um die with the SRAM rows stacked on the lanes,
 the flow SDC, scan port buffers, the SRAM clock pins on the nearest register
 leaf and repair of the worst fifth of the failing endpoints after the tree.
@@ -61,14 +61,27 @@ Each such net runs sideways under its lane and back. The SRAM channels,
 which the placer filled with logic (``runs/sgr_top.png``), showed little
 overflow (28 markers).
 
+Second attempt from the same placement
+--------------------------------------
+
+With the flow SDC change (commit b69fc75) the clock tree step was run again on
+the same placement: the same setup figures (-34.96 ps, -1.36 ns TNS at SS)
+and 2,515 hold cells instead of 2,870. Global routing again had to run extra
+passes against overflow, and the stop came before it ended. The ``rx_data``
+nets still run sideways: each goes first to its port buffer, which the flow
+inserts at floorplan and the placer puts beside the lanes, since no row lies
+between a lane and the south edge::
+
+    rx_data3[7] pin x=199.968 -> input712 BUFx2_ASAP7_75t_L at 193.104 1.08
+    rx_data0[17] pin x=25.152 -> input247 BUFx2_ASAP7_75t_L at 9.504 2.16
+
 Next run
 --------
 
-- Leave ``rx_data``'s shift minimum to the lane, which repairs its own
-  inputs for it, so that the top adds no cells on nets that go straight from
-  a pin to a lane. ``constraints/sgr_top.flow.sdc`` now does so, and the
-  clock tree step was started again from this placement with it.
-- Place each top ``rx_data`` pin under the lane pin that it feeds.
+- Give the ``rx_data`` port buffers rows between each lane and the south
+  edge, or take the buffers off the nets that go straight from a pin to a
+  lane pin, and place each top ``rx_data`` pin under the lane pin that it
+  feeds. Judge it at global route before the tree.
 - A soft placement blockage over the replay banks, to keep logic out of their
   channels, was tried at global placement only and is not kept yet.
 - M7 carried 3.75% of the demand; the top's long buses could use it.

@@ -34,7 +34,7 @@ are from CI's `signoff run --only lock,design,bench,mutants,coverage`.
 |---|---|---|---|
 | core_clk period, lane | 0.889 ns | setup +0.127 ns at SS, +0.238 ns at FF (sign-off, extracted) | lane_route_02, dd932a9 |
 | Hold, lane | 0 ns, every corner and mode | -2.1 ps at FF in func (47 scan links), -30.7 ps at SS in shift (1 scan input) | lane_route_02, dd932a9 |
-| core_clk period, top | 0.889 ns | -35 ps WNS, -1.36 ns TNS at SS after the tree (flow estimate) | top_route_01, 4db0d26 |
+| core_clk period, top | 0.889 ns | -35 ps WNS, -1.36 ns TNS at SS after the tree (flow estimate) | top_route_01, 4bd1123 |
 | Order interval | 7 cycles or less | 5.000 cycles | bench, every run |
 | Inbound interval, rx clocks 8% fast | 7 cycles or less | 6.999 cycles | bench `capacity` |
 | Close latency | 10 cycles or less | 6 cycles | bench, every run |
@@ -65,10 +65,11 @@ netlist. Nothing is signed off.
 Open items:
 
 - The top's global routing (run top_route_01) stopped with overflow under the
-  lanes: the top's hold repair had put delay cells on every `rx_data` net
-  for the shift minimum, beside the lanes. The top's flow constraints now
-  leave that minimum to the lanes, and the top's clock tree and global route
-  are being run again from the same placement.
+  lanes: every `rx_data` net runs from its pin to a port buffer (and, in the
+  first attempt, delay cells) placed beside its lane and back under the lane,
+  through the 1.08 um die margin. The next run is to give those buffers rows
+  between the lanes and the south edge, or none, with each top `rx_data` pin
+  under the lane pin that it feeds.
 - The top's routing, GDS and full sign-off, then flat timing, clock insertion
   and skew, and the Gray-bus report on final data.
 - The lane's hold misses on scan links, for a hold ECO on the routed database
