@@ -82,8 +82,15 @@ Next run
   edge, or take the buffers off the nets that go straight from a pin to a
   lane pin, and place each top ``rx_data`` pin under the lane pin that it
   feeds. Judge it at global route before the tree.
-- A soft placement blockage over the replay banks, to keep logic out of their
-  channels, was tried at global placement only and is not kept yet.
+- Taking the port buffers off the ``rx_data`` nets with ``remove_buffers``
+  after global placement was tried in a work area of its own and stopped
+  with ``[ERROR EST-0104] inconsistent parasitics state`` right after the
+  scan stitching; it is not kept.
+- A global route of the placement alone, before the tree (5 passes), left
+  2,592 overflow, 525 of its 726 markers under the lanes and most of the rest
+  around the lower SRAM row. A soft placement blockage over the replay banks,
+  to keep logic out of their channels, was tried at global placement only and
+  is not kept yet.
 - M7 carried 3.75% of the demand; the top's long buses could use it.
 
 Detailed routing, GDS and the top's sign-off were not run.
