@@ -28,7 +28,7 @@ TOP_WORK = $(FLOW_ROOT)/sgr_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/sgr_top/base
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/sgr_top/config.mk WORK_HOME=$(TOP_WORK) \
 	NUM_CORES=$(FLOW_THREADS) SGR_ROOT=$(CURDIR) SGR_TOP_FILES="$(TOP_SYNTH_FILES)" \
-	SGR_LANE_VIEWS=$(LANE_VIEWS)
+	SGR_LANE_VIEWS=$(LANE_VIEWS) SGR_LANE_GDS=$(LANE_RESULTS)/6_final.gds
 
 CHECK_FLOORPLAN = openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
@@ -109,6 +109,13 @@ lane-do:
 
 top-do:
 	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-$(STAGE)
+
+# Global route of the placed top with a few passes, to judge a floorplan or
+# placement change before the clock tree (flow/scripts/grt_probe.tcl)
+TOP_PROBE_DB ?= $(TOP_RESULTS)/3_place.odb
+top-grt-probe:
+	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" run RUN_SCRIPT=$(CURDIR)/flow/scripts/grt_probe.tcl \
+		RUN_LOG_NAME_STEM=grt_probe SGR_ODB=$(TOP_PROBE_DB) SGR_REPORT=$(TOP_WORK)/grt_probe.rpt
 
 # Start a level again from its floorplan
 lane-clean-floorplan:
@@ -226,6 +233,6 @@ ci-flow: lane-place
 	$(MAKE) --no-print-directory lane-ci-checks lane-ci-checks-bad lane-early lane-check lane-check-bad layout-check-bad
 
 .PHONY: lane-synth lane-floorplan lane-gp lane-place lane-cts lane-route lane-final lane-abstract lane-place-views ci-top-early top-synth top-floorplan top-place top-cts top-route top-final
-.PHONY: lane-do top-do lane-clean-floorplan top-clean-floorplan lane-report top-report
+.PHONY: top-grt-probe lane-do top-do lane-clean-floorplan top-clean-floorplan lane-report top-report
 .PHONY: lane-ci-checks lane-ci-checks-bad lane-check top-check lane-check-bad lane-layout-check top-layout-check layout-check-bad
 .PHONY: lane-early top-early ci-flow

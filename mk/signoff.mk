@@ -8,6 +8,7 @@ OWN_SCRIPTS = scan-shift flat-timing clock-report gray-bus-report lane-layout-ch
 # Every step runs even when an earlier one fails. A level counts as passed
 # only on SIGNOFF PASS, since an open item also exits with 0.
 signoff: lane-abstract top-final
+	@mkdir -p $(SIGNOFF_OUT)
 	@failed=""; \
 	for level in sgr_lane sgr_top; do \
 		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$level | tee $(SIGNOFF_OUT)/$$level.log; \

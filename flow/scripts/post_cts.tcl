@@ -14,12 +14,21 @@ read_sdc $::env(SGR_SDC)
 # chain of buffers.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
+# Bring early clock gate branches up to the register tree's median
+if {[env_var_exists_and_non_empty SGR_BALANCE_CLOCK]} {
+    set_wire_rc -clock -layer M5
+    source $::env(SGR_ROOT)/flow/scripts/clock_balance.tcl
+}
+
 # Save the tree before repair
 orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
 
 # Repair and legalize
 estimate_parasitics -placement
 repair_timing_helper
+if {[env_var_exists_and_non_empty SGR_HOLD_FIX_ROUNDS]} {
+    source $::env(SGR_ROOT)/flow/scripts/hold_fix.tcl
+}
 detailed_placement
 
 # Report the tree

@@ -45,9 +45,14 @@ if {![llength $leaves]} {
     utl::error FLW 910 "No ungated leaf of the register tree found"
 }
 
-# Hang each SRAM clock pin on the nearest leaf
-# The SRAM then shares its clock with the registers around it, which hold its
-# inputs and take its read data, and its pin adds a short wire to that leaf.
+# Hang each SRAM clock pin on a buffer of its own beside the nearest leaf
+# buffer, driven from that leaf buffer's input, so that the SRAM is clocked at
+# the leaf level of the registers around it, which hold its inputs and take
+# its read data. Hung straight on the leaf net, two replay SRAMs took one leaf
+# buffer from 40 to 98 ps at SS, and the 16 ingest registers on it 87 ps past
+# the mean arrival at FF, beyond what hold repair could mend
+# (runs/top_route_02.rst).
+set index 0
 foreach {name clock_net} $::sgr_sram_clocks {
     set pin [[$block findInst $name] findITerm clk]
     set pin_box [$pin getBBox]
@@ -61,6 +66,18 @@ foreach {name clock_net} $::sgr_sram_clocks {
             set shortest $distance
         }
     }
-    $pin connect $nearest
-    puts "SRAM $name clocked from [$nearest getName], [format %.1f [expr {$shortest / double([$block getDbUnitsPerMicron])}]] um from its leaf buffer"
+    set leaf [[$nearest getFirstOutput] getInst]
+    set buffer_name "sram_clkbuf_$index"
+    set buffer [odb::dbInst_create $block [$leaf getMaster] $buffer_name]
+    lassign [$leaf getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "${buffer_name}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    incr index
+    puts "SRAM $name clocked by $buffer_name beside [$leaf getName] ([[$leaf getMaster] getName]) on [$nearest getName], [format %.1f [expr {$shortest / double([$block getDbUnitsPerMicron])}]] um from its pin"
 }
+global_connect

@@ -53,7 +53,11 @@ export PRE_CTS_TCL = $(SGR_ROOT)/flow/scripts/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SGR_ROOT)/flow/scripts/post_cts.tcl
 export SGR_SDC = $(SDC_FILE)
-# Sign-off's extraction read scan link hold 5 ps worse than the flow's with a
-# 10 ps margin (lane_route_01), and flat timing reads hold inside a block a
-# few ps worse than the block alone
-export HOLD_SLACK_MARGIN = 0.02
+# Hold margin in ps, the kit's time unit (repair_timing reads it in the
+# Liberty's unit, so the 0.01 and 0.02 of earlier runs were hundredths of a
+# ps). Extraction read scan links up to 6 ps worse than the flow's placement
+# estimate (lane_route_03: +3.1 ps at the tree, -2.4 ps at sign-off), and flat
+# timing reads hold inside a block a few ps worse than the block alone. A
+# 15 ps margin stopped the tree's repair at the buffer limit (RSZ-0060, 2,349
+# hold buffers, +11% area), since nearly every scan link needs delay.
+export HOLD_SLACK_MARGIN = 7

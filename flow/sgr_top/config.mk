@@ -27,6 +27,9 @@ SRAM_LEF = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 SRAM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 export ADDITIONAL_LEFS = $(SRAM_LEF) $(SGR_LANE_VIEWS)/sgr_lane.lef
 export ADDITIONAL_LIBS = $(SRAM_LIB) $(SGR_LANE_VIEWS)/sgr_lane_slow.lib
+# The routed lane's GDS goes into the top's; the fakeram SRAMs stay empty
+# cells (the platform's GDS_ALLOW_EMPTY)
+export ADDITIONAL_GDS = $(SGR_LANE_GDS)
 
 # Corners
 export CORNERS = slow fast
@@ -51,6 +54,12 @@ export PDN_TCL = $(SGR_ROOT)/flow/scripts/top_pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.55
+# Buffer the output ports only. The lanes sit flush with the south core edge,
+# so an rx input's port buffer has no row under its lane: the placer put those
+# buffers beside the lanes, and each rx_data net ran sideways under its lane
+# through the 1.08 um die margin, which overflowed global routing
+# (runs/top_route_01.rst). Unbuffered, each rx pin faces its lane pin.
+export BUFFER_PORTS_ARGS = -outputs
 export PRE_IO_PLACEMENT_TCL = $(SGR_ROOT)/flow/scripts/top_pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(SGR_ROOT)/flow/scripts/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(SGR_ROOT)/flow/scripts/scan_enable.tcl
@@ -63,8 +72,28 @@ export PRE_CTS_TCL = $(SGR_ROOT)/flow/scripts/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SGR_ROOT)/flow/scripts/post_cts.tcl
 export SGR_SDC = $(SDC_FILE)
-# Flat timing reads hold inside a block a few ps worse than the block alone
-export HOLD_SLACK_MARGIN = 0.01
+# Delay clock gate branches of core_clk that come more than 20 ps before the
+# registers' median, by BUFx4 at the gate output (flow/scripts/clock_balance.tcl).
+# On the tree of top_route_02's first placement this took the spread of the
+# top's registers from 102 to 76 ps and the worst slack before repair from
+# -126.6 to -92.1 ps, with 20 buffers.
+export SGR_BALANCE_CLOCK = core_clk
+export SGR_BALANCE_TOLERANCE = 20
+export SGR_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
+# Hold margin in ps, the kit's time unit (repair_timing reads it in the
+# Liberty's unit, so the 0.01 of earlier runs was a hundredth of a ps).
+# Extraction read hold up to 6 ps worse than the placement estimate on the
+# lane (lane_route_03).
+export HOLD_SLACK_MARGIN = 10
+# Then a delay cell at each pin that repair_timing leaves below that margin,
+# where setup allows (flow/scripts/hold_fix.tcl)
+export SGR_HOLD_FIX_ROUNDS = 4
+export SGR_HOLD_FIX_RESERVE = 50
+
+# Routing
+# No repair after global routing: at the top, its hold pass ran about two
+# endpoints a minute against 1,250 endpoints (runs/top_route_02.rst)
+export SKIP_INCREMENTAL_REPAIR = 1
 # Repair the worst fifth of the failing endpoints after the tree. Repair over
 # every endpoint ran more than 550 passes with the worst slack stuck near
 # -28 ps (runs/top_cts_01.rst).
