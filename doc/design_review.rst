@@ -117,8 +117,13 @@ testbench, unit tests are ``make lane-test``, ``make order-test`` and
        every SRAM input meets hold with ideal clocks, by 8 ps at the worst);
        after the tree of run top_route_01 the top's hold repair took 2,870
        cells in all, and the in-flight SRAMs' write data inputs were its last
-       endpoints (``runs/top_route_01.rst``); the skew to each SRAM clock pin
-       is measured by ``make clock-report`` once the top is routed
+       endpoints (``runs/top_route_01.rst``). In run top_route_02 each SRAM
+       clock pin has a buffer of its own beside its nearest register leaf;
+       the tree's repair took 2,114 hold cells and stopped at replay bank 6's
+       write data (-58.4 ps, its clock 88 ps after the launching register at
+       FF), and ``flow/scripts/hold_fix.tcl`` added 895 more
+       (``runs/top_route_02.rst``); the skew to each SRAM clock pin is
+       measured by ``make clock-report``
    * - 12
      - A bad-FCS restore wrote order A back over order B, which an insert had
        put into A's cleared way through the bypass.

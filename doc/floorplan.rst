@@ -11,8 +11,8 @@ Lane
 
 The lane is a rectangle about 1:1.7, taller than wide, sized by the flow for
 58% utilization once the clock tree and repair are in (a core for 42% of the
-synthesized area; the routed lane fills 56% of a 48.4 x 82.1 um core, run
-lane_route_02). Data enters on the
+synthesized area; the routed lane fills 59.6% of a 48.4 x 82.1 um core, run
+lane_route_04). Data enters on the
 south edge and leaves on the north edge, and the placer, which has no fences,
 puts the cells along that flow (``runs/sgr_lane_place.png``, made by
 ``make lane-picture``):
@@ -60,8 +60,13 @@ leaves the rest of the height for the host band at the north.
 and places them on the placement sites and rows. In each facing pair the west
 SRAM is mirrored, so that the pin edges of both face the channel between
 them. ``flow/scripts/top_pins.tcl`` puts ``host_`` on the north edge, ``ord_``
-and ``rsd_`` on the east edge, ``rx_*N`` on the south edge below lane N, and
-the ring, ``core_clk``, ``core_rst_n`` and scan ports on the west edge.
+and ``rsd_`` on the east edge, each ``rx_*N`` pin on the south edge straight
+under the lane pin that it feeds (same M5 track and size), and the ring,
+``core_clk``, ``core_rst_n`` and scan ports on the west edge. The lanes sit
+flush with the south core edge, so the rx inputs get no port buffer
+(``BUFFER_PORTS_ARGS = -outputs``): each rx net is a 1.08 um M5 stub across
+the die margin. With port buffers, which the placer could only put beside the
+lanes, those nets overflowed global routing (runs/top_route_01.rst).
 
 M7 reservation and grid
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -94,13 +99,31 @@ Two hooks shape the trees (``flow/scripts/cts_prepare.tcl`` and
 the platform's clock wire estimate is about three times the resistance of
 the M4 to M6 wires that clock nets use, and the SRAM clock pins are taken off
 ``core_clk``. The tree builder would otherwise put the SRAMs on its macro
-tree, clocked well ahead of the registers around them. After the tree,
-``flow/scripts/sram_clocks.tcl`` hangs each SRAM clock pin on the nearest
-leaf of the ungated register tree, which it then shares with the registers
-beside it that hold its inputs and take its read data
-(``runs/top_cts_01.rst`` gives the trials behind this). The constraints are
-then read again with the tree built, and the flow repairs setup at SS and
-hold at FF, with a hold margin of 20 ps in the lane and 10 ps at the top.
+tree, clocked well ahead of the registers around them. After the tree, at
+the top:
+
+- ``flow/scripts/sram_clocks.tcl`` gives each SRAM clock pin a buffer of its
+  own, of the leaf buffer's size, beside the nearest leaf buffer of the
+  ungated register tree and driven from that buffer's input. The SRAM is then
+  clocked at the leaf level of the registers beside it, which hold its inputs
+  and take its read data, without loading their leaf (``runs/top_cts_01.rst``
+  and ``runs/top_route_02.rst`` give the trials behind this).
+- ``flow/scripts/clock_balance.tcl`` delays each clock gate branch of
+  ``core_clk`` whose registers come more than 20 ps before the median
+  register arrival, by BUFx4 at the gate's output. The tree builder balances
+  gated branches only coarsely, and the registers behind the in-flight
+  table's result gate came 50 ps early, which cost the SRAM read path its
+  cycle (runs/top_route_02.rst: spread 102 to 76 ps, 20 buffers).
+
+The constraints are then read again with the tree built, and the flow
+repairs setup at SS and hold at FF, with a hold margin of 7 ps in the lane
+and 10 ps at the top. ``HOLD_SLACK_MARGIN`` is in ps, the kit's time unit:
+repair_timing reads it in the Liberty's unit, so the 0.01 and 0.02 of the
+runs before lane_route_04 and top_route_02 were hundredths of a ps, not the
+10 and 20 ps that their records assumed. At the top,
+``flow/scripts/hold_fix.tcl`` then puts a delay cell in front of each pin
+that repair_timing leaves below the margin, where the pin's setup slack
+allows.
 
 Both levels time one mode in the flow. Their flow constraints
 (``constraints/sgr_lane.flow.sdc``, ``sgr_top.flow.sdc``) are the functional

@@ -151,9 +151,11 @@ Top
     lane's 84.5 um and the SRAM rows stacked on the lanes with 10.8 um
     channels, the die is 270 um by 296 um.
 
-The routed lane came out at 50.6 um by 84.5 um with 2,200 um2 of cells, 56%
-of its core (run lane_route_02), close to the plan above although it has
-fewer cells, because hold repair of its scan links added about 700 cells. The
+The routed lane came out at 50.6 um by 84.5 um with 2,343 um2 of cells,
+59.6% of its core (run lane_route_04), close to the plan above although it
+has fewer cells, because hold repair of its scan links to a 7 ps margin added
+about 2,000 delay cells (56% with about 1,000 at the near-zero margin of
+lane_route_02). The
 figures measured at each run are in ``runs/``, and :doc:`floorplan` gives the
 outlines that the flow uses.
 

@@ -91,3 +91,11 @@ Fixes for the next run
 The sign-off run read the lane's files while they were moved away for the
 next run, so its gatesim, equiv and mutants results are from that run's
 inputs as far as they were read; they are not used as figures.
+
+Correction
+----------
+
+``HOLD_SLACK_MARGIN`` is read in the Liberty's time unit, which is ps in
+this kit. The 0.01 of this run and the 0.02 of lane_route_02 were therefore
+0.01 and 0.02 ps, not the 10 and 20 ps written above; the flow repaired hold
+to zero. lane_route_03 found this (runs/lane_route_03.rst).

@@ -79,3 +79,11 @@ the change (-30.75 ps against -30.72 ps) and added 67 buffers, but its
 detailed routing reported 229,057 violations at 60% of its first pass and was
 stopped. The ECO is not part of the flow; the misses stand in
 ``signoff/pending``.
+
+Correction
+----------
+
+``HOLD_SLACK_MARGIN = 0.02`` is read in the Liberty's time unit, ps in this
+kit, so this run's margin was 0.02 ps, not the 20 ps written above. The
+remaining misses are the flow's placement estimate against extraction with
+no margin at all (runs/lane_route_03.rst).

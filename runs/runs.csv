@@ -11,3 +11,6 @@ top_place_04,sgr_top,detailed placement,0.000,0.000,not measured,not routed,not 
 top_cts_01,sgr_top,clock tree trials (stopped in repair),-0.120,not measured,-0.103,not routed,not routed,not measured
 lane_route_02,sgr_lane,GDS and sign-off,0.127,0.000,-0.031,0,0,2200
 top_route_01,sgr_top,global route (stopped with overflow),-0.035,-1.361,0.000,24696,not routed,not measured
+lane_route_03,sgr_lane,GDS and sign-off (stopped after timing),not measured,not measured,-0.002,0,0,not measured
+lane_route_04,sgr_lane,GDS and sign-off,0.081,0.000,0.003,0,0,2343
+top_route_02,sgr_top,global route repair estimate (detailed route stopped in its second pass),-0.071,-1.974,-0.099,0,not routed,not measured
