@@ -236,3 +236,12 @@ ci-flow: lane-place
 .PHONY: top-grt-probe lane-do top-do lane-clean-floorplan top-clean-floorplan lane-report top-report
 .PHONY: lane-ci-checks lane-ci-checks-bad lane-check top-check lane-check-bad lane-layout-check top-layout-check layout-check-bad
 .PHONY: lane-early top-early ci-flow
+
+# flow/scripts/lane_abstract.tcl must refuse an abstract whose obstructions
+# do not cover those of the top's lane master (tests/cases/flow)
+top-abstract-bad:
+	@echo 'proc env_var_exists_and_non_empty {v} { expr {[info exists ::env($$v)] && $$::env($$v) ne ""} }; read_db $(TOP_RESULTS)/3_place.odb; source flow/scripts/lane_abstract.tcl' > $(TOP_WORK)/abstract_bad.tcl
+	@if SGR_LANE_LEF=$(CURDIR)/tests/cases/flow/lane_abstract_narrow.lef openroad -exit -no_init -no_splash $(TOP_WORK)/abstract_bad.tcl > $(TOP_WORK)/abstract_bad.log 2>&1; \
+	then echo "top-abstract-bad: FAIL, the narrow abstract was taken"; exit 1; fi
+	@grep -q "FLW-0931" $(TOP_WORK)/abstract_bad.log || { echo "top-abstract-bad: FAIL, no FLW-0931"; exit 1; }
+	@echo "top-abstract-bad: PASS, $$(grep -o 'FLW-0931.*' $(TOP_WORK)/abstract_bad.log | head -1)"

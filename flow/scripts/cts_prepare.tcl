@@ -6,6 +6,11 @@
 # tree builder add levels that the routed tree does not need.
 set_wire_rc -clock -layer M5
 
+# Bring in the routed lane's obstructions at the top
+if {[env_var_exists_and_non_empty SGR_LANE_LEF]} {
+    source $::env(SGR_ROOT)/flow/scripts/lane_abstract.tcl
+}
+
 # Take the SRAM clock pins off the clock net
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
 # well ahead of the registers around them. The pins are hung on the register

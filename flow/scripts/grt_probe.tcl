@@ -4,4 +4,5 @@
 # past congestion so that the report shows where the overflow lies.
 read_db $::env(SGR_ODB)
 source $::env(PLATFORM_DIR)/fastroute.tcl
+source $::env(SGR_ROOT)/flow/scripts/grt_layers.tcl
 global_route -congestion_iterations 5 -congestion_report_file $::env(SGR_REPORT) -allow_congestion -verbose

@@ -9,6 +9,12 @@
 # hold slack reaches HOLD_SLACK_MARGIN or SGR_HOLD_FIX_ROUNDS rounds have run.
 # What it leaves is listed.
 
+# The tree step estimates wires from placement; after global routing the
+# caller sets ::sgr_hold_fix_parasitics to global_routing.
+if {![info exists ::sgr_hold_fix_parasitics]} {
+    set ::sgr_hold_fix_parasitics placement
+}
+set parasitics $::sgr_hold_fix_parasitics
 set margin $::env(HOLD_SLACK_MARGIN)
 set reserve $::env(SGR_HOLD_FIX_RESERVE)
 set rounds $::env(SGR_HOLD_FIX_ROUNDS)
@@ -31,7 +37,7 @@ proc hold_fix_endpoints {margin} {
 set added 0
 set left_for_setup {}
 for {set round 1} {$round <= $rounds} {incr round} {
-    estimate_parasitics -placement
+    estimate_parasitics -$parasitics
     set endpoints [hold_fix_endpoints $margin]
     puts [format "Hold fix round %d: %d endpoints below %s ps of hold slack" $round [llength $endpoints] $margin]
     if {![llength $endpoints]} {
@@ -61,7 +67,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
         incr added
     }
 }
-estimate_parasitics -placement
+estimate_parasitics -$parasitics
 set endpoints [hold_fix_endpoints $margin]
 set left_for_setup [lsort -unique $left_for_setup]
 puts "Hold fix: $added delay cells added; [llength $endpoints] endpoints still below $margin ps, [llength $left_for_setup] of them left for their setup slack"

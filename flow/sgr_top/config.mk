@@ -69,6 +69,9 @@ export SCAN_EDGE = west
 
 # Clock tree
 export PRE_CTS_TCL = $(SGR_ROOT)/flow/scripts/cts_prepare.tcl
+# The routed lane's obstructions, for a top placed from the placed lane's
+# views (flow/scripts/lane_abstract.tcl)
+export SGR_LANE_LEF = $(SGR_LANE_VIEWS)/sgr_lane.lef
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SGR_ROOT)/flow/scripts/post_cts.tcl
 export SGR_SDC = $(SDC_FILE)
@@ -91,6 +94,12 @@ export SGR_HOLD_FIX_ROUNDS = 4
 export SGR_HOLD_FIX_RESERVE = 50
 
 # Routing
+# M2 and M3 held back for pin access (flow/scripts/grt_layers.tcl)
+export PRE_GLOBAL_ROUTE_TCL = $(SGR_ROOT)/flow/scripts/grt_layers.tcl
+export SGR_GRT_ADJUST = M2 0.5 M3 0.4
+# Hold delay cells on global-route parasitics (flow/scripts/post_grt.tcl)
+export POST_GLOBAL_ROUTE_TCL = $(SGR_ROOT)/flow/scripts/post_grt.tcl
+export SGR_GRT_HOLD_FIX = 1
 # No repair after global routing: at the top, its hold pass ran about two
 # endpoints a minute against 1,250 endpoints (runs/top_route_02.rst)
 export SKIP_INCREMENTAL_REPAIR = 1
