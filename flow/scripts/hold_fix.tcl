@@ -15,6 +15,9 @@ if {![info exists ::sgr_hold_fix_parasitics]} {
     set ::sgr_hold_fix_parasitics placement
 }
 set parasitics $::sgr_hold_fix_parasitics
+# Cell names of this step: holdfix_N after the tree, holdfix_grt_N after
+# global routing
+set prefix [expr {$parasitics eq "placement" ? "holdfix" : "holdfix_grt"}]
 set margin $::env(HOLD_SLACK_MARGIN)
 set reserve $::env(SGR_HOLD_FIX_RESERVE)
 set rounds $::env(SGR_HOLD_FIX_ROUNDS)
@@ -43,7 +46,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
     if {![llength $endpoints]} {
         break
     }
+    # Read every endpoint's setup slack before the first cell goes in: on
+    # global-route parasitics each timing query after an insertion routes
+    # the changed nets again
+    set setups {}
     foreach item $endpoints {
+        lappend setups [get_property [lindex $item 0] slack_max]
+    }
+    foreach item $endpoints setup $setups {
         lassign $item pin slack
         set deficit [expr {$margin - $slack}]
         dict for {limit cell_name} $cells {
@@ -51,7 +61,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
                 break
             }
         }
-        set setup [get_property $pin slack_max]
         set cost [expr {3.0 * $deficit}]
         if {![string is double -strict $setup] || $setup < $cost + $reserve} {
             lappend left_for_setup [get_full_name $pin]
@@ -61,7 +70,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
         set box [$iterm getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
         set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
-        set name "holdfix_${added}"
+        set name "${prefix}_${added}"
         insert_buffer -load_pins $pin -buffer_cell $cell_name \
             -buffer_name $name -net_name ${name}_net -location [list $x $y]
         incr added
