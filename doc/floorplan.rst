@@ -125,6 +125,24 @@ runs before lane_route_04 and top_route_02 were hundredths of a ps, not the
 that repair_timing leaves below the margin, where the pin's setup slack
 allows.
 
+At the lane, ``lane_pop`` is listed in ``SGR_HOLD_KEEP_PORTS``: the hold
+delay cells that repair_timing puts in the chain from that pin are taken out
+again, and the hold fix puts delay at the endpoints that need it. A delay
+cell at the pin delays every path from it, and lane_route_04's cost the top's
+merge path 61 ps (runs/lane_route_05.rst).
+
+Global routing
+--------------
+
+At the top, ``flow/scripts/grt_layers.tcl`` (``PRE_GLOBAL_ROUTE_TCL``) holds
+back more of M2 (0.5) and M3 (0.4) than the platform's 0.25, since the
+detailed router's misses of top_route_02 lay on those layers while global
+routing used 17% of the capacity. It is set ahead of global routing only,
+because the placer reads the adjustment too. ``flow/scripts/post_grt.tcl``
+then repairs on global-route parasitics: the design repair and setup repair
+of the flow, without its hold pass, which ran about two endpoints a minute
+at the top, and then the hold fix on global-route parasitics.
+
 Both levels time one mode in the flow. Their flow constraints
 (``constraints/sgr_lane.flow.sdc``, ``sgr_top.flow.sdc``) are the functional
 ones with shift's minimum delays added on the scan inputs and ``rx_data``, so

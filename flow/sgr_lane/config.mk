@@ -61,3 +61,9 @@ export SGR_SDC = $(SDC_FILE)
 # 15 ps margin stopped the tree's repair at the buffer limit (RSZ-0060, 2,349
 # hold buffers, +11% area), since nearly every scan link needs delay.
 export HOLD_SLACK_MARGIN = 7
+# Keep hold delay cells off lane_pop, whose every path a cell at the pin
+# delays (61 ps of the top's merge path in lane_route_05), and put the delay
+# at the endpoints instead (flow/scripts/post_cts.tcl, hold_fix.tcl)
+export SGR_HOLD_KEEP_PORTS = lane_pop
+export SGR_HOLD_FIX_ROUNDS = 4
+export SGR_HOLD_FIX_RESERVE = 50
