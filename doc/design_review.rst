@@ -122,8 +122,11 @@ testbench, unit tests are ``make lane-test``, ``make order-test`` and
        the tree's repair took 2,114 hold cells and stopped at replay bank 6's
        write data (-58.4 ps, its clock 88 ps after the launching register at
        FF), and ``flow/scripts/hold_fix.tcl`` added 895 more
-       (``runs/top_route_02.rst``); the skew to each SRAM clock pin is
-       measured by ``make clock-report``
+       (``runs/top_route_02.rst``). In run top_route_03, built again from
+       an empty work area, the tree's repair took 6,234 hold cells and the
+       hold fix 939, and the hold fix after global routing 1,443 more
+       (``runs/top_route_03.rst``); the skew to each SRAM clock pin is
+       measured by ``make clock-report``, not yet run on a routed top
    * - 12
      - A bad-FCS restore wrote order A back over order B, which an insert had
        put into A's cleared way through the bypass.
