@@ -137,7 +137,7 @@ STAGE=5_2_route``, 12 threads, about 28 GB). Its passes::
     [INFO DRT-0199]   Number of violations = 22999.    (pass 0, 60 min)
     [INFO DRT-0199]   Number of violations = 3142.     (pass 1, about 72 min)
     [INFO DRT-0199]   Number of violations = 2182.     (pass 2, about 28 min)
-    Completing 30% with 1629 violations.              (pass 3, when this work was landed)
+    Completing 30% with 1629 violations.              (pass 3, when it was stopped)
 
 against 26,197 after the first pass of top_route_02, whose global route
 used the stock 0.25 on M2 and M3. Pass 0's violations by layer::
@@ -148,9 +148,11 @@ used the stock 0.25 on M2 and M3. Pass 0's violations by layer::
     Short                0      1   1375     50    556     14    231     40    207
     eolKeepOut           0      0   6576      0    606      0    394      0     74
 
-The route was still converging, about 1,600 violations a pass fewer, when
-the work was landed, which ends the run: the top again has no detailed
-route, GDS, final netlist or full sign-off. The chain that was waiting for
+The route was still converging, by about a third a pass after its first
+two, and was stopped in its fourth pass, since at that rate it would not have
+ended, with fill, GDS and the top's sign-off after it, before this work had
+to be landed; the machine then ran the CI check on a clean clone instead.
+The top again has no detailed route, GDS, final netlist or full sign-off. The chain that was waiting for
 it (fill, GDS, ``signoff run signoff/sgr_top.toml -j 14``, the layout check,
 the picture, scan shift and the flat timing, clock and Gray-bus scripts) did
 not start.

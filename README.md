@@ -63,9 +63,9 @@ with its hand-off views and `signoff` passes it (`SIGNOFF PASS sgr_lane`, run
 lane_route_04, and again from an empty work area in run lane_route_05). The
 top was built again from an empty work area (run top_route_03): placed with
 its rx pins under the lane pins, its clock tree, hold repair and hold fix,
-and a global route with no overflow. Its detailed route was in its fourth
-pass (22,999, 3,142 and 2,182 violations after the first three) when this
-work was landed, so its GDS, full sign-off, flat timing, the flat clock
+and a global route with no overflow. Its detailed route was stopped in its
+fourth pass (22,999, 3,142 and 2,182 violations after the first three), too
+slow to end with the top's sign-off before this work was landed, so its GDS, full sign-off, flat timing, the flat clock
 report and the Gray-bus report are still to come. The top's bench, coverage
 and mutant checks pass (`signoff --only`, run top_function), and coverage
 runs in CI (`make function-lane`, `make function-top`). The top is not
