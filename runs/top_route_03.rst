@@ -182,3 +182,17 @@ Next run
   (a pass of 60 to 70 minutes while the violations are in the thousands):
   start it in the first hour of a session, or cut the M2 end-of-line misses
   at their cause (cell density around the merge and the SRAM rows) first.
+
+Floorplan check on the global-route database
+--------------------------------------------
+
+``scripts/check_floorplan.tcl`` with ``CHECK_STAGE=placed`` on
+``5_1_grt.odb`` (the items of ``make top-check``, with the routed lane's
+``6_final.odb`` as the lane database)::
+
+    PASS slvt_share: LVT 71260, SLVT 1143, RVT 0, unknown 0 of 72403 cells (fill, decap and taps left out), SLVT 1.6%, limit 32%
+    PASS slvt_share_design: top 72403 + 4 x lane 13052 = 124611 cells, LVT 123288, SLVT 1323, RVT 0, unknown 0, SLVT 1.1%, limit 32%
+    PASS lane_channels: 8 lane channels, widest 10.80 um between u_lane1 and u_lane2, limit 12 um
+    PASS m7_reservation: 33.2% of the M7 width reserved, target 33.3%
+    FAIL outline: die 270.0 x 296.0 um, plan 270 x 290 um at most
+    check_floorplan: 21 items, 1 failed

@@ -49,8 +49,8 @@ figures are from `signoff run --only lock,design,bench,coverage,mutants`
 | Lane cells | about 19,000 | 10,508 synthesized, 9,797 logic cells (LANE_DEPTH 14) | lane_route_04, runs/sizes.rst |
 | Top's own cells | about 18,000 (sign-off limit 54,000 logic cells) | 54,509 synthesized (top_route_03); 50,346 logic cells in the synthesis of top_route_01 | top_route_03, top_route_01 |
 | Lane outline | 1:1.7, 58% utilization | 50.6 x 84.5 um die (1.67), 59.6% routed | `make lane-layout-check`, lane_route_04 |
-| Top outline | lanes side by side on the south edge, channels 12 um or less | 270 x 296 um die, 10.8 um channels between lanes and to the SRAM rows; the die is 6 um taller than the plan's 290 um (`make top-check` fails its outline item) | top_route_02 |
-| SLVT share | 32% or less | lane 0.3% (45 of 13,052 cells), whole design 0.3% (placed top, `make top-check`) | layout checks |
+| Top outline | lanes side by side on the south edge, channels 12 um or less | 270 x 296 um die, 10.8 um channels between lanes and to the SRAM rows; the die is 6 um taller than the plan's 290 um (the floorplan check fails its outline item and passes its other 20) | top_route_03 |
+| SLVT share | 32% or less | lane 0.3% (45 of 13,052 cells); top 1.6%, whole design 1.1% (1,323 of 124,611 cells) on the top's global-route database | lane_route_04, top_route_03 |
 | IR drop | 1.0% for the lane (its share of 3%), 3% in all | lane 0.18%; top not routed | lane_route_04, top_route_03 |
 | DRC, LVS | no marker beyond a stock block's | lane: 0 markers, LVS passes; top not routed (its detailed route was at 2,182 violations after its third pass, runs/top_route_03.rst) | lane_route_04, top_route_03 |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 93% and 80%, lane 93% and 90% | sign-off runs |
