@@ -98,7 +98,8 @@ Open items:
 - `make signoff` has not been run end to end, and the flow as now configured
   (lane hold cells off `lane_pop`, repair after the top's global route) has
   not been run as a whole.
-- CI takes 35 to 38 minutes (clean clones of 08c4630 and ece21e3 with an empty
+- CI takes 32 to 38 minutes (clean clones of 08c4630 and ece21e3 at 4
+  threads, and of 9d67fb3 at 8 threads in 31 min 52 s, each with an empty
   HOME: `test: 6 passed, 0 failed`), against an aim of 20.
 
 ## Using the repository
