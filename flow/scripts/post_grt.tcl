@@ -20,7 +20,12 @@ if {[env_var_exists_and_non_empty SGR_GRT_REPAIR]} {
     global_route -end_incremental \
         -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
     estimate_parasitics -global_routing
-    repair_timing_helper -setup
+    # Without the last-gasp phase: on top_route_03's tree (work area of its
+    # repeated global route) that phase ran iterations 584 to 904 of 904,
+    # about half of the 37 min, and left the worst slack at -76.9 ps where it
+    # found it; the endpoints that it still gains are left to repair on the
+    # routed database
+    repair_timing_helper -setup -skip_last_gasp
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental \
