@@ -2,6 +2,10 @@
 include = "signoff/sgr_top.limits.toml"
 design = "designs/sgr_top.json"
 
+# The flat top holds about 125,000 cells with its four lanes, ten times the
+# lane, so every tool gets four times its time-out
+patience = 4
+
 # The lane's views: the routed lane's, or the placed lane's for CI's early check
 [vars]
 lane_views = "build/flow/sgr_lane/views"
