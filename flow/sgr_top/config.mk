@@ -111,3 +111,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # every endpoint ran more than 550 passes with the worst slack stuck near
 # -28 ps (runs/top_cts_01.rst).
 export TNS_END_PERCENT = 20
+
+# Final report
+# M8 and M9 resistance for its drop analysis (flow/scripts/final_layers.tcl)
+export PRE_FINAL_REPORT_TCL = $(SGR_ROOT)/flow/scripts/final_layers.tcl
