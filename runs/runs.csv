@@ -17,3 +17,4 @@ top_route_02,sgr_top,global route repair estimate (detailed route stopped in its
 lane_route_05,sgr_lane,GDS and sign-off,0.081,0.000,0.003,0,0,2343
 top_route_03,sgr_top,global route (detailed route stopped in its fourth pass),-0.241,not measured,-0.012,0,not routed,not measured
 lane_route_06,sgr_lane,GDS and sign-off,0.081,0.000,0.003,0,0,2343
+top_route_04,sgr_top,GDS and sign-off,-0.065,-0.354,-0.130,0,22 M7.W.2 markers,12440
