@@ -17,42 +17,39 @@ placed four times, and the top `sgr_top` with its own logic and 12
 
 The routed lane (`runs/sgr_lane.png`, drawn by `make lane-picture` from run
 lane_route_04): rx side in blue, lane buffer entries in orange, the core-side
-band in green, other logic and the hold buffers in grey. The top after global
-routing, with its four lanes on the south edge and the twelve SRAMs in facing
-pairs stacked on them, is `runs/sgr_top.png` (`make top-picture
-TOP_PICTURE_DB=.../5_1_grt.odb`, run top_route_03).
+band in green, other logic and the hold buffers in grey. The routed top, with
+its four lanes on the south edge and the twelve SRAMs in facing pairs stacked
+on them, is `runs/sgr_top.png` (`make top-picture`, run top_route_04).
 
 ## Targets and measured results
 
 SS is 0.63 V and 100 C; FF is the fast corner. Lane figures are from
 `signoff run signoff/sgr_lane.toml --record` on the routed lane (run
-lane_route_04, commit 3e5fa47, `SIGNOFF PASS`; run lane_route_05 at commit
-8394d10 rebuilt it from an empty work area and gave the same figures). The
-top is not yet detail-routed: its figures are the flow's own estimates from
-run top_route_03 (commit e0418ec), and its bench, coverage and mutant
-figures are from `signoff run --only lock,design,bench,coverage,mutants`
-(run top_function).
+lane_route_06, commit b8b9590, `SIGNOFF PASS`). Top figures are from
+`signoff run signoff/sgr_top.toml --record` on the routed top and from the
+project's own scripts on the final netlists and SPEF of both levels (run
+top_route_04, commits 0e234a8 to 6accd07), unless the row says otherwise.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| core_clk period, lane | 0.889 ns | setup +0.081 ns at SS, +0.203 ns at FF (sign-off, extracted) | lane_route_04, 3e5fa47 |
-| Hold, lane | 0 ns, every corner and mode | +3.5 ps at FF, +15.6 ps at SS | lane_route_04, 3e5fa47 |
-| core_clk period, top | 0.889 ns | -72.3 ps WNS after the tree (placement estimate, the merge's `lane_pop` path); -241.1 ps on global-route parasitics without repair there (configuration registers' long wires), -76.2 ps with the repair of `SGR_GRT_REPAIR` (`lane_pop` again); flow estimates | top_route_03, e0418ec |
-| Hold, top | 0 ns, every corner and mode | after the tree 6,234 hold buffers and 939 hold-fix delay cells, 0 ps at the worst endpoint (placement estimate); on global-route parasitics -11.6 ps after 1,443 more delay cells (-2.8 ps after 1,510 with `SGR_GRT_REPAIR`); not measured after extraction | top_route_03, e0418ec |
+| core_clk period, lane | 0.889 ns | setup +0.081 ns at SS (recovery of core_reset; +0.157 ns setup), +0.202 ns at FF (sign-off, extracted) | lane_route_06, b8b9590 |
+| Hold, lane | 0 ns, every corner and mode | +3.5 ps at FF, +15.7 ps at SS | lane_route_06, b8b9590 |
+| core_clk period, top | 0.889 ns | -65.0 ps at SS with the lane's views (sign-off, 46 endpoints), -117.9 ps flat (`make flat-timing`, 112 endpoints), both on the merge's pop path from one lane's head word to another's `lane_pop`; +178.2 ps at FF | top_route_04 |
+| Hold, top | 0 ns, every corner and mode | func -13.7 ps at FF (92 endpoints, configuration counters into their held copies), shift -130.3 ps at SS at the lanes' `rx_data` pins (529 endpoints); 6,275 hold buffers and 937 delay cells after the tree, 1,835 more after global routing | top_route_04 |
 | Order interval | 7 cycles or less | 5.000 cycles | bench, every run |
 | Inbound interval, rx clocks 8% fast | 7 cycles or less | 6.999 cycles | bench `capacity` |
 | Close latency | 10 cycles or less | 6 cycles | bench, every run |
 | Lane skew tolerance at LANE_DEPTH 14 | (14 - 4) x 5.12 ns = 51.2 ns | locks and merges 20 us at 51.2 ns with lanes at four ppm offsets | `make short-marker-test` |
-| rx_clk in the lane | 350 ps insertion, 80 ps skew | 210 ps, 25 ps at SS (sign-off, from the lane pin) | lane_route_04 |
-| core_clk, flat over top and lanes | 595 ps insertion, 100 ps skew | not measured flat: the top is not routed; the top's registers spread 75.7 ps around a median of 462.6 ps at SS after clock gate balancing (placement estimate) | top_route_03 |
-| Gray buses | 200 ps spread, 700 ps delay at SS and FF | not measured on final data: the top is not routed | |
+| rx_clk in the lane | 350 ps insertion, 80 ps skew | 244.5 ps, 25.3 ps at SS from the top's pin, each of the four lanes (`make clock-report`) | top_route_04 |
+| core_clk, flat over top and lanes | 595 ps insertion, 100 ps skew | 564.3 ps insertion, 165.1 ps skew at SS (418.3 ps, 141.5 ps at FF): the skew fails, its late end on the `u_config.apply_clock` branch (`make clock-report`) | top_route_04 |
+| Gray buses | 200 ps spread, 700 ps delay at SS and FF | all eight buses pass at SS and FF (`make gray-bus-report`, `build/timing/gray_bus_report.txt`) | top_route_04 |
 | Lane cells | about 19,000 | 10,508 synthesized, 9,797 logic cells (LANE_DEPTH 14) | lane_route_04, runs/sizes.rst |
-| Top's own cells | about 18,000 (sign-off limit 54,000 logic cells) | 54,509 synthesized (top_route_03); 50,346 logic cells in the synthesis of top_route_01 | top_route_03, top_route_01 |
+| Top's own cells | about 18,000 (sign-off limit 54,000 logic cells) | 50,346 logic cells, buffers and ties aside (sign-off's size check passes); 54,493 synthesized | top_route_04 |
 | Lane outline | 1:1.7, 58% utilization | 50.6 x 84.5 um die (1.67), 59.6% routed | `make lane-layout-check`, lane_route_04 |
-| Top outline | lanes side by side on the south edge, channels 12 um or less | 270 x 296 um die, 10.8 um channels between lanes and to the SRAM rows; the die is 6 um taller than the plan's 290 um (the floorplan check fails its outline item and passes its other 20) | top_route_03 |
-| SLVT share | 32% or less | lane 0.3% (45 of 13,052 cells); top 1.6%, whole design 1.1% (1,323 of 124,611 cells) on the top's global-route database | lane_route_04, top_route_03 |
-| IR drop | 1.0% for the lane (its share of 3%), 3% in all | lane 0.18%; top not routed | lane_route_04, top_route_03 |
-| DRC, LVS | no marker beyond a stock block's | lane: 0 markers, LVS passes; top not routed (its detailed route was at 2,182 violations after its third pass, runs/top_route_03.rst) | lane_route_04, top_route_03 |
+| Top outline | lanes side by side on the south edge, channels 12 um or less | 270 x 296 um die, 10.8 um channels; the die is 6 um taller than the plan's 290 um (`make top-layout-check`: 24 of 25 items pass, the outline fails) | top_route_04 |
+| SLVT share | 32% or less | lane 0.3% (45 of 13,052 cells); top 2.6%, whole design 1.7% (2,072 of 125,194 cells) | lane_route_04, top_route_04 |
+| IR drop | 1.0% for the lane (its share of 3%), 3% in all | lane 0.18%; top: sign-off's ir check passes (1.88% on VDD and 1.41% on VSS against 2%) | lane_route_04, top_route_04 |
+| DRC, LVS | no marker beyond a stock block's | lane: 0 markers, LVS passes; top: detailed routing ended with 0 violations, sign-off's routing and LVS checks pass, and the deck finds 22 markers of M7.W.2 (M7 wider than 640 nm) in 162 of 810 windows | lane_route_06, top_route_04 |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 93% and 80%, lane 93% and 90% | sign-off runs |
 | Coverage | 90% of lines and branches | top 99.4% and 98.9%, lane 98.5% and 98.6% | sign-off runs |
 
@@ -60,44 +57,47 @@ figures are from `signoff run --only lock,design,bench,coverage,mutants`
 
 The RTL of both levels is complete at full size. The lane is routed to GDS
 with its hand-off views and `signoff` passes it (`SIGNOFF PASS sgr_lane`, run
-lane_route_04, and again from an empty work area in run lane_route_05). The
-top was built again from an empty work area (run top_route_03): placed with
-its rx pins under the lane pins, its clock tree, hold repair and hold fix,
-and a global route with no overflow. Its detailed route was stopped in its
-fourth pass (22,999, 3,142 and 2,182 violations after the first three), too
-slow to end with the top's sign-off before this work was landed, so its GDS, full sign-off, flat timing, the flat clock
-report and the Gray-bus report are still to come. The top's bench, coverage
-and mutant checks pass (`signoff --only`, run top_function), and coverage
-runs in CI (`make function-lane`, `make function-top`). The top is not
-signed off, and RTL freeze is not declared.
+lane_route_06, with no hold cell at its `lane_pop` pin). The top is routed
+to GDS on those views (run top_route_04): detailed routing ended with no
+violation after five passes in 2 h 24 min at 14 threads, and `signoff` has
+run in full at the top, in both modes, with every miss listed in
+`signoff/pending` (`SIGNOFF FAIL` on that run only for pending rows that no longer fail, which are now removed; the checks left open are slack, clocks, electrical, crossings, structure, macros, gatesim and drc). The project's own scripts have run on the
+final netlists and SPEF: the Gray-bus report, scan shift at both levels and
+rx_clk in each lane pass; flat timing, the flat core_clk skew and the top's
+outline fail. Coverage runs in CI (`make function-lane`, `make
+function-top`). The top is not signed off, and RTL freeze is not declared.
 
 Open items:
 
-- The top's detailed routing, GDS and full sign-off, then flat timing, clock
-  insertion and skew, and the Gray-bus report on final data
-  (`signoff/pending`). At this density detailed routing needs about three
-  hours on this machine (60 to 70 minutes a pass while its violations are in
-  the thousands, mostly M2 end-of-line keep-out in the logic packed between
-  the SRAMs, `runs/sgr_top.png`).
-- The merge's pop decision, from one lane's head word to every lane's
-  `lane_pop`, misses setup at the top (-72.3 ps after the tree, -76.2 ps on
-  global-route parasitics with repair, top_route_03). 61 ps of it is a hold
-  delay cell that the lane's repair put at its `lane_pop` pin; the lane flow
-  now keeps hold cells off that pin (`SGR_HOLD_KEEP_PORTS`), which took the
-  pin's setup in the slow view from 241 to 180 ps in a trial lane
-  (runs/lane_route_05.rst), but that lane is not yet signed off and no top
-  was built on it. Whether the rest of the path needs an RTL change (a
-  registered pop, or a head word held a cycle ahead) is to be judged on that
-  top; RTL freeze waits for it.
-- With the top flow's repair after global routing switched off, global-route
-  parasitics read -241 ps on configuration registers' long wires; the top
-  configuration now repairs design and setup there (`SGR_GRT_REPAIR`).
-- Hold at the top after extraction is not known (-2.8 ps on global-route
-  parasitics with repair).
+- The merge's pop decision, from the lanes' head words to every lane's
+  `lane_pop`, is combinational, so the lane's clock to output, the top's
+  decision and wires and the lane's pop setup share one period. It misses by
+  65.0 ps at SS with the lane's views and by 117.9 ps flat
+  (runs/top_route_04.rst). The lane's port budgets assume a register on the
+  top side of both pins. Either budgets that reflect the path (about 110 ps
+  after the head register and 300 ps before the read pointer) with repeaters
+  on the top's long wires, or an RTL change that registers the pop, is
+  needed before RTL freeze.
+- Hold: -13.7 ps at FF in func (configuration counters into their held
+  copies), and -130.3 ps in shift at the lanes' `rx_data` pins, where the top
+  gives a minimum of 0 from its pin and the lane was repaired for 0 at its
+  registers' mean clock arrival.
+- The flat core_clk skew is 165.1 ps against 100 ps: the `u_config.apply_clock`
+  branch is late and its leaf buffers exceed the slew limit, and 116 clock
+  pins behind the ring node's shadow clock gates see up to 329.6 ps of clock
+  slew.
+- 2,474 top-level crossings have no `[[crossing]]` entry yet, two ports need
+  an `[[allow]]` entry or an RTL change (`host_tkeep[0]` constant,
+  `ord_tkeep[0]` unread), 543 top ports meet logic with no buffer, and the
+  top's database holds the placed lane's obstructions beside the routed
+  lane's (`signoff/pending`).
+- Gate-level simulation of `powerup` fails when registers start from ones or
+  from another seed (the lanes do not deskew on the final netlist); the RTL
+  run passes.
+- A timing ECO on the routed database is not yet a scripted stage: a first
+  version, with `detailed_route` in a new session, routed every net again.
 - The top's die is 270 x 296 um against the plan's 270 x 290 um.
-- `make signoff` has not been run end to end, and the flow as now configured
-  (lane hold cells off `lane_pop`, repair after the top's global route) has
-  not been run as a whole.
+- `make signoff` has not been run end to end from a clean checkout.
 - CI takes 32 to 38 minutes (clean clones of 08c4630 and ece21e3 at 4
   threads, and of 9d67fb3 at 8 threads in 31 min 52 s, each with an empty
   HOME: `test: 6 passed, 0 failed`), against an aim of 20.
