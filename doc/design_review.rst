@@ -125,8 +125,10 @@ testbench, unit tests are ``make lane-test``, ``make order-test`` and
        (``runs/top_route_02.rst``). In run top_route_03, built again from
        an empty work area, the tree's repair took 6,234 hold cells and the
        hold fix 939, and the hold fix after global routing 1,443 more
-       (``runs/top_route_03.rst``); the skew to each SRAM clock pin is
-       measured by ``make clock-report``, not yet run on a routed top
+       (``runs/top_route_03.rst``). In run top_route_04 the counts were
+       6,275, 937 and 1,835, and ``make clock-report`` on the routed top
+       puts each SRAM clock pin 12.2 ps early to 65.6 ps late against the
+       registers that drive its inputs (``runs/top_route_04.rst``)
    * - 12
      - A bad-FCS restore wrote order A back over order B, which an insert had
        put into A's cleared way through the bypass.
