@@ -98,9 +98,10 @@ Open items:
   version, with `detailed_route` in a new session, routed every net again.
 - The top's die is 270 x 296 um against the plan's 270 x 290 um.
 - `make signoff` has not been run end to end from a clean checkout.
-- CI takes 32 to 38 minutes (clean clones of 08c4630 and ece21e3 at 4
-  threads, and of 9d67fb3 at 8 threads in 31 min 52 s, each with an empty
-  HOME: `test: 6 passed, 0 failed`), against an aim of 20.
+- CI takes 25 to 38 minutes (clean clones of 08c4630 and ece21e3 at 4
+  threads, of 9d67fb3 at 8 threads in 31 min 52 s, and of 8bd9276 at 8 flow
+  and 14 sign-off threads in 24 min 40 s, each with an empty HOME:
+  `test: 6 passed, 0 failed`), against an aim of 20.
 
 ## Using the repository
 
