@@ -60,6 +60,8 @@ module sgr_merge #(
     logic                       emit_busy;
     logic [3:0]                 emit_select;
     logic                       abort_pending;
+    logic [3:0]                 pop_pending;
+    logic [3:0]                 head_ready;
 
     // Register lane status near the merge
     always_ff @(posedge core_clk) begin
@@ -124,6 +126,12 @@ module sgr_merge #(
         assign head_marker[i] = lane_word[i][67:64] == KIND_MARKER;
     end
 
+    // Mask heads whose pop is still on its way to the lane
+    // The pop leaves a register here, so a lane pops one cycle after the
+    // decision and shows its old head for that cycle. Pops come every fourth
+    // cycle in a run, so only seek and marker pops wait one cycle more.
+    assign head_ready = lane_valid & ~pop_pending;
+
     // Decide the pops
     logic       all_valid;
     logic       all_marker;
@@ -137,9 +145,10 @@ module sgr_merge #(
     logic [3:0] seek_pop;
     logic       seek_over;
     logic       drop;
+    logic [3:0] pop_next;
 
     always_comb begin
-        all_valid = &lane_valid;
+        all_valid = &head_ready;
         all_marker = &head_marker;
         any_marker = |head_marker;
         can_pop = (!emit_busy | (emit_select[3] & beat_ready)) & !abort_pending;
@@ -150,12 +159,23 @@ module sgr_merge #(
         seek_align = (state == MERGE_SEEK) & all_valid & all_marker & !lane_fault;
         seek_over = 1'b0;
         for (int i = 0; i < 4; i++) begin
-            seek_pop[i] = (state == MERGE_SEEK) & lane_valid[i] & !head_marker[i] & !lane_fault;
+            seek_pop[i] = (state == MERGE_SEEK) & head_ready[i] & !head_marker[i] & !lane_fault;
             seek_over = seek_over | (seek_count[i] > SEEK_BITS'(LANE_DEPTH));
         end
         drop = (state != MERGE_IDLE) & (lane_fault | run_fault | ((state == MERGE_SEEK) & seek_over));
-        lane_pop = seek_pop | {4{seek_align | run_pop}};
+        pop_next = seek_pop | {4{seek_align | run_pop}};
     end
+
+    // Register the pops
+    always_ff @(posedge core_clk) begin
+        if (core_reset) begin
+            pop_pending <= '0;
+        end else begin
+            pop_pending <= pop_next;
+        end
+    end
+
+    assign lane_pop = pop_pending;
 
     // Step the deskew state
     always_ff @(posedge core_clk) begin
@@ -180,11 +200,11 @@ module sgr_merge #(
                     end else if (seek_align) begin
                         state <= MERGE_RUN;
                     end else begin
-                        if (|(lane_valid & head_marker)) begin
+                        if (|(head_ready & head_marker)) begin
                             seek_armed <= 1'b1;
                         end
                         for (int i = 0; i < 4; i++) begin
-                            if (seek_pop[i] & (seek_armed | |(lane_valid & head_marker))) begin
+                            if (seek_pop[i] & (seek_armed | |(head_ready & head_marker))) begin
                                 seek_count[i] <= seek_count[i] + 1'b1;
                             end
                         end
