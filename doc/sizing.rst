@@ -24,8 +24,9 @@ skew.
      - up to 2.56 ns, one entry at most
    * - pointer crossing and pop
      - a written word is seen by the read side after the Gray pointer's two
-       synchronizer flops and the pop register
-     - up to 3 core cycles plus one pop cycle, 3.6 ns, under one ``rx_clk``
+       synchronizer flops and the pop register, and the merge's pop reaches
+       the lane one cycle after its decision
+     - up to 3 core cycles plus two pop cycles, 4.4 ns, under one ``rx_clk``
        cycle
    * - guard
      - the entry that the writer may be changing is never read

@@ -423,6 +423,15 @@ Deskew and merge
     Every exit from seeking or running counts one deskew drop. The merge loads
     at most one group every four cycles.
 
+    The merge decides a pop from the lane heads and registers it, so a lane
+    sees ``lane_pop`` one cycle after the merge has taken its head word. In
+    that cycle the lane still shows the old head, and the merge treats the
+    lane as not valid. A seeking lane is therefore popped at most every other
+    cycle, and a group after a marker pop comes one cycle later than the four
+    cycle rate. The register splits the path from the four head registers to
+    the read pointers, which is longer than one core cycle across the lane
+    row.
+
 Frame alignment
     Frames are found from ``START0`` and ``START4`` blocks and end at a
     ``TERM`` block. The stream is rotated in 32-bit steps so that each frame's

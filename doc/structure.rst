@@ -26,8 +26,9 @@ Files
 Cycle numbering
 ---------------
 
-Cycle 0 is the cycle in which the merge drives ``lane_pop`` for the group that
-completes a message (the group that holds its byte 59). The register of stage
+Cycle 0 is the cycle in which the merge takes the group that completes a
+message (the group that holds its byte 59) and decides its pop. The lanes see
+the registered ``lane_pop`` in cycle 1. The register of stage
 k is loaded at the k-th rising edge after the start of cycle 0.
 
 .. list-table::

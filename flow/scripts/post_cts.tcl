@@ -3,6 +3,11 @@
 # Hang each SRAM clock pin on the register tree
 source $::env(SGR_ROOT)/flow/scripts/sram_clocks.tcl
 
+# Bring far leaf buffers of sparse gated branches to their registers
+if {[env_var_exists_and_non_empty SGR_LEAF_PULL_NETS]} {
+    source $::env(SGR_ROOT)/flow/scripts/clock_leaves.tcl
+}
+
 # Read the constraints again so that port budgets follow the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SGR_SDC)

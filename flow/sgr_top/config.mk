@@ -83,6 +83,12 @@ export SGR_SDC = $(SDC_FILE)
 export SGR_BALANCE_CLOCK = core_clk
 export SGR_BALANCE_TOLERANCE = 20
 export SGR_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
+# Move the leaf buffers of the ring node's shadow key branches that stand more
+# than 20 um from their registers (flow/scripts/clock_leaves.tcl): in
+# top_route_04 such a leaf net ran around the in-flight SRAMs and its clock
+# pins saw 329.6 ps of slew
+export SGR_LEAF_PULL_NETS = *u_ring_node.g_shadow_icg*
+export SGR_LEAF_PULL = 20
 # Hold margin in ps, the kit's time unit (repair_timing reads it in the
 # Liberty's unit, so the 0.01 of earlier runs was a hundredth of a ps).
 # Extraction read hold up to 6 ps worse than the placement estimate on the
@@ -97,6 +103,8 @@ export SGR_HOLD_FIX_RESERVE = 50
 # M2 and M3 held back for pin access (flow/scripts/grt_layers.tcl)
 export PRE_GLOBAL_ROUTE_TCL = $(SGR_ROOT)/flow/scripts/grt_layers.tcl
 export SGR_GRT_ADJUST = M2 0.5 M3 0.4
+# Clock nets from M4 up, over the SRAMs (flow/scripts/grt_layers.tcl)
+export SGR_CLOCK_LAYERS = M4-M7
 # Design and setup repair on global-route parasitics, without the flow's
 # hold pass (flow/scripts/post_grt.tcl): -241 ps without it, -76.9 ps with it
 # on the same tree (runs/top_route_03.rst)
