@@ -40,6 +40,52 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and the top's chains stitched after global placement"
 
+# Constant first keep bit
+[[allow]]
+what = "constant_output"
+names = ["host_tkeep[0]"]
+reason = "byte enables on every stream are contiguous from byte 0, so the first keep bit of every host beat is 1 and synthesis ties host_tkeep[0] high"
+
+# Unused first keep bit
+[[allow]]
+what = "unread_input"
+names = ["ord_tkeep[0]"]
+reason = "byte enables on every stream are contiguous from byte 0, so ord_tkeep[0] is 1 on every beat. The ingest takes a beat's last byte from its highest keep bit and uses byte 0 when no other bit is set, so it never needs bit 0"
+
+# Handshake toggles and levels
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.apply_toggle", "u_ring_node.sweep_toggle", "u_ring_node.snapshot_toggle", "u_ring_reset.reset", "u_config.apply_ack", "u_config.sweep_ack", "u_config.snapshot_ack", "u_config.sweep_busy_q", "u_core_reset.unit_reset"]
+to = ["u_config.u_sync.sync_meta", "u_ring_node.u_sync.sync_meta"]
+reason = "the ring node's request toggles, the acknowledgement toggles of u_config, the registered sweep busy flag and each side's reset level are flop outputs, each into its own bit of the other side's two-flop synchronizer (u_config.u_sync on core_clk, u_ring_node.u_sync on ring_clk)"
+
+# Configuration shadows at apply
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.g_shadow_key[*].key_q", "u_ring_node.shadow_seed", "u_ring_node.shadow_trim", "u_ring_node.key_written"]
+to = ["u_config.session_keys", "u_config.working_seed", "u_config.time_now", "u_config.key_clear"]
+reason = "outside ring reset the ring node writes the shadows and sets key_written only while the apply toggle equals its synchronized acknowledgement, and the CONTROL write that flips the toggle is a later packet. They are therefore held from at least five ring_clk cycles before the toggle changes until the acknowledgement is back through u_ring_node.u_sync. The core takes them only in the apply_fire cycle, which follows from the toggle's stage in u_config.u_sync: the keys and the seed through the apply clock gate, the trim and key_written through apply_fire's select. apply_ack changes in that same cycle"
+
+# Core and ring reset pins
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+reason = "each pin is asserted asynchronously and released through a reset synchronizer on its own clock, two flops with asynchronous set (u_core_reset.u_sync on core_clk, u_ring_reset on ring_clk)"
+
+# Lane reset pins
+[[crossing]]
+scheme = "other"
+from = ["rx_rst_n*"]
+to = ["u_lane*.rx_rst_n"]
+reason = "inside each hardened lane rx_rst_n is released through the rx_clk reset synchronizer u_reset.u_rx_reset_sync. Together with core_reset it also clears the pointer reset flag asynchronously (u_reset.u_release_meta and u_reset.u_ptr_reset_pending), which is set again on the second rx_clk edge after release. The lane's own configuration lists both crossings, and the top sees the lane only as a macro"
+
+# Core reset into the lanes
+[[crossing]]
+scheme = "other"
+from = ["u_core_reset.unit_reset"]
+to = ["u_lane*.core_reset"]
+reason = "the lanes' core_reset comes from a core_clk leaf register of u_core_reset and is a synchronous reset of each lane's core_clk side. Its only path to rx_clk is the asynchronous clear of the pointer reset flag while rx_rst_n is also low (u_reset.pending_clear), which is released through two rx_clk flops (u_reset.u_release_meta, then u_reset.u_ptr_reset_pending). The lane's Liberty gives it as a check against rx_clk, and the lane's own configuration lists it as scheme other"
+
 # Directed runs on the sign-off bench, with vectors of their own
 [[extra_bench]]
 top = "sgr_top_tb"
