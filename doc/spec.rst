@@ -787,6 +787,16 @@ toggle handshake. The working seed becomes active at the next table sweep. A
 snapshot command copies the core's counters into held registers that the ring
 reads.
 
+The held registers change only in the cycle in which the core takes a
+snapshot, and the ring node reads them only while no snapshot is busy, so
+they are held data on the ring side. Core reset does not clear them, because
+the ring may be reading them then. Instead the ring node reads them as 0 from
+the synchronized core reset until the next snapshot completes. A ring reset
+waits for an apply in flight to complete before it clears the shadows, so
+that the core never copies a shadow that is being cleared. A key write that
+lands in the cycle in which an apply completes marks its session for the next
+apply.
+
 Resets
 ~~~~~~
 

@@ -249,15 +249,15 @@ module sgr_config (
     end
 
     // Take the snapshot
-    // The ring reads the held copy only after the acknowledgement toggle has
-    // crossed back, so the copy is held data on the ring side. Core reset
-    // clears the counter copy by copying the counters, which are 0 from the
-    // first reset cycle on.
+    // The ring reads the held copy only while no snapshot is busy, so the
+    // copy is held data on the ring side. Core reset leaves the copy as it
+    // is, since the ring may be reading it at any time then, and the ring
+    // node reads it as 0 until the next snapshot instead.
     logic snapshot_clock;
 
     sgr_icg u_snapshot_icg (
         .clk        (core_clk),
-        .enable     (snapshot_fire | core_reset),
+        .enable     (snapshot_fire),
         .test_enable(scan_en),
         .gclk       (snapshot_clock)
     );
@@ -272,8 +272,8 @@ module sgr_config (
 
     always_ff @(posedge snapshot_clock) begin
         held_count <= count;
-        held_base <= base_copy & {256{!core_reset}};
-        held_status <= {deskewed, lock_now} & {5{!core_reset}};
+        held_base <= base_copy;
+        held_status <= {deskewed, lock_now};
     end
 
     // Enable the checks once a reset has been seen

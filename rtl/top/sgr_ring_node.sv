@@ -174,15 +174,43 @@ module sgr_ring_node (
     end
 
     // Take the busy flags as the header arrives
+    // The held copy changes only while a snapshot is busy, so it is read only
+    // when none is, and only once a snapshot has completed since core reset.
+    // Otherwise its registers read as 0.
     logic [2:0] busy_at_header;
+    logic       held_ready;
+    logic       held_valid;
+    logic       snapshot_busy_last;
 
     always_ff @(posedge ring_clk) begin
         if (ring_reset) begin
             read_select <= '0;
             busy_at_header <= '0;
+            held_ready <= 1'b0;
         end else if (header) begin
             read_select <= read_decode & {READ_REGISTERS{header_mine & !in_data[15]}};
             busy_at_header <= {snapshot_busy, sweep_busy, apply_busy};
+            held_ready <= held_valid & !snapshot_busy;
+        end
+    end
+
+    // Mark the held copy valid once a snapshot completes
+    // The core no longer clears the copy in core reset, where the ring may be
+    // reading it at any time. The synchronized core reset clears the mark
+    // instead, so the copy reads as 0 from then until the next snapshot.
+    always_ff @(posedge ring_clk) begin
+        if (core_reset_sync) begin
+            held_valid <= 1'b0;
+        end else if (!ring_reset & snapshot_busy_last & !snapshot_busy) begin
+            held_valid <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge ring_clk) begin
+        if (ring_reset) begin
+            snapshot_busy_last <= 1'b0;
+        end else begin
+            snapshot_busy_last <= snapshot_busy;
         end
     end
 
@@ -198,12 +226,12 @@ module sgr_ring_node (
         read_source[8] = shadow_seed;
         read_source[9] = {48'd0, shadow_trim};
         read_source[10] = '0;
-        read_source[11] = {51'd0, held_status, 5'd0, busy_at_header};
+        read_source[11] = {51'd0, held_status & {5{held_ready}}, 5'd0, busy_at_header};
         for (int r = 0; r < 7; r++) begin
-            read_source[12 + r] = {held_count[4*r + 3], held_count[4*r + 2], held_count[4*r + 1], held_count[4*r]};
+            read_source[12 + r] = {held_count[4*r + 3], held_count[4*r + 2], held_count[4*r + 1], held_count[4*r]} & {64{held_ready}};
         end
         for (int r = 0; r < 8; r++) begin
-            read_source[19 + r] = {held_count[28 + 2*r + 1], held_count[28 + 2*r], held_base[r]};
+            read_source[19 + r] = {held_count[28 + 2*r + 1], held_count[28 + 2*r], held_base[r]} & {64{held_ready}};
         end
         read_value = '0;
         for (int r = 0; r < READ_REGISTERS; r++) begin
@@ -245,9 +273,9 @@ module sgr_ring_node (
 
     // Write the registers at the last word
     // Each shadow register has its own clock gate. Ring reset opens every
-    // gate while the shared write bus carries zeros. A write is refused
-    // while an apply is busy, which keeps the shadows steady while the core
-    // copies them.
+    // gate while the shared write bus carries zeros, but only once no apply
+    // is in flight. A write is refused while an apply is busy too, which
+    // keeps the shadows steady while the core copies them.
     logic        write_now;
     logic        shadow_write;
     logic [63:0] write_value;
@@ -271,7 +299,7 @@ module sgr_ring_node (
     for (genvar i = 0; i < 10; i++) begin : g_shadow_icg
         sgr_icg u_icg (
             .clk        (ring_clk),
-            .enable     (ring_reset | (shadow_write & shadow_select[i])),
+            .enable     ((ring_reset & !apply_busy) | (shadow_write & shadow_select[i])),
             .test_enable(scan_en),
             .gclk       (shadow_clock[i])
         );
@@ -299,11 +327,11 @@ module sgr_ring_node (
         if (ring_reset) begin
             key_written <= '0;
         end else begin
-            if (shadow_write & (packet_addr[7:3] == 5'd0)) begin
-                key_written[packet_addr[2:0]] <= 1'b1;
-            end
             if (apply_done) begin
                 key_written <= '0;
+            end
+            if (shadow_write & (packet_addr[7:3] == 5'd0)) begin
+                key_written[packet_addr[2:0]] <= 1'b1;
             end
         end
     end

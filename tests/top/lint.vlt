@@ -16,6 +16,7 @@ lint_off -rule SYNCASYNCNET -file "*rtl/top/sgr_seqcheck.sv" -match "*u_seqcheck
 lint_off -rule SYNCASYNCNET -file "*rtl/top/sgr_host_out.sv" -match "*u_host_out.main_enable*"
 lint_off -rule SYNCASYNCNET -file "*rtl/top/sgr_host_out.sv" -match "*u_host_out.skid_enable*"
 lint_off -rule SYNCASYNCNET -file "*rtl/top/sgr_top.sv" -match "*sgr_top.frame_valid*"
+lint_off -rule SYNCASYNCNET -file "*rtl/top/sgr_config.sv" -match "*u_config.snapshot_fire*"
 
 // Assertion enables start at 0 so that the checks hold off from a random start
 lint_off -rule PROCASSINIT -file "*rtl/top/*.sv" -match "*'reset_seen'*"
