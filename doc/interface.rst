@@ -413,9 +413,10 @@ Marker lock losses count falling edges of marker lock.
 Registers 0x10 to 0x1F read the held copy made by the last snapshot. A
 snapshot or apply written while the previous one is busy is ignored.
 Registers 0x10 to 0x1F and ``STATUS`` bits 12:8 read 0 while a snapshot is
-busy, and from core reset until the next snapshot completes, because the
-ring node reads the held copy only while it cannot change. A ring reset alone
-keeps the copy readable.
+busy and in the cycle after, and from core reset until the next snapshot
+completes, because the ring node reads the held copy only while it cannot
+change. A ring reset alone keeps the copy readable. Key, seed and trim
+writes are ignored while an apply is busy.
 
 Where requests meet
 -------------------

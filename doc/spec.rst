@@ -790,12 +790,17 @@ reads.
 The held registers change only in the cycle in which the core takes a
 snapshot, and the ring node reads them only while no snapshot is busy, so
 they are held data on the ring side. Core reset does not clear them, because
-the ring may be reading them then. Instead the ring node reads them as 0 from
-the synchronized core reset until the next snapshot completes. A ring reset
-waits for an apply in flight to complete before it clears the shadows, so
-that the core never copies a shadow that is being cleared. A key write that
-lands in the cycle in which an apply completes marks its session for the next
-apply.
+the ring may be reading them then. It clears a valid mark instead, which a
+snapshot sets again, and the ring node reads the held registers as 0 while
+the mark is clear. The mark is a level, so even the shortest core reset is
+seen.
+
+A ring reset waits for an apply in flight to complete before it clears the
+shadows and the written-key flags, also when the reset ends first, so that
+the core never copies a shadow that is being cleared. A write that lands in
+the cycle of that clear is lost, as is one written while an apply is busy. A
+key write that lands in the cycle in which an apply completes marks its
+session for the next apply.
 
 Resets
 ~~~~~~

@@ -55,9 +55,9 @@ reason = "byte enables on every stream are contiguous from byte 0, so ord_tkeep[
 # Handshake toggles and levels
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.apply_toggle", "u_ring_node.sweep_toggle", "u_ring_node.snapshot_toggle", "u_ring_reset.reset", "u_config.apply_ack", "u_config.sweep_ack", "u_config.snapshot_ack", "u_config.sweep_busy_q", "u_core_reset.unit_reset"]
+from = ["u_ring_node.apply_toggle", "u_ring_node.sweep_toggle", "u_ring_node.snapshot_toggle", "u_ring_reset.reset", "u_config.apply_ack", "u_config.sweep_ack", "u_config.snapshot_ack", "u_config.sweep_busy_q", "u_config.held_valid", "u_core_reset.unit_reset"]
 to = ["u_config.u_sync.sync_meta", "u_ring_node.u_sync.sync_meta"]
-reason = "the ring node's request toggles, the acknowledgement toggles of u_config, the registered sweep busy flag and each side's reset level are flop outputs, each into its own bit of the other side's two-flop synchronizer (u_config.u_sync on core_clk, u_ring_node.u_sync on ring_clk)"
+reason = "the ring node's request toggles, the acknowledgement toggles of u_config, the registered sweep busy flag, the held copy's valid mark and each side's reset level are flop outputs, each into its own bit of the other side's two-flop synchronizer (u_config.u_sync on core_clk, u_ring_node.u_sync on ring_clk)"
 
 # Configuration shadows at apply
 [[crossing]]
@@ -65,6 +65,13 @@ scheme = "qualified"
 from = ["u_ring_node.g_shadow_key[*].key_q", "u_ring_node.shadow_seed", "u_ring_node.shadow_trim", "u_ring_node.key_written"]
 to = ["u_config.session_keys", "u_config.working_seed", "u_config.time_now", "u_config.key_clear"]
 reason = "outside ring reset the ring node writes the shadows and sets key_written only while the apply toggle equals its synchronized acknowledgement, and the CONTROL write that flips the toggle is a later packet. They are therefore held from at least five ring_clk cycles before the toggle changes until the acknowledgement is back through u_ring_node.u_sync. The core takes them only in the apply_fire cycle, which follows from the toggle's stage in u_config.u_sync: the keys and the seed through the apply clock gate, the trim and key_written through apply_fire's select. apply_ack changes in that same cycle"
+
+# Held snapshot copy to the ring
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.held_count", "u_config.held_base", "u_config.held_status"]
+to = ["u_ring_node.ring_out_data"]
+reason = "the held copy is loaded only in the snapshot_fire cycle, which lies inside the ring node's snapshot busy window (the snapshot toggle differs from its synchronized acknowledgement), and core reset does not load it. The ring node takes a read of the copy only when, at the packet header, no snapshot has been busy for a cycle and the synchronized valid mark (u_config.held_valid through u_ring_node.u_sync) is set, and masks it to 0 otherwise; no snapshot can start during a read, since the CONTROL write that starts one is a later packet"
 
 # Core and ring reset pins
 [[crossing]]

@@ -51,7 +51,8 @@ module sgr_config (
     // Snapshot copy for the ring
     output logic [43:0][15:0]     held_count,
     output logic [7:0][31:0]      held_base,
-    output logic [4:0]            held_status
+    output logic [4:0]            held_status,
+    output logic                  held_valid
 );
 
     localparam int COUNTERS = 44;
@@ -251,8 +252,8 @@ module sgr_config (
     // Take the snapshot
     // The ring reads the held copy only while no snapshot is busy, so the
     // copy is held data on the ring side. Core reset leaves the copy as it
-    // is, since the ring may be reading it at any time then, and the ring
-    // node reads it as 0 until the next snapshot instead.
+    // is, since the ring may be reading it at any time then, and clears only
+    // its valid mark.
     logic snapshot_clock;
 
     sgr_icg u_snapshot_icg (
@@ -274,6 +275,16 @@ module sgr_config (
         held_count <= count;
         held_base <= base_copy;
         held_status <= {deskewed, lock_now};
+    end
+
+    // Mark the copy valid from a snapshot to the next core reset
+    // The mark is a level, so the ring node sees even the shortest core reset.
+    always_ff @(posedge core_clk) begin
+        if (core_reset) begin
+            held_valid <= 1'b0;
+        end else if (snapshot_fire) begin
+            held_valid <= 1'b1;
+        end
     end
 
     // Enable the checks once a reset has been seen

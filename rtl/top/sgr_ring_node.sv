@@ -29,7 +29,8 @@ module sgr_ring_node (
     // Snapshot copy, held in the core
     input  logic [43:0][15:0]     held_count,
     input  logic [7:0][31:0]      held_base,
-    input  logic [4:0]            held_status
+    input  logic [4:0]            held_status,
+    input  logic                  held_valid
 );
 
     localparam logic [7:0] ADDR_SEED = 8'h08;
@@ -42,11 +43,12 @@ module sgr_ring_node (
     logic snapshot_ack_sync;
     logic sweep_busy_sync;
     logic core_reset_sync;
+    logic held_valid_sync;
 
-    sgr_sync #(.WIDTH(5)) u_sync (
+    sgr_sync #(.WIDTH(6)) u_sync (
         .clk(ring_clk),
-        .d  ({apply_ack, sweep_ack, snapshot_ack, core_sweep_busy, core_reset}),
-        .q  ({apply_ack_sync, sweep_ack_sync, snapshot_ack_sync, sweep_busy_sync, core_reset_sync})
+        .d  ({apply_ack, sweep_ack, snapshot_ack, core_sweep_busy, core_reset, held_valid}),
+        .q  ({apply_ack_sync, sweep_ack_sync, snapshot_ack_sync, sweep_busy_sync, core_reset_sync, held_valid_sync})
     );
 
     logic apply_busy;
@@ -175,11 +177,10 @@ module sgr_ring_node (
 
     // Take the busy flags as the header arrives
     // The held copy changes only while a snapshot is busy, so it is read only
-    // when none is, and only once a snapshot has completed since core reset.
-    // Otherwise its registers read as 0.
+    // when none has been for a cycle, by which time the copy's valid level
+    // from the core has crossed too. Otherwise its registers read as 0.
     logic [2:0] busy_at_header;
     logic       held_ready;
-    logic       held_valid;
     logic       snapshot_busy_last;
 
     always_ff @(posedge ring_clk) begin
@@ -190,19 +191,7 @@ module sgr_ring_node (
         end else if (header) begin
             read_select <= read_decode & {READ_REGISTERS{header_mine & !in_data[15]}};
             busy_at_header <= {snapshot_busy, sweep_busy, apply_busy};
-            held_ready <= held_valid & !snapshot_busy;
-        end
-    end
-
-    // Mark the held copy valid once a snapshot completes
-    // The core no longer clears the copy in core reset, where the ring may be
-    // reading it at any time. The synchronized core reset clears the mark
-    // instead, so the copy reads as 0 from then until the next snapshot.
-    always_ff @(posedge ring_clk) begin
-        if (core_reset_sync) begin
-            held_valid <= 1'b0;
-        end else if (!ring_reset & snapshot_busy_last & !snapshot_busy) begin
-            held_valid <= 1'b1;
+            held_ready <= held_valid_sync & !snapshot_busy & !snapshot_busy_last;
         end
     end
 
@@ -271,11 +260,23 @@ module sgr_ring_node (
         end
     end
 
+    // Clear the shadows once no apply is in flight
+    // The core may still be copying the shadows and key_written, so a ring
+    // reset waits for the apply to complete, even when it ends first.
+    logic clear_pending;
+    logic shadow_clear;
+
+    assign shadow_clear = (ring_reset | clear_pending) & !apply_busy;
+
+    always_ff @(posedge ring_clk) begin
+        clear_pending <= (ring_reset | clear_pending) & apply_busy;
+    end
+
     // Write the registers at the last word
-    // Each shadow register has its own clock gate. Ring reset opens every
-    // gate while the shared write bus carries zeros, but only once no apply
-    // is in flight. A write is refused while an apply is busy too, which
-    // keeps the shadows steady while the core copies them.
+    // Each shadow register has its own clock gate. The clear opens every
+    // gate while the shared write bus carries zeros. A write is refused
+    // while an apply is busy, which keeps the shadows steady while the core
+    // copies them, and a write in the cycle of a clear is lost.
     logic        write_now;
     logic        shadow_write;
     logic [63:0] write_value;
@@ -286,7 +287,7 @@ module sgr_ring_node (
         write_now = packet_mine & packet_write & in_valid & (word_index == 3'd4);
         shadow_write = write_now & !apply_busy;
         write_value = {write_words, in_data};
-        shadow_bus = write_value & {64{!ring_reset}};
+        shadow_bus = write_value & {64{!shadow_clear}};
         for (int i = 0; i < 8; i++) begin
             shadow_select[i] = packet_addr == 8'(i);
         end
@@ -299,7 +300,7 @@ module sgr_ring_node (
     for (genvar i = 0; i < 10; i++) begin : g_shadow_icg
         sgr_icg u_icg (
             .clk        (ring_clk),
-            .enable     ((ring_reset & !apply_busy) | (shadow_write & shadow_select[i])),
+            .enable     (shadow_clear | (shadow_write & shadow_select[i])),
             .test_enable(scan_en),
             .gclk       (shadow_clock[i])
         );
@@ -324,9 +325,9 @@ module sgr_ring_node (
     end
 
     always_ff @(posedge ring_clk) begin
-        if (ring_reset) begin
+        if (shadow_clear) begin
             key_written <= '0;
-        end else begin
+        end else if (!ring_reset) begin
             if (apply_done) begin
                 key_written <= '0;
             end

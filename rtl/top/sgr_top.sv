@@ -461,6 +461,7 @@ module sgr_top #(
     logic [43:0][15:0] held_count;
     logic [7:0][31:0]  held_base;
     logic [4:0]        held_status;
+    logic              held_valid;
     logic              sweep_busy_ring;
 
     sgr_ring_node u_ring_node (
@@ -485,7 +486,8 @@ module sgr_top #(
         .core_reset     (unit_reset[UNIT_CONFIG]),
         .held_count     (held_count),
         .held_base      (held_base),
-        .held_status    (held_status)
+        .held_status    (held_status),
+        .held_valid     (held_valid)
     );
 
     sgr_config u_config (
@@ -531,7 +533,8 @@ module sgr_top #(
         .session_cleared  (session_cleared),
         .held_count       (held_count),
         .held_base        (held_base),
-        .held_status      (held_status)
+        .held_status      (held_status),
+        .held_valid       (held_valid)
     );
 
 endmodule

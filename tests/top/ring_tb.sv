@@ -9,8 +9,14 @@ module ring_tb;
     logic ring_reset = 1'b1;
     logic core_reset = 1'b1;
 
+    bit core_clock_held = 1'b0;
+
+    // Run the clocks
+    // A check can stop the core clock to keep an apply or a snapshot busy
+    // for as long as it needs. At full speed the core answers a request
+    // within three ring_clk cycles.
     always #4 ring_clk = !ring_clk;
-    always #0.444 core_clk = !core_clk;
+    always #0.444 core_clk = core_clock_held ? core_clk : !core_clk;
 
     int passed = 0;
     int failed = 0;
@@ -43,6 +49,7 @@ module ring_tb;
     logic [43:0][15:0] held_count;
     logic [7:0][31:0]  held_base;
     logic [4:0]        held_status;
+    logic              held_valid;
     logic              sweep_busy = 1'b0;
     logic              sweep_busy_ring;
     logic              sweep_load_seed = 1'b0;
@@ -69,7 +76,8 @@ module ring_tb;
         .core_reset     (core_reset),
         .held_count     (held_count),
         .held_base      (held_base),
-        .held_status    (held_status)
+        .held_status    (held_status),
+        .held_valid     (held_valid)
     );
 
     logic [63:0]      time_now;
@@ -127,20 +135,26 @@ module ring_tb;
         .duplicate_event  (8'h00),
         .beyond_event     (8'h00),
         .session_base     (session_base),
+        .session_cleared  (8'h00),
         .held_count       (held_count),
         .held_base        (held_base),
-        .held_status      (held_status)
+        .held_status      (held_status),
+        .held_valid       (held_valid)
     );
 
     // Watch the core side
     int key_clears = 0;
     logic [7:0] last_clear = '0;
     int sweep_requests = 0;
+    logic [7:0] clears_seen = '0;
+    longint core_cycles = 0;
 
     always @(posedge core_clk) begin
+        core_cycles++;
         if (key_clear != 8'd0) begin
             key_clears++;
             last_clear <= key_clear;
+            clears_seen = clears_seen | key_clear;
         end
         if (sweep_request) begin
             sweep_requests++;
@@ -207,12 +221,84 @@ module ring_tb;
     localparam logic [63:0] KEY3 = 64'h0A00_0003_0FA3_1393;
     localparam logic [63:0] KEY6 = 64'h0A00_0006_0FA6_1396;
 
+    // Reset the ring while an apply of key 2, a seed and a trim is busy
+    task automatic ring_reset_during_apply(input bit past_apply, input logic [63:0] key, input logic [63:0] seed,
+                                           input logic [15:0] trim);
+        logic [63:0] data;
+        logic [63:0] time_before;
+        longint cycles_before;
+        string when;
+        if (past_apply) begin
+            when = "held past the apply";
+        end else begin
+            when = "ended before the apply";
+        end
+        $display("ring: ring reset %s", when);
+        write_register(8'h02, key);
+        write_register(8'h08, seed);
+        write_register(8'h09, {48'd0, trim});
+        clears_seen = '0;
+
+        // Stop the core so that the apply stays busy
+        @(negedge core_clk);
+        core_clock_held = 1'b1;
+        time_before = time_now;
+        cycles_before = core_cycles;
+        write_register(8'h0A, 64'd1);
+        @(negedge ring_clk);
+        ring_reset <= 1'b1;
+        repeat (4) @(posedge ring_clk);
+        if (!past_apply) begin
+            @(negedge ring_clk);
+            ring_reset <= 1'b0;
+            repeat (2) @(posedge ring_clk);
+        end
+
+        // Let the apply complete
+        @(negedge ring_clk);
+        core_clock_held = 1'b0;
+        repeat (8) @(posedge ring_clk);
+        if (past_apply) begin
+            @(negedge ring_clk);
+            ring_reset <= 1'b0;
+        end
+        repeat (4) @(posedge ring_clk);
+        @(negedge core_clk);
+        check(session_keys[2] == key, $sformatf("core takes the key written before a ring reset %s", when));
+        check(clears_seen == 8'b0000_0100, $sformatf("key taken across a ring reset %s clears session 2 (%b)", when, clears_seen));
+        check(time_now - time_before == 64'(core_cycles - cycles_before) + {{48{trim[15]}}, trim},
+              $sformatf("trim written before a ring reset %s is added once", when));
+
+        // Read the shadows back
+        read_register(8'h02, data);
+        check(data == 64'd0, $sformatf("key shadow at its default after a ring reset %s", when));
+        read_register(8'h08, data);
+        check(data == 64'd0, $sformatf("seed shadow at its default after a ring reset %s", when));
+        read_register(8'h09, data);
+        check(data == 64'd0, $sformatf("trim shadow at its default after a ring reset %s", when));
+
+        // Sweep to see the working seed
+        write_register(8'h0A, 64'd2);
+        repeat (20) @(posedge ring_clk);
+        check(active_seed == seed, $sformatf("sweep loads the seed written before a ring reset %s", when));
+    endtask
+
     initial begin
         logic [15:0] header;
         logic [63:0] data;
         logic [63:0] time_before;
         logic [63:0] time_after;
         int cycles;
+        logic [63:0] key_before;
+        logic [63:0] key_after;
+        logic [63:0] first_key;
+        logic [63:0] second_key;
+        logic [7:0]  first_clears;
+        logic [7:0]  second_clears;
+        logic [15:0] key_words [5];
+        int          next_changed;
+        int          next_unchanged;
+        string       outcome;
         if ($test$plusargs("inject_fault")) begin
             inject_fault = 1'b1;
         end
@@ -337,6 +423,179 @@ module ring_tb;
         write_register(8'h0A, 64'd1);
         repeat (4) @(posedge ring_clk);
         check(session_keys[6] == KEY6 && last_clear == 8'b0100_0000, "apply works after both resets");
+
+        // Fill the counters and take a snapshot
+        $display("ring: held copy while a snapshot is busy");
+        repeat (3) begin
+            @(posedge core_clk);
+            ev_miss <= 1'b1;
+            lane_status[2][5] <= 1'b1;
+            @(posedge core_clk);
+            ev_miss <= 1'b0;
+            lane_status[2][5] <= 1'b0;
+        end
+        lane_status[2][1] <= 1'b1;
+        repeat (3) @(posedge core_clk);
+        lane_status[2][1] <= 1'b0;
+        repeat (3) @(posedge core_clk);
+        write_register(8'h0A, 64'd4);
+        repeat (4) @(posedge ring_clk);
+        read_register(8'h12, data);
+        check(data == {16'd1, 16'd0, 16'd0, 16'd3}, $sformatf("lane 2 count in the snapshot (%h)", data));
+        read_register(8'h14, data);
+        check(data[31:16] == 16'd3, "three misses in the snapshot");
+
+        // Read during a snapshot held busy
+        @(negedge core_clk);
+        core_clock_held = 1'b1;
+        write_register(8'h0A, 64'd4);
+        read_register(8'h0B, data);
+        check(data[2] && data[12:8] == 5'd0, $sformatf("status bits 12:8 read 0 while a snapshot is busy (%h)", data));
+        read_register(8'h12, data);
+        check(data == 64'd0, $sformatf("lane count reads 0 while a snapshot is busy (%h)", data));
+        read_register(8'h14, data);
+        check(data == 64'd0, $sformatf("table count reads 0 while a snapshot is busy (%h)", data));
+        read_register(8'h1B, data);
+        check(data == 64'd0, $sformatf("session statistics read 0 while a snapshot is busy (%h)", data));
+        @(negedge ring_clk);
+        core_clock_held = 1'b0;
+        repeat (4) @(posedge ring_clk);
+        read_register(8'h0B, data);
+        check(!data[2] && data[12:8] == 5'b10010, $sformatf("status bits 12:8 readable once the snapshot completes (%h)", data));
+        read_register(8'h12, data);
+        check(data == {16'd1, 16'd0, 16'd0, 16'd3}, $sformatf("lane count readable once the snapshot completes (%h)", data));
+
+        // Reset the ring alone
+        $display("ring: held copy across a ring reset");
+        @(negedge ring_clk);
+        ring_reset <= 1'b1;
+        repeat (6) @(posedge ring_clk);
+        @(negedge ring_clk);
+        ring_reset <= 1'b0;
+        read_register(8'h0B, data);
+        check(data[12:8] == 5'b10010, "status bits 12:8 survive a ring reset");
+        read_register(8'h12, data);
+        check(data == {16'd1, 16'd0, 16'd0, 16'd3}, "lane count survives a ring reset");
+        read_register(8'h1B, data);
+        check(data[31:0] == 32'd103, "session statistics survive a ring reset");
+
+        // Reset the core in the middle of a read
+        // The reset lands after the first data word has left, so a copy
+        // cleared under the read would show as a torn value.
+        $display("ring: held copy across a core reset");
+        fork
+            begin
+                read_register(8'h12, data);
+            end
+            begin
+                do begin
+                    @(negedge ring_clk);
+                end while (returned.size() < 2);
+                @(negedge core_clk);
+                core_reset <= 1'b1;
+            end
+        join
+        check(data == {16'd1, 16'd0, 16'd0, 16'd3} || data == 64'd0, $sformatf("read across core reset returns the whole copy or 0 (%h)", data));
+        repeat (20) @(posedge core_clk);
+        @(negedge core_clk);
+        core_reset <= 1'b0;
+        repeat (4) @(posedge ring_clk);
+        check(held_count[8] == 16'd3 && held_count[11] == 16'd1 && held_count[17] == 16'd3, "core reset leaves the held counters in the core");
+        check(held_base[3] == 32'd103 && held_status == 5'b10010, "core reset leaves the held base and status in the core");
+
+        // Read 0 until the next snapshot
+        read_register(8'h12, data);
+        check(data == 64'd0, $sformatf("lane count reads 0 after core reset (%h)", data));
+        read_register(8'h0B, data);
+        check(data[12:8] == 5'd0, $sformatf("status bits 12:8 read 0 after core reset (%h)", data));
+        repeat (2) begin
+            @(posedge core_clk);
+            ev_miss <= 1'b1;
+            @(posedge core_clk);
+            ev_miss <= 1'b0;
+        end
+        repeat (4) @(posedge ring_clk);
+        read_register(8'h14, data);
+        check(data == 64'd0, $sformatf("table count reads 0 until the next snapshot (%h)", data));
+        read_register(8'h1B, data);
+        check(data == 64'd0, $sformatf("session statistics read 0 until the next snapshot (%h)", data));
+        write_register(8'h0A, 64'd4);
+        repeat (4) @(posedge ring_clk);
+        read_register(8'h14, data);
+        check(data[31:16] == 16'd2, $sformatf("snapshot after core reset shows two misses (%h)", data));
+        read_register(8'h12, data);
+        check(data == 64'd0, $sformatf("snapshot after core reset shows lane 2 cleared (%h)", data));
+        read_register(8'h0B, data);
+        check(data[12:8] == 5'b10010, $sformatf("snapshot after core reset shows lock and deskew (%h)", data));
+
+        // Reset the ring while an apply is busy
+        $display("ring: ring reset during an apply");
+        ring_reset_during_apply(1'b1, 64'h0B00_0002_0FA2_1392, 64'h5555_6666_7777_8888, 16'd40);
+        ring_reset_during_apply(1'b0, 64'h0B00_0002_0FA2_2392, 64'h9999_AAAA_BBBB_CCCC, 16'hFFF6);
+
+        // Sweep a key write across the completion of an apply
+        // The core restarts at a later cycle of the window each time, while
+        // the key write's last word is always driven at cycle 8. One of the
+        // positions makes the write land in the cycle in which the apply
+        // completes.
+        $display("ring: key write as an apply completes");
+        next_changed = 0;
+        next_unchanged = 0;
+        for (int resume = 0; resume < 12; resume++) begin
+            key_before = 64'h0C00_0005_0000_0000 | 64'(2 * resume);
+            key_after = key_before + 64'd1;
+            write_register(8'h05, key_before);
+            write_register(8'h0A, 64'd1);
+            repeat (4) @(posedge ring_clk);
+            check(session_keys[5] == key_before, "key 5 applied before each position");
+
+            // Hold the apply busy and drive the key write word by word
+            clears_seen = '0;
+            @(negedge core_clk);
+            core_clock_held = 1'b1;
+            write_register(8'h0A, 64'd1);
+            key_words[0] = {1'b1, 1'b0, 6'd0, 8'h05};
+            for (int i = 1; i < 5; i++) begin
+                key_words[i] = key_after[16*(4 - i) +: 16];
+            end
+            for (int cycle = 0; cycle < 16; cycle++) begin
+                @(posedge ring_clk);
+                if (cycle == resume) begin
+                    core_clock_held = 1'b0;
+                end
+                if (cycle >= 4 && cycle < 9) begin
+                    ring_in_valid <= 1'b1;
+                    ring_in_data <= key_words[cycle - 4];
+                end else begin
+                    ring_in_valid <= 1'b0;
+                    ring_in_data <= '0;
+                end
+            end
+            repeat (4) @(posedge ring_clk);
+            first_key = session_keys[5];
+            first_clears = clears_seen;
+
+            // Apply again
+            clears_seen = '0;
+            write_register(8'h0A, 64'd1);
+            repeat (4) @(posedge ring_clk);
+            second_key = session_keys[5];
+            second_clears = clears_seen;
+            if (second_key != first_key) begin
+                next_changed++;
+                outcome = "taken by the next apply";
+            end else if (first_key != key_before) begin
+                next_unchanged++;
+                outcome = "taken by the busy apply";
+            end else begin
+                next_unchanged++;
+                outcome = "not taken";
+            end
+            $display("ring: core resumes at cycle %0d, key write %s", resume, outcome);
+            check(first_clears[5] == (first_key != key_before), $sformatf("busy apply clears session 5 exactly when key 5 changes (resume %0d)", resume));
+            check(second_clears[5] == (second_key != first_key), $sformatf("next apply clears session 5 exactly when key 5 changes (resume %0d)", resume));
+        end
+        check(next_changed > 0 && next_unchanged > 0, $sformatf("key write positions straddle the apply's completion (%0d and %0d)", next_changed, next_unchanged));
 
         $display("ring: %0d passed, %0d failed", passed, failed);
         $finish;
