@@ -30,7 +30,11 @@ orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
 
 # Repair and legalize
 estimate_parasitics -placement
-repair_timing_helper
+if {[env_var_exists_and_non_empty SGR_MAX_BUFFER_PERCENT]} {
+    repair_timing_helper -max_buffer_percent $::env(SGR_MAX_BUFFER_PERCENT)
+} else {
+    repair_timing_helper
+}
 
 # Take hold delay cells off the listed input ports
 # A hold delay cell in the chain from such a pin delays every path from it;

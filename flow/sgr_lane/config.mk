@@ -61,6 +61,10 @@ export SGR_SDC = $(SDC_FILE)
 # 15 ps margin stopped the tree's repair at the buffer limit (RSZ-0060, 2,349
 # hold buffers, +11% area), since nearly every scan link needs delay.
 export HOLD_SLACK_MARGIN = 7
+# Room for the hold buffers of rx_data's shift minimum against the rx_clk
+# pin: repair stopped at the default 20% of the cells (RSZ-0060, 2,350
+# buffers) in lane_route_07's first tree step
+export SGR_MAX_BUFFER_PERCENT = 40
 # Keep hold delay cells off lane_pop, whose every path a cell at the pin
 # delays (61 ps of the top's merge path in lane_route_05), and put the delay
 # at the endpoints instead (flow/scripts/post_cts.tcl, hold_fix.tcl)
