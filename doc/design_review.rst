@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before any design work against the requirements, by
 working concrete cases through it. A second review of the plan added cases 12
-to 17. Each finding below held for the plan, and the plan or the specification
-was changed to remove it. The last column names the test or run that covers
+to 17. Cases 18 to 21 held for the RTL and were found at the first full
+sign-off of the top (top_route_04) and in the crossings it listed. Each finding
+below was removed by a change to the plan, the specification or the RTL. The last column names the test or run that covers
 it. Bench runs are ``make bench`` runs (``+test=NAME``) of the sign-off
 testbench, unit tests are ``make lane-test``, ``make order-test`` and
 ``make top-rtl-test``, and the models are ``make model``.
@@ -179,3 +180,38 @@ testbench, unit tests are ``make lane-test``, ``make order-test`` and
      - ``make bench-window`` (an overrun and an rx reset at each of 40
        positions across the window, in CI); bench ``function`` (overrun in
        the window) and ``resets`` (rx reset in the window)
+   * - 18
+     - The merge decided each lane's pop from all four head words in one
+       cycle, so one lane's head register, the decision across the lane row
+       and another lane's read pointer shared one period, and setup missed
+       by 65.0 ps at SS.
+     - major
+     - The pop is registered in the merge, and a lane whose pop is in flight
+       is treated as not valid for that cycle.
+     - unit test ``inbound``; bench (all runs); run top_cts_02 (+238.1 ps into
+       the pop register, +159.6 ps out of it, placement parasitics)
+   * - 19
+     - The ring node read the core's held counter copy with no term from the
+       snapshot handshake, and core reset cleared the copy at times unrelated
+       to ``ring_clk``, so a read could sample it while it changed.
+     - major
+     - The copy changes only inside the snapshot handshake and keeps its value
+       through core reset. A valid mark that core reset clears crosses as a
+       level, and the ring node reads the copy only while no snapshot is busy
+       and the mark is set.
+     - unit test ``ring`` (reads while a snapshot is busy, across and after
+       core reset)
+   * - 20
+     - A ring reset during an apply cleared the shadows and the written-key
+       flags while the core could still be copying them.
+     - major
+     - The clear waits until no apply is in flight, also past the end of the
+       ring reset.
+     - unit test ``ring`` (ring reset held past and ended before the apply)
+   * - 21
+     - A key write landing in the cycle in which an apply completed lost its
+       written-key flag, so the next apply did not clear the session.
+     - minor
+     - The completion clears the flags before the write sets its own.
+     - unit test ``ring`` (key write swept over 12 positions around the
+       completion)
