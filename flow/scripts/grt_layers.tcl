@@ -24,3 +24,11 @@ if {[info exists ::env(SGR_CLOCK_LAYERS)] && $::env(SGR_CLOCK_LAYERS) ne ""} {
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(SGR_CLOCK_LAYERS)
     puts "Clock routing layers: $::env(SGR_CLOCK_LAYERS)"
 }
+
+# Bring in the routed lane's obstructions again
+# The lane may be rebuilt between the top's tree and its global route
+# (lane_route_07 after top_route_05's tree), and its abstract's obstructions
+# must bound the top's wires from here on.
+if {[info exists ::env(SGR_LANE_LEF)] && $::env(SGR_LANE_LEF) ne ""} {
+    source $::env(SGR_ROOT)/flow/scripts/lane_abstract.tcl
+}
