@@ -20,3 +20,4 @@ lane_route_06,sgr_lane,GDS and sign-off,0.081,0.000,0.003,0,0,2343
 top_route_04,sgr_top,GDS and sign-off,-0.065,-0.354,-0.130,0,22 M7.W.2 markers,12440
 top_cts_02,sgr_top,clock tree (stopped for the ring RTL change),-0.025,-0.863,not measured,not routed,not routed,not measured
 lane_route_07,sgr_lane,GDS and sign-off,0.081,0.000,0.005,0,0,2396
+top_route_05,sgr_top,global route (stopped in the hold fix),-0.238,not measured,not measured,0,not routed,not measured
