@@ -14,17 +14,6 @@ if {[info exists ::env(SGR_GRT_ADJUST)] && $::env(SGR_GRT_ADJUST) ne ""} {
     }
 }
 
-# Clock nets on M4 and above
-# The platform names M4 as the lowest clock layer, but the stock flow routes
-# clock nets on every signal layer. In top_route_04 the leaf nets that crossed
-# the in-flight SRAMs ran around them on the lower layers (37.6 fF of wire on
-# a net whose registers span 29 x 22 um), and their clock pins saw up to
-# 329.6 ps of slew. From M4 up they can cross over the SRAMs.
-if {[info exists ::env(SGR_CLOCK_LAYERS)] && $::env(SGR_CLOCK_LAYERS) ne ""} {
-    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(SGR_CLOCK_LAYERS)
-    puts "Clock routing layers: $::env(SGR_CLOCK_LAYERS)"
-}
-
 # Bring in the routed lane's obstructions again
 # The lane may be rebuilt between the top's tree and its global route
 # (lane_route_07 after top_route_05's tree), and its abstract's obstructions

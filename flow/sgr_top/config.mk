@@ -103,8 +103,6 @@ export SGR_HOLD_FIX_RESERVE = 50
 # M2 and M3 held back for pin access (flow/scripts/grt_layers.tcl)
 export PRE_GLOBAL_ROUTE_TCL = $(SGR_ROOT)/flow/scripts/grt_layers.tcl
 export SGR_GRT_ADJUST = M2 0.5 M3 0.4
-# Clock nets from M4 up, over the SRAMs (flow/scripts/grt_layers.tcl)
-export SGR_CLOCK_LAYERS = M4-M7
 # Design and setup repair on global-route parasitics, without the flow's
 # hold pass (flow/scripts/post_grt.tcl): -241 ps without it, -76.9 ps with it
 # on the same tree (runs/top_route_03.rst)

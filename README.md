@@ -79,17 +79,24 @@ Changes since top_route_04:
   top_route_04's netlist passed structure, and crossings but for the held
   copy, before the RTL change).
 - The top's M7 straps are pairs of 0.544 um wires (M7.W.2 allows 640 nm),
-  the shadow-key clock leaves are moved to their registers after the tree,
-  and clock nets route on M4 to M7, over the SRAMs.
+  and the shadow-key clock leaves are moved to their registers after the
+  tree. A clock routing layer setting (M4 to M7) left global routing
+  unchanged in top_route_05 and was taken out again.
 - The lane repairs rx_data hold in shift against its rx_clk pin, since the
   top times the lane from its clock pin (shift hold -130.3 ps at SS in
   top_route_04).
 
 Open items:
 
-- top_route_05 and lane_route_07 are not yet signed off, and the top is not
-  yet routed in detail. The figures in the table are from the runs named
-  there.
+- lane_route_07 passes sign-off (`SIGNOFF PASS sgr_lane`, setup +80.7 ps,
+  hold +5.1 ps, runs/lane_route_07.rst). top_route_05 reached global
+  routing with -365.1 ps at the start of setup repair and -237.8 ps after it,
+  against -177.6 ps and -63.5 ps in top_route_04 (runs/top_route_05.rst). A
+  probe shows two nets whose global routes are far longer than placement
+  estimated (a placement buffer with fanout 26 whose far load is 518 ps
+  away, and a BUFx2 driving 52.5 fF); their cause is not yet found, and the
+  top is not routed in detail. The figures in the table are from the runs
+  named there.
 - Gate-level simulation of `powerup` at the top fails for a reason in the
   tool, listed as a `tool:` row in `signoff/pending`: the top simulates each
   lane as its RTL, and a two-state simulation from a random start applies an
