@@ -25,15 +25,15 @@ on them, is `runs/sgr_top.png` (`make top-picture`, run top_route_04).
 
 SS is 0.63 V and 100 C; FF is the fast corner. Lane figures are from
 `signoff run signoff/sgr_lane.toml --record` on the routed lane (run
-lane_route_06, commit b8b9590, `SIGNOFF PASS`). Top figures are from
+lane_route_07, commits 59a6706 and be35bb4, `SIGNOFF PASS`). Top figures are from
 `signoff run signoff/sgr_top.toml --record` on the routed top and from the
 project's own scripts on the final netlists and SPEF of both levels (run
 top_route_04, commits 0e234a8 to 6accd07), unless the row says otherwise.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| core_clk period, lane | 0.889 ns | setup +0.081 ns at SS (recovery of core_reset; +0.157 ns setup), +0.202 ns at FF (sign-off, extracted) | lane_route_06, b8b9590 |
-| Hold, lane | 0 ns, every corner and mode | +3.5 ps at FF, +15.7 ps at SS | lane_route_06, b8b9590 |
+| core_clk period, lane | 0.889 ns | setup +0.081 ns at SS (recovery of core_reset), +0.202 ns at FF (sign-off, extracted) | lane_route_07, be35bb4 |
+| Hold, lane | 0 ns, every corner and mode | +5.1 ps at FF, +20.0 ps at SS; 2,512 hold buffers | lane_route_07, be35bb4 |
 | core_clk period, top | 0.889 ns | -65.0 ps at SS with the lane's views (sign-off, 46 endpoints), -117.9 ps flat (`make flat-timing`, 112 endpoints), both on the merge's pop path from one lane's head word to another's `lane_pop`; +178.2 ps at FF | top_route_04 |
 | Hold, top | 0 ns, every corner and mode | func -13.7 ps at FF (92 endpoints, configuration counters into their held copies), shift -130.3 ps at SS at the lanes' `rx_data` pins (529 endpoints); 6,275 hold buffers and 937 delay cells after the tree, 1,835 more after global routing | top_route_04 |
 | Order interval | 7 cycles or less | 5.000 cycles | bench, every run |
@@ -45,7 +45,7 @@ top_route_04, commits 0e234a8 to 6accd07), unless the row says otherwise.
 | Gray buses | 200 ps spread, 700 ps delay at SS and FF | all eight buses pass at SS and FF (`make gray-bus-report`, `build/timing/gray_bus_report.txt`) | top_route_04 |
 | Lane cells | about 19,000 | 10,508 synthesized, 9,797 logic cells (LANE_DEPTH 14) | lane_route_04, runs/sizes.rst |
 | Top's own cells | about 18,000 (sign-off limit 54,000 logic cells) | 50,346 logic cells, buffers and ties aside (sign-off's size check passes); 54,493 synthesized | top_route_04 |
-| Lane outline | 1:1.7, 58% utilization | 50.6 x 84.5 um die (1.67), 59.6% routed | `make lane-layout-check`, lane_route_04 |
+| Lane outline | 1:1.7, 58% utilization | 50.6 x 84.5 um die (1.67), 60.9% routed (`make lane-layout-check`, 15 of 15 items pass) | lane_route_07 |
 | Top outline | lanes side by side on the south edge, channels 12 um or less | 270 x 296 um die, 10.8 um channels; the die is 6 um taller than the plan's 290 um (`make top-layout-check`: 24 of 25 items pass, the outline fails) | top_route_04 |
 | SLVT share | 32% or less | lane 0.3% (45 of 13,052 cells); top 2.6%, whole design 1.7% (2,072 of 125,194 cells) | lane_route_04, top_route_04 |
 | IR drop | 1.0% for the lane (its share of 3%), 3% in all | lane 0.18%; top: sign-off's ir check passes (1.88% on VDD and 1.41% on VSS against 2%) | lane_route_04, top_route_04 |
