@@ -68,9 +68,12 @@ paths each carry one wire far longer than placement estimated::
                                   -95.5   slack (VIOLATED)
 
 The first is a placement buffer with a fanout of 26 whose far load is 518 ps
-away on the global route; the second a BUFx2 that drives 52.5 fF. The
-routes of these nets, and why their estimate grew from placement to global
-route, were not read in this session.
+away on the global route; the second a BUFx2 that drives 52.5 fF. On the
+tree's database the first net's 27 pins span 34 x 6.5 um (x 84.9 to 119.2,
+y 101.1 to 107.6 um) and the second's 4 pins 62 x 10.5 um (x 87.6 to 149.8,
+y 172.6 to 183.2 um), both over the SRAM rows, so their global routes, or the
+resistance that the estimate gives them, are far beyond what the spans need.
+The routes themselves were not read in this session.
 
 Not done
 --------
