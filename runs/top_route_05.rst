@@ -73,7 +73,13 @@ tree's database the first net's 27 pins span 34 x 6.5 um (x 84.9 to 119.2,
 y 101.1 to 107.6 um) and the second's 4 pins 62 x 10.5 um (x 87.6 to 149.8,
 y 172.6 to 183.2 um), both over the SRAM rows, so their global routes, or the
 resistance that the estimate gives them, are far beyond what the spans need.
-The routes themselves were not read in this session.
+A second probe wrote the global route's guides (``write_guides``). The first
+net's guides hold an M3 segment at x = 88.4 um from y = 107.2 to 182.4 um, and
+M2 at y = 182 um from x = 88.4 to 99.8 um: the route leaves its pins' row,
+runs about 75 um north on M3 and comes back, instead of crossing the 30 um
+between its pins. Of its 178 guide boxes, 149 are on M1 to M3. What blocks
+the direct crossing at y = 101 to 108 um between x = 88 and 119 um (the SRAM
+rows and their channel, or the grid there) was not read in this session.
 
 Not done
 --------
