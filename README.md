@@ -94,8 +94,10 @@ Open items:
   against -177.6 ps and -63.5 ps in top_route_04 (runs/top_route_05.rst). A
   probe shows two nets whose global routes are far longer than placement
   estimated (a placement buffer with fanout 26 whose far load is 518 ps
-  away, and a BUFx2 driving 52.5 fF); their cause is not yet found, and the
-  top is not routed in detail. The figures in the table are from the runs
+  away, and a BUFx2 driving 52.5 fF). Their global routes leave the pins'
+  row and run 75 um or more north on M3 and back instead of crossing the
+  SRAM rows; what blocks the crossing is not yet found, and the top is not
+  routed in detail. The figures in the table are from the runs
   named there.
 - Gate-level simulation of `powerup` at the top fails for a reason in the
   tool, listed as a `tool:` row in `signoff/pending`: the top simulates each
