@@ -100,9 +100,17 @@ export SGR_HOLD_FIX_ROUNDS = 4
 export SGR_HOLD_FIX_RESERVE = 50
 
 # Routing
-# M2 and M3 held back for pin access (flow/scripts/grt_layers.tcl)
+# M2 and M3 held back for pin access, M4 to M7 less than the platform's 0.25
+# (flow/scripts/grt_layers.tcl). Over the SRAMs, whose obstructions cover M1
+# to M4, M6 is the only horizontal layer, and at 0.25 it kept 6 tracks a
+# global-route cell there. top_route_05's global route overflowed there first
+# (x 80 to 120 um, y 80 to 180 um, the lane words' way west over the
+# in-flight SRAMs) and its detours ran to 937,240 um. On the same tree
+# database, 0.1 on M4 to M7 gave 859,953 um in 11 extra passes instead of
+# 16, and a worst slack of -187.9 ps instead of -756.0 ps before any repair
+# (runs/top_route_06.rst).
 export PRE_GLOBAL_ROUTE_TCL = $(SGR_ROOT)/flow/scripts/grt_layers.tcl
-export SGR_GRT_ADJUST = M2 0.5 M3 0.4
+export SGR_GRT_ADJUST = M2 0.5 M3 0.4 M4 0.1 M5 0.1 M6 0.1 M7 0.1
 # Design and setup repair on global-route parasitics, without the flow's
 # hold pass (flow/scripts/post_grt.tcl): -241 ps without it, -76.9 ps with it
 # on the same tree (runs/top_route_03.rst)
