@@ -110,6 +110,27 @@ lane-do:
 top-do:
 	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-$(STAGE)
 
+# Timing ECO on a level's routed database (flow/scripts/eco.tcl): repair on
+# sign-off's parasitics when ECO_SPEF_DIR names them, route the touched nets
+# again, then finish and GDS from the repaired database. The route stage's
+# 5_3_fillcell.odb stays as the ECO's input.
+ECO_SPEF_DIR ?=
+ECO_REROUTE_ALL ?=
+ECO_END_ITER ?=
+ECO_RUN = run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	SGR_ECO_SPEF_DIR=$(ECO_SPEF_DIR) SGR_ECO_REROUTE_ALL=$(ECO_REROUTE_ALL) \
+	SGR_ECO_END_ITER=$(ECO_END_ITER)
+
+lane-eco:
+	$(LANE_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" $(ECO_RUN)
+	cp $(LANE_RESULTS)/5_4_eco.odb $(LANE_RESULTS)/5_route.odb
+	$(LANE_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-finish do-gds
+
+top-eco:
+	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" $(ECO_RUN)
+	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
+	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-finish do-gds
+
 # Global route of the placed top with a few passes, to judge a floorplan or
 # placement change before the clock tree (flow/scripts/grt_probe.tcl)
 TOP_PROBE_DB ?= $(TOP_RESULTS)/3_place.odb

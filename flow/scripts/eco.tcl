@@ -1,0 +1,165 @@
+# Timing ECO on the routed database
+#
+# Reads the routed and filled database of the route stage (5_3_fillcell.odb,
+# which this stage never overwrites) with sign-off's parasitics of that
+# layout, repairs setup and hold with the kit's cells, legalizes only the new
+# and resized cells, takes the wires off every net whose pins changed or
+# moved, routes those nets again and writes 5_4_eco.odb. The make targets
+# lane-eco and top-eco copy that to 5_route.odb and run the finish stage.
+#
+# SGR_ECO_SPEF_DIR: folder with sign-off's SS.spef and FF.spef of the same
+#   layout (build/signoff/NAME/parasitics). Without it the stage extracts
+#   the layout with the kit's rules, which sign-off also uses.
+# SGR_ECO_REROUTE_ALL = 1: take the wires off every signal net and keep the
+#   global route's guides, for when an incremental route stops on nets that
+#   were not touched (DRT-1231, a pin without access point).
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+proc eco_parasitics {label} {
+    if {[env_var_exists_and_non_empty SGR_ECO_SPEF_DIR] && $label eq "before"} {
+        foreach {corner file} {slow SS.spef fast FF.spef} {
+            set path $::env(SGR_ECO_SPEF_DIR)/$file
+            if {![file exists $path]} {
+                utl::error FLW 940 "ECO: no parasitics at $path"
+            }
+            read_spef -corner $corner $path
+        }
+        return
+    }
+    # The kit has one set of extraction rules for every corner
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(RESULTS_DIR)/5_4_eco_$label.spef
+    write_spef $spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+}
+
+proc eco_report {label} {
+    puts "ECO $label:"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -digits 1
+    foreach corner {slow fast} {
+        puts "ECO $label, corner $corner:"
+        report_checks -path_delay min -corner $corner -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+        report_checks -path_delay max -corner $corner -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+    }
+}
+
+eco_parasitics before
+eco_report before
+
+# Each cell's master and place before the repair
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair setup, then hold; the delay cells that the platform bars are
+# allowed here, as in the flow's hold repair after the tree
+source $::env(SGR_ROOT)/flow/scripts/grt_layers.tcl
+global_route -start_incremental
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+# Legalize the new and resized cells around the others, which are locked so
+# that detailed_placement leaves them where they are routed
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+set removed 0
+dict for {name item} $before {
+    if {[$block findInst $name] eq "NULL"} {
+        incr removed
+    }
+}
+
+# Take the wires off every net whose pins changed or moved, or off every
+# signal net
+set nets [dict create]
+if {[env_var_equals SGR_ECO_REROUTE_ALL 1]} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {SIGNAL CLOCK}} {
+            dict set nets [$net getName] $net
+        }
+    }
+} else {
+    set changed_names [dict create]
+    foreach inst $changed {
+        dict set changed_names [$inst getName] 1
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [$inst getLocation]
+            && ![dict exists $changed_names $name]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+}
+foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "ECO: [llength $changed] cells added or resized, $removed removed, [dict size $nets] nets to route again"
+
+# The clock tree's nets carry a non-default rule of double spacing, which
+# their routed wires keep. On wires that it does not route again, the
+# router read that rule against the supply rails and the neighbours that
+# the first route had left (an ECO of 17 hold buffers on lane_route_07: 167
+# spacing markers on M1 and M2, every one on a clock net, none fixed in two
+# passes), where the deck's own spacing holds. Such nets keep their wires and
+# lose the rule; a net routed again keeps it.
+set ndr_cleared 0
+foreach net [$block getNets] {
+    if {![dict exists $nets [$net getName]] && [$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_cleared
+    }
+}
+puts "ECO: non-default rule taken off $ndr_cleared nets whose wires stay"
+
+# Route the changed nets, fill and connect the supplies again
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# SGR_ECO_END_ITER bounds the router's passes (the flow's 64 by default);
+# the markers are written every pass so that a stopped run can be read
+set end_iter 64
+if {[env_var_exists_and_non_empty SGR_ECO_END_ITER]} {
+    set end_iter $::env(SGR_ECO_END_ITER)
+}
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -drc_report_iter_step 1 \
+    -droute_end_iter $end_iter -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+eco_parasitics after
+eco_report after
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

@@ -137,6 +137,7 @@ Open items:
 | `make lane-place-views`, `make top-abstract-bad` | the placed lane's views, from which the top can be placed while the lane routes; the check that the routed lane's obstructions cover those the top was placed with, seen to fail on `tests/cases/flow/lane_abstract_narrow.lef` |
 | `make scan-shift`, `make flat-timing`, `make clock-report`, `make gray-bus-report` | the project's own checks on the final netlists (`doc/verification.rst`) |
 | `make lane-layout-check`, `make top-layout-check` | the routed levels against the floorplan targets |
+| `make lane-eco`, `make top-eco` | a timing ECO on the level's routed database (`flow/scripts/eco.tcl`; `ECO_SPEF_DIR=build/signoff/NAME/parasitics` for sign-off's parasitics), then finish and GDS (runs/lane_eco_01.rst) |
 | `make signoff` | every level to GDS, then `signoff` and the project's own scripts |
 
 Builds go to `build/`. The documents are in `doc/`, starting at
