@@ -84,6 +84,33 @@ Stages
    * - global route
      - 6 min, 10
      - no overflow, 858,215 um in 11 extra passes
+   * - design repair
+     - 3 min
+     - 29 slew and 1 capacitance misses, 43 buffers (top_route_05: 260 and 7)
    * - setup repair
+     - 13 min
+     - -110.8 ps before (top_route_05: -365.1 ps), -13.4 ps after it, -33.0 ps
+       after legalization (``u_fields.msg_session[2]``); 880 cells resized,
+       787 of them to SLVT
+   * - hold fix on global-route parasitics
      - 
-     - -110.8 ps before (top_route_05: -365.1 ps)
+     - 986 delay cells in 4 rounds, worst hold +9.6 ps after it
+   * - whole global-route stage
+     - 49 min, 10
+     - 
+   * - detailed route
+     - 2 h 33 min, 12
+     - 24,649 violations after the first pass, 3,427, 2,391, 111, 2, 2 and
+       0 after the seventh; 711,609 um; peak 32.5 GB
+   * - fill, finish, GDS
+     - 
+     - ``6_final.odb`` and ``6_final.gds`` written at 09:29
+
+Layout checks
+-------------
+
+``make top-layout-check`` on ``6_final.odb``: 24 of 25 items pass. The
+outline fails as before (die 270 x 296 um against the plan's 290 um at
+most). SLVT is 2.5% of the top's 72,759 cells and 1.6% of the design's
+127,035 (limit 32%). The layout picture is ``runs/sgr_top.png`` (``make
+top-picture``).
