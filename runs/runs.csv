@@ -21,3 +21,4 @@ top_route_04,sgr_top,GDS and sign-off,-0.065,-0.354,-0.130,0,22 M7.W.2 markers,1
 top_cts_02,sgr_top,clock tree (stopped for the ring RTL change),-0.025,-0.863,not measured,not routed,not routed,not measured
 lane_route_07,sgr_lane,GDS and sign-off,0.081,0.000,0.005,0,0,2396
 top_route_05,sgr_top,global route (stopped in the hold fix),-0.238,not measured,not measured,0,not routed,not measured
+top_route_06,sgr_top,GDS and sign-off (all but bench coverage mutants gatesim rtl),-0.061,-0.651,-0.010,0,0 judged markers,12459

@@ -114,3 +114,32 @@ outline fails as before (die 270 x 296 um against the plan's 290 um at
 most). SLVT is 2.5% of the top's 72,759 cells and 1.6% of the design's
 127,035 (limit 32%). The layout picture is ``runs/sgr_top.png`` (``make
 top-picture``).
+
+Sign-off
+--------
+
+Two runs on the routed top, at 10 and 4 threads, from 11:24:
+
+- ``signoff run signoff/sgr_top.toml --only lock,design,size,structure,
+  crossings,frozen,placement,macros,grid,routing,antenna,power,ir,lvs,corners,
+  parasitics,slack,clocks,electrical,sdc,constrained,exceptions,levels,equiv
+  -j 10``: 17 passed, among them equiv, structure, lvs, routing, ir, power,
+  sdc and exceptions. crossings and macros now pass, so their pending rows
+  are taken out: the held copy's qualified crossing holds on this RTL's
+  netlist, and the lane master holds lane_route_07's obstructions only.
+  Open: slack (setup -60.9 ps at SS, u_merge.group_blocks[286] to
+  u_fields.msg_session[0], 52 endpoints; hold -5.6 ps at FF in func, 27
+  endpoints; -10.0 ps at SS in shift, 1 endpoint at scan_in[2]), clocks
+  (clock slew 203.1 ps at TT on 47 pins, worst at
+  u_order.u_inflight.lookup_key[12]), electrical (82 pins over 0.32 ns at
+  SS; 536 ports without a buffer). Figures: 55,039 synthesized cells, cell
+  area 12,459 um2, 711,610 um of wire, 86.8 mW.
+- ``signoff run signoff/sgr_top.toml --only drc -j 4`` (61 min): the deck's
+  judged rules pass, so the drc row is taken out; 81,130 markers lie in 17
+  rules that stock blocks break too, which sign-off does not judge.
+
+Not run on this top: bench, coverage, mutants and rtl (they passed on this
+RTL at commit d35e685 with ``--only lock,design,bench,mutants,coverage``),
+gatesim (its tool row), and the project's flat timing, clock and Gray-bus
+scripts, whose inputs are these runs' parasitics. The ECO stage was not run
+on the top.
