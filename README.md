@@ -64,6 +64,8 @@ top now being rebuilt (run top_route_05, from commit d35e685), and to a lane
 rebuilt with a new shift constraint (run lane_route_07). Coverage runs in CI
 (`make function-lane`, `make function-top`). RTL freeze is not declared.
 
+Latest top: run top_route_06 (RTL of commit d35e685, lane_route_07's views, M4 to M7 adjusted by 0.1 at global route) is routed to GDS with 0 routing violations. Its sign-off (every check but bench, coverage, mutants, gatesim and rtl) passes drc, lvs, equiv, crossings, macros, structure and ir, and leaves setup -60.9 ps at SS, hold -5.6 ps at FF and -10.0 ps in shift, clock slew and electrical open (runs/top_route_06.rst, signoff/pending). The table below still gives top_route_04's top figures; flat timing and the clock and Gray-bus scripts were not run on top_route_06.
+
 Changes since top_route_04:
 
 - The merge registers its pops (commit 4f2cabd). Through the tree (run
