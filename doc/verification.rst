@@ -56,6 +56,9 @@ Own tests
      - In Icarus, no control output is unknown after its domain's reset.
    * - ``make lane-test``, ``make order-test``, ``make top-rtl-test``
      - Each RTL area's own unit tests, lint and elaboration.
+   * - ``make lane-mutants``, ``make order-mutants``
+     - Each named mutant of the lane and of the order path, applied to a copy
+       of the RTL, fails its unit testbench. CI runs both.
    * - ``make own-tests-fault``, ``make bench-fault``
      - Each test fails on its deliberate bad input.
 
@@ -140,13 +143,75 @@ without an rx reset and a frame beside the locking marker in block 0, and the
 ``directed`` run a replay whose first beat waits in the second entry of the
 ``rsd_`` slice.
 
-Survivors that remain, and why the ports cannot show them:
+The six survivors of ``signoff run signoff/sgr_top.toml --only mutants`` change
+nothing that the top's runs judge, but each one fails a unit check. To see
+this, run ``make lane-mutants`` and ``make order-mutants``. Each target applies
+every mutant by its rule name to a copy of the RTL (``tests/lane/mutate.sh``,
+``tests/order/mutate.sh``), runs the unit testbench on it and prints the checks
+that fail. The same testbenches pass on the RTL in ``make lane-test`` and
+``make order-test``.
 
-- A lane that counts invalid headers while hunting, or whose block lock
-  starts set after an rx reset, moves block-lock timing by tens to hundreds of
-  rx cycles, always before the marker that marker lock waits for.
-- A writer that keeps writing after an rx reset writes words that are never
-  markers, and the merge discards them while it seeks markers.
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Rule
+     - Why the top's runs miss it
+     - Unit check that fails
+   * - 14: ``&header_valid`` stuck at 1 while ``sgr_lane_block_lock`` hunts
+     - ``hunt``
+     - The lane locks after 32 cycles at whatever offset it holds, loses the
+       lock after 16 invalid headers and slips one bit, about 50 rx cycles for
+       each bit. Block lock at the right offset comes up to about 3,300 rx
+       cycles late, and the runs wait for deskew and start from the marker
+       that it begins at.
+     - ``no block lock while every header is invalid``, with the line held at
+       zero for about 300 rx cycles. The lock checks of the earlier phases
+       fail too.
+   * - 17: ``writing`` stuck at 1 in ``sgr_lane_write``
+     - ``write``
+     - A writer that keeps writing after an rx reset writes words that are
+       never markers, and the merge discards them while it seeks markers.
+     - ``no word offered while rx reset is held``. With ``rx_rst_n`` held for
+       about 20 rx cycles, ``lane_valid`` must stay 0 once the read side has
+       flushed.
+   * - 93: ``expected`` stuck at 1 in ``take_candidate`` of
+       ``sgr_lane_marker_lock``
+     - ``candidate``
+     - Any marker pattern between a candidate and its expected position
+       replaces the candidate. On the top's lanes no block other than the
+       lane's own markers matches a pattern.
+     - ``marker lock past another lane's marker patterns``. After a line loss,
+       a pattern of another logical lane is placed 150 or 60 blocks after
+       each marker, alternately, and the lane must still lock.
+   * - 95: ``sweep_start`` stuck at 0 for ``entry_claim`` in
+       ``sgr_record_queue``
+     - ``claim``
+     - A sweep leaves the claim of a held entry in place until that entry's
+       verdict. At the top a message's verdict follows its fields within a
+       few cycles, so the claim is gone long before the 256-cycle sweep ends
+       and a close can compare again.
+     - ``ack bad, report after the sweep: the report misses and nothing is
+       restored``. The ack's verdict stays open across a sweep, and the report
+       that arrives after the sweep must miss.
+   * - 97: ``overrun`` stuck at 0 in ``sgr_lane_read``
+     - ``overrun``
+     - The mutant is in ``u_lane3``. The runs drive only lane 1 into an
+       overrun. Other lanes overrun only while deskew is lost, when their
+       words are discarded and the buffer-event counts are masked.
+     - ``overrun raises the buffer event``, and the ``guard_check`` assertion
+       of ``sgr_lane_read``.
+   * - 110: the wait term of ``lookup_delay`` stuck at 1 in ``sgr_inflight``
+     - ``wait``
+     - A close that waits one cycle for the port behind an insert's write
+       reports a close count of 7 instead of 6. The top's testbench holds the
+       count to 8 and does not predict the waits.
+     - ``each close count is 5 plus its wait for the port, at most 6``, over
+       the 20 closes that meet an insert at offsets -3 to 3.
+
+Two survivors of earlier draws are not in the current draw of ``sgr_top`` and
+have no unit check:
+
 - A wrongly synchronized block-lock status bit: ``sgr_top`` does not read
   ``lane_status[0]``, and no register reports it.
 - The overrun's guard step stuck at 0 is seen one core cycle later through the

@@ -10,7 +10,7 @@ LANE_VERILATOR := verilator --binary --timing --assert --x-initial unique -j 2 -
 LANE_ICARUS := iverilog -g2012 -gsupported-assertions
 LANE_SEQ_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 
-.PHONY: lane-test lane-lint lane-common-test lane-unit-test lane-random-start-test lane-four-state-test
+.PHONY: lane-test lane-lint lane-common-test lane-unit-test lane-random-start-test lane-four-state-test lane-mutants
 
 lane-test: lane-lint lane-common-test lane-unit-test lane-random-start-test lane-four-state-test
 
@@ -76,4 +76,29 @@ lane-four-state-test: $(LANE_RTL_BUILD)/lane_tb.vvp
 	    vvp -n $< +seed=1 +power_up=$$power_up | tee $$log; \
 	    test $${PIPESTATUS[0]} -eq 0 || { echo "lane_tb four-state, $$power_up: stopped"; exit 1; }; \
 	    grep -q '^[0-9]* passed, 0 failed$$' $$log || { echo "lane_tb four-state, $$power_up: failed"; exit 1; }; \
+	done
+
+# Each lane rule, broken in a copy of the RTL, must fail the lane testbench.
+# A mutant may also stop at an assertion before the summary line.
+LANE_MUTANTS := hunt write candidate overrun
+LANE_MUTANT_RUN := +seed=1 +power_up=clock_in_reset
+
+lane-mutants:
+	@for mutant in $(LANE_MUTANTS); do \
+	    dir=$(LANE_RTL_BUILD)/mutant_$$mutant; \
+	    rm -rf $$dir; mkdir -p $$dir/rtl; \
+	    cp rtl/lane/*.sv $$dir/rtl/; \
+	    tests/lane/mutate.sh $$mutant $$dir/rtl || exit 1; \
+	    echo "lane-mutants: $$mutant, building"; \
+	    $(LANE_VERILATOR) --top-module lane_tb -Mdir $$dir/obj tests/lane/lane_tb.sv \
+	        $(sort $(wildcard rtl/common/*.sv)) $$(ls $$dir/rtl/*.sv) $(LANE_SIM_MODELS) \
+	        > $$dir/build.log 2>&1 || { tail -20 $$dir/build.log; exit 1; }; \
+	    $$dir/obj/Vlane_tb $(LANE_MUTANT_RUN) > $$dir/test.log 2>&1; \
+	    if grep -q '^[0-9]* passed, 0 failed$$' $$dir/test.log; then \
+	        echo "lane-mutants: $$mutant passed the lane testbench, which it must not"; exit 1; \
+	    fi; \
+	    grep -q '^FAIL' $$dir/test.log \
+	        || { echo "lane-mutants: $$mutant did not finish, see $$dir/test.log"; exit 1; }; \
+	    echo "lane-mutants: $$mutant fails, as it must:"; \
+	    grep -E '^FAIL|Assertion failed' $$dir/test.log | sed 's/^/    /'; \
 	done

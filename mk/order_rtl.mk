@@ -28,7 +28,7 @@ order-test: order-lint $(ORDER_MODEL)
 	grep -q '^[0-9]* passed, 0 failed$$' $(ORDER_BUILD)/order_test.log
 
 # Each rule of the pipeline model, broken in a copy of the RTL, must fail the unit test
-ORDER_MUTANTS := session hold pass
+ORDER_MUTANTS := session hold pass claim wait
 
 order-mutants: $(ORDER_MODEL)
 	@for mutant in $(ORDER_MUTANTS); do \

@@ -90,6 +90,8 @@ module lane_tb;
     logic         in_frame = 1'b0;
     logic [263:0] line_bits = '0;
     int           line_count = 0;
+    logic         line_dead = 1'b0;
+    logic         stray_active = 1'b0;
 
     function automatic logic [7:0] block_bip(input logic [65:0] block);
         logic [7:0] sum;
@@ -108,6 +110,18 @@ module lane_tb;
         int phase;
         phase = index % AM_INTERVAL;
         return (phase == MARKER_PHASE - 1) || (phase == MARKER_PHASE + 1);
+    endfunction
+
+    // Place a stray marker pattern of another lane between the markers. Its
+    // offset alternates between two values, so that it never repeats one
+    // marker period later and cannot give a lock of its own.
+    function automatic logic stray_position(input int index);
+        int since_marker;
+        since_marker = index - MARKER_PHASE;
+        if (!stray_active || since_marker < 0) begin
+            return 1'b0;
+        end
+        return (since_marker % AM_INTERVAL) == (((since_marker / AM_INTERVAL) % 2 == 0) ? 150 : 60);
     endfunction
 
     // Build one line block and its expected lane block
@@ -131,6 +145,12 @@ module lane_tb;
             line = {payload, 2'b01};
             expect_block = {KIND_MARKER, payload};
             bip_sum = block_bip(line);
+        end else if (stray_position(block_count)) begin
+            code = MARKER_CODES[24 * ((logical_lane + 2) % 4) +: 24];
+            payload = {8'hFF, ~code, 8'h00, code};
+            line = {payload, 2'b01};
+            expect_block = {KIND_MARKER, payload};
+            bip_sum ^= block_bip(line);
         end else begin
             header = 2'b01;
             if (!in_frame && gap_left > 0) begin
@@ -205,7 +225,7 @@ module lane_tb;
             line_bits = line_bits | (264'(line) << line_count);
             line_count += 66;
         end
-        rx_data <= line_bits[131:0];
+        rx_data <= line_dead ? '0 : line_bits[131:0];
         line_bits = line_bits >> 132;
         line_count -= 132;
     end
@@ -327,7 +347,7 @@ module lane_tb;
                             $display("  stale word at %0t: block %0d after flush at block %0d", $time, index, flush_mark);
                         end
                         last_index = index + 1;
-                        if (lane_status[1] && ((index - MARKER_PHASE) % 2 == 0)) begin
+                        if (lane_status[1] && !line_dead && ((index - MARKER_PHASE) % 2 == 0)) begin
                             $display("  in order from block %0d at %0t", index, $time);
                             synced = 1;
                             expect_index = index + 2;
@@ -387,6 +407,8 @@ module lane_tb;
         int   words_before;
         int   events_before;
         int   hold_cycles;
+        logic quiet;
+        logic relocked;
         string power_up;
 
         if (!$value$plusargs("seed=%d", seed)) begin
@@ -506,7 +528,17 @@ module lane_tb;
         events_before = reset_events;
         @(negedge rx_clk);
         rx_rst_n = 1'b0;
-        run_rx(3);
+
+        // Hold the reset for about 20 rx cycles. Once the read side has flushed,
+        // the stopped writer leaves it nothing to offer.
+        run_rx(8);
+        quiet = 1'b1;
+        repeat (60) begin
+            @(negedge core_clk);
+            quiet = quiet && !lane_valid;
+        end
+        check("no word offered while rx reset is held", quiet);
+        run_rx(2);
 
         // Slip the line by one block, so that the relock takes the other half of the word
         @(posedge rx_clk);
@@ -545,6 +577,37 @@ module lane_tb;
         wait_synced(300, seen);
         check("words resume in order after overrun", seen && stale_words == 0);
         check("buffer event raised once", buffer_events == events_before + 1);
+        run_rx(2 * AM_INTERVAL / 2);
+
+        // Line loss
+        $display("phase: line loss");
+        events_before = bip_events;
+        @(negedge rx_clk);
+        line_dead = 1'b1;
+        lose_sync();
+        wait_status(0, 1'b0, 40, seen);
+        check("block lock lost on a line of invalid headers", seen);
+        relocked = 1'b0;
+        for (int cycle = 0; cycle < 300 * 6; cycle++) begin
+            @(posedge core_clk);
+            relocked = relocked || lane_status[0];
+        end
+        check("no block lock while every header is invalid", !relocked);
+
+        // Relock with a stray marker pattern in every marker period
+        $display("phase: relock past stray marker patterns");
+        @(negedge rx_clk);
+        line_dead = 1'b0;
+        stray_active = 1'b1;
+        wait_status(0, 1'b1, 1000, seen);
+        check("block lock again after the line returns", seen);
+        wait_status(1, 1'b1, 5 * AM_INTERVAL / 2, seen);
+        stray_active = 1'b0;
+        check("marker lock past another lane's marker patterns", seen);
+        check("logical lane number after the relock", lane_status[3:2] == 2'(logical_lane));
+        wait_synced(200, seen);
+        check("words resume in order after the relock", seen && stale_words == 0);
+        check("no BIP error at the relock", bip_events == events_before);
         run_rx(2 * AM_INTERVAL / 2);
 
         // Totals

@@ -5,6 +5,8 @@
 #   session  a way hits on its order ID alone
 #   hold     a held way is freed at its verdict, before its restore is written
 #   pass     a close never looks at the held entries of its bucket
+#   claim    a sweep leaves the claims on held entries in place
+#   wait     a waiting close counts the cycle of its read as a wait
 
 set -euo pipefail
 
@@ -30,6 +32,16 @@ case $rule in
         file=$dir/sgr_record_queue.sv
         old='assign claim_valid = entry_claim;'
         new='assign claim_valid = '"'"'0;'
+        ;;
+    claim)
+        file=$dir/sgr_record_queue.sv
+        old='^                entry_claim <= '"'"'0;$'
+        new='                entry_claim <= entry_claim;'
+        ;;
+    wait)
+        file=$dir/sgr_inflight.sv
+        old='lookup_delay <= lookup_delay + {1'"'"'b0, ~(close_read | sweep_write)};'
+        new='lookup_delay <= lookup_delay + 2'"'"'d1;'
         ;;
     *)
         echo "mutate: unknown rule $rule" >&2

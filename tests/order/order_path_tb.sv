@@ -365,6 +365,17 @@ module order_path_tb;
         end
     end
 
+    // Count the cycles in which a close waits for the table port. The port
+    // shows only the total in the record, so the wait is taken from the
+    // lookup stage.
+    int close_wait_cycles = 0;
+
+    always @(negedge clk) begin
+        if (dut.u_inflight.close_waiting) begin
+            close_wait_cycles++;
+        end
+    end
+
     // Watch closes that wait on a held entry, and inserts that meet a restore still owed
     int links_seen = 0;
     int owed_restore_compares = 0;
@@ -476,6 +487,9 @@ module order_path_tb;
     logic [47:0] send_second;
     logic [47:0] arrival;
     int links_before;
+    int count_errors;
+    int waited_closes;
+    int close_waits;
     int links_mark;
     int restores_mark;
     int loads_before;
@@ -662,6 +676,8 @@ module order_path_tb;
 
         // Close and insert on a full bucket, close read against insert read
         $display("test: close against insert on one full bucket");
+        count_errors = 0;
+        waited_closes = 0;
         for (int k = 0; k < 10; k++) begin
             logic [7:0] bucket;
             bucket = 8'(16 + k);
@@ -681,8 +697,10 @@ module order_path_tb;
                 @(negedge clk);
             end
             repeat (k) @(negedge clk);
+            close_wait_cycles = 0;
             message(1'b1, 2'd0, 3, id_a);
             repeat (8) @(negedge clk);
+            close_waits = close_wait_cycles;
             offset = close_read_cycle - insert_read_cycle;
             request_offset = close_request_cycle - insert_request_cycle;
             request_offsets_full[request_offset] = 1;
@@ -690,6 +708,10 @@ module order_path_tb;
             wait_orders();
             close_order(3, id_n, 1'b1);
             ok = records.size() == 2 && !records[0][117];
+            if (records.size() != 0) begin
+                waited_closes += int'(close_waits != 0);
+                count_errors += int'(records[0][123:118] != 6'(5 + close_waits) || close_waits > 1);
+            end
             if (ok && offset > 0) begin
                 ok = records[1][117] && refused_count == refused_before + 1;
             end else if (ok) begin
@@ -715,14 +737,20 @@ module order_path_tb;
                 @(negedge clk);
             end
             repeat (k) @(negedge clk);
+            close_wait_cycles = 0;
             message(1'b1, 2'd1, 4, id_n);
             repeat (8) @(negedge clk);
+            close_waits = close_wait_cycles;
             offset = close_read_cycle - insert_read_cycle;
             request_offset = close_request_cycle - insert_request_cycle;
             request_offsets_same[request_offset] = 1;
             verdict(1'b1);
             repeat (8) @(negedge clk);
             ok = records.size() == 1 && (records[0][117] == (offset <= 0));
+            if (records.size() != 0) begin
+                waited_closes += int'(close_waits != 0);
+                count_errors += int'(records[0][123:118] != 6'(5 + close_waits) || close_waits > 1);
+            end
             if (ok && records[0][117]) begin
                 close_order(4, id_n, 1'b1);
                 ok = records.size() == 2 && !records[1][117];
@@ -736,6 +764,9 @@ module order_path_tb;
             ok = ok && request_offsets_full.exists(d) && request_offsets_same.exists(d);
         end
         check("close and insert requests met at offsets -3 to 3 in both cases", ok);
+        $display("%0d of 20 closes waited for the port", waited_closes);
+        check("each close count is 5 plus its wait for the port, at most 6", count_errors == 0);
+        check("a close waited for the port behind an insert's write", waited_closes > 0);
 
         // Several messages awaiting verdicts
         $display("test: four messages awaiting verdicts");
@@ -1018,6 +1049,33 @@ module order_path_tb;
         end
         close_order(5, id_a, 1'b1);
         check("the order is gone after the sweep", records.size() == 1 && records[0][117]);
+        records.delete();
+
+        // A close that arrives after the sweep, while the first close awaits its verdict
+        $display("test: second close after a sweep");
+        id_a = 64'hD300_0000_0000_0002;
+        send_order(5, 1131, id_a);
+        wait_orders();
+        restore_before = restore_count;
+        links_before = links_seen;
+        message(1'b1, 2'd0, 5, id_a);
+        repeat (6) @(negedge clk);
+        sweep_request = 1'b1;
+        @(negedge clk);
+        sweep_request = 1'b0;
+        @(negedge clk);
+        while (!ord_tready) begin
+            @(negedge clk);
+        end
+        message(1'b1, 2'd2, 5, id_a);
+        repeat (6) @(negedge clk);
+        verdict(1'b0);
+        verdict(1'b1);
+        repeat (10) @(negedge clk);
+        ok = records.size() == 1 && record_is(records[0], id_a, 5, 2'd2, 1'b1) && records[0][111:64] == 48'd0
+             && restore_count == restore_before;
+        check("ack bad, report after the sweep: the report misses and nothing is restored", ok);
+        check("the report after the sweep does not wait on the ack", links_seen == links_before);
         records.delete();
 
         // An insert that compares while the restore of its bucket is still owed
