@@ -143,13 +143,16 @@ without an rx reset and a frame beside the locking marker in block 0, and the
 ``directed`` run a replay whose first beat waits in the second entry of the
 ``rsd_`` slice.
 
-The six survivors of ``signoff run signoff/sgr_top.toml --only mutants`` change
-nothing that the top's runs judge, but each one fails a unit check. To see
-this, run ``make lane-mutants`` and ``make order-mutants``. Each target applies
-every mutant by its rule name to a copy of the RTL (``tests/lane/mutate.sh``,
-``tests/order/mutate.sh``), runs the unit testbench on it and prints the checks
-that fail. The same testbenches pass on the RTL in ``make lane-test`` and
-``make order-test``.
+The survivors of ``signoff run signoff/sgr_top.toml --only mutants`` and of
+``signoff run signoff/sgr_lane.toml --only mutants`` change nothing that the
+top-level testbench judges. Every one of them but an equivalent mutant of the
+lane fails a unit check. To see this, run ``make lane-mutants`` and
+``make order-mutants``. Each target applies every mutant by its rule name to a
+copy of the RTL (``tests/lane/mutate.sh``, ``tests/order/mutate.sh``), runs the
+unit testbench on it and prints the checks that fail. The same testbenches pass
+on the RTL in ``make lane-test`` and ``make order-test``.
+
+These are the six survivors at ``sgr_top``:
 
 .. list-table::
    :header-rows: 1
@@ -209,13 +212,67 @@ that fail. The same testbenches pass on the RTL in ``make lane-test`` and
      - ``each close count is 5 plus its wait for the port, at most 6``, over
        the 20 closes that meet an insert at offsets -3 to 3.
 
-Two survivors of earlier draws are not in the current draw of ``sgr_top`` and
-have no unit check:
+At ``sgr_lane`` the same testbench runs with the lane as ``dut.u_lane0``, and
+these four mutants survive:
 
-- A wrongly synchronized block-lock status bit: ``sgr_top`` does not read
-  ``lane_status[0]``, and no register reports it.
-- The overrun's guard step stuck at 0 is seen one core cycle later through the
-  other guard test, and the merge never pops in that cycle.
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Rule
+     - Why the top's runs miss it
+     - Unit check that fails
+   * - 1: ``writer_wait`` stuck at 0 in ``sgr_lane_write``
+     - ``resume``
+     - The writer resumes as soon as an rx reset ends. Every rx reset of the
+       runs lasts 30 ns, longer than the read side's flush, so the writer
+       starts only one rx cycle early. The extra word is written before block
+       lock, and the merge discards it while it seeks markers.
+     - ``writer resumes only once the read side has caught up``. Ten words
+       wait when an rx reset shorter than one ``rx_clk`` period arrives, so
+       the flush is still running when the reset ends. At the first write
+       after every rx reset, the read pointer must equal the write pointer.
+       No port shows the write side, so the testbench reads ``rd_gray``,
+       ``wr_gray`` and ``write_enable`` through the hierarchy.
+   * - 13: bit 0 of the first stage of ``u_status.u_level_sync`` stuck at 0
+     - ``status``
+     - ``lane_status[0]`` (block lock) stays 0. ``sgr_top`` reads every
+       status bit but bit 0, and no register reports block lock.
+     - ``block lock``, which waits for ``lane_status[0]``, and the block-lock
+       checks of the later phases. The rule gives a broken copy of
+       ``sgr_sync``, under another module name, to this one instance, because
+       the other synchronizers of the lane must stay intact.
+   * - 95: an rx reset sets ``block_lock`` in ``sgr_lane_block_lock`` instead
+       of clearing it
+     - ``clear``
+     - Block lock is not read at the top. The reset still clears marker lock,
+       which deskew waits for, and the false block lock at aligner offset 0
+       is lost after 16 invalid headers, so the lane hunts and locks as
+       before.
+     - ``block and marker lock clear while rx reset is held``, which reads
+       ``lane_status[1:0]`` for 60 core cycles while ``rx_rst_n`` is held
+       low.
+   * - 98: ``guard_step`` stuck at 0 in ``sgr_lane_read``
+     - none
+     - It is an equivalent mutant (below).
+     - none
+
+Survivor 98 cannot change what the lane does. ``guard_step`` is read only in a
+cycle that loads the head register, where it tests the fill after the read
+pointer's step. Every cycle without a load tests the fill with ``guard_stay``
+and raises the overrun at a distance of ``LANE_DEPTH - 1``. A load with
+``guard_step`` true would need the synchronized write pointer to move two
+positions in one ``core_clk`` cycle. Because ``rx_clk`` is the slower clock,
+it moves at most one. To check this in SymbiYosys, run::
+
+    make lane-guard-proof
+
+Its ``prove`` task shows, for ``sgr_lane_read`` with the write pointer moving
+at most one step in each ``core_clk`` cycle and returning to code 0 only in a
+joint reset, that ``guard_step`` is 0 in every cycle in which it is read. Its
+``cover`` task reaches a buffer event, so the proof does not rest on a fill
+that never grows. Its ``double`` task lets the write pointer move two steps in
+one cycle, and the target passes only if that task fails. CI runs the target.
 
 The ``relock`` run's catch of the block-0 frame depends on deskew resuming at
 the markers that give the lock, which the specification leaves open. If

@@ -10,7 +10,7 @@ LANE_VERILATOR := verilator --binary --timing --assert --x-initial unique -j 2 -
 LANE_ICARUS := iverilog -g2012 -gsupported-assertions
 LANE_SEQ_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 
-.PHONY: lane-test lane-lint lane-common-test lane-unit-test lane-random-start-test lane-four-state-test lane-mutants
+.PHONY: lane-test lane-lint lane-common-test lane-unit-test lane-random-start-test lane-four-state-test lane-mutants lane-guard-proof
 
 lane-test: lane-lint lane-common-test lane-unit-test lane-random-start-test lane-four-state-test
 
@@ -80,7 +80,7 @@ lane-four-state-test: $(LANE_RTL_BUILD)/lane_tb.vvp
 
 # Each lane rule, broken in a copy of the RTL, must fail the lane testbench.
 # A mutant may also stop at an assertion before the summary line.
-LANE_MUTANTS := hunt write candidate overrun
+LANE_MUTANTS := hunt write candidate overrun resume status clear
 LANE_MUTANT_RUN := +seed=1 +power_up=clock_in_reset
 
 lane-mutants:
@@ -102,3 +102,15 @@ lane-mutants:
 	    echo "lane-mutants: $$mutant fails, as it must:"; \
 	    grep -E '^FAIL|Assertion failed' $$dir/test.log | sed 's/^/    /'; \
 	done
+
+# Survivor 98 of the lane's mutant draw is equivalent: prove that the guard
+# step is 0 wherever it is read, and cover an overrun
+lane-guard-proof:
+	@mkdir -p $(BUILD)
+	sby -f --prefix $(BUILD)/lane_guard_step tests/lane/guard_step.sby prove cover
+	@if sby -f --prefix $(BUILD)/lane_guard_step tests/lane/guard_step.sby double > $(BUILD)/lane_guard_step_double.log 2>&1; then \
+	    echo "lane-guard-proof: the proof passed with two write steps a cycle, which it must not"; exit 1; \
+	fi
+	@grep -q "DONE (FAIL" $(BUILD)/lane_guard_step_double.log \
+	    || { echo "lane-guard-proof: the two-step run did not finish, see $(BUILD)/lane_guard_step_double.log"; exit 1; }
+	@echo "lane-guard-proof: passed, and fails with two write steps a cycle, as it must"

@@ -369,6 +369,25 @@ module lane_tb;
         end
     end
 
+    // Note the read pointer at the first write after each rx reset. No port
+    // shows when the writer resumes, so its nets are read through the hierarchy.
+    int   writer_resumes = 0;
+    int   early_resumes = 0;
+    logic writer_stopped = 1'b0;
+
+    always @(posedge rx_clk) begin
+        if (u_dut.rx_reset === 1'b1) begin
+            writer_stopped <= 1'b1;
+        end else if (writer_stopped && u_dut.write_enable != '0) begin
+            writer_stopped <= 1'b0;
+            writer_resumes++;
+            if (u_dut.rd_gray != u_dut.wr_gray) begin
+                early_resumes++;
+                $display("  writer resumed at %0t before the read side caught up", $time);
+            end
+        end
+    end
+
     // Wait for a status bit, in rx_clk periods
     task automatic wait_status(input int bit_index, input logic value, input int limit, output logic seen);
         seen = 1'b0;
@@ -409,6 +428,8 @@ module lane_tb;
         int   hold_cycles;
         logic quiet;
         logic relocked;
+        logic cleared;
+        int   waiting;
         string power_up;
 
         if (!$value$plusargs("seed=%d", seed)) begin
@@ -533,11 +554,14 @@ module lane_tb;
         // the stopped writer leaves it nothing to offer.
         run_rx(8);
         quiet = 1'b1;
+        cleared = 1'b1;
         repeat (60) begin
             @(negedge core_clk);
             quiet = quiet && !lane_valid;
+            cleared = cleared && !lane_status[0] && !lane_status[1];
         end
         check("no word offered while rx reset is held", quiet);
+        check("block and marker lock clear while rx reset is held", cleared);
         run_rx(2);
 
         // Slip the line by one block, so that the relock takes the other half of the word
@@ -609,6 +633,32 @@ module lane_tb;
         check("words resume in order after the relock", seen && stale_words == 0);
         check("no BIP error at the relock", bip_events == events_before);
         run_rx(2 * AM_INTERVAL / 2);
+
+        // Short rx reset with a full buffer
+        $display("phase: short rx reset with words waiting");
+        events_before = reset_events;
+        @(negedge core_clk);
+        pop_mode = 0;
+
+        // Count the waiting words through the hierarchy and stop at ten, one
+        // short of an overrun. Their flush then outlasts a reset pulse
+        // shorter than one rx_clk period.
+        waiting = 0;
+        for (int cycle = 0; cycle < 40 && waiting < 10; cycle++) begin
+            @(negedge rx_clk);
+            waiting = (int'(u_dut.u_write.wr_position) - int'(u_dut.u_read.rd_position) + 2 * LANE_DEPTH) % (2 * LANE_DEPTH);
+        end
+        $display("  %0d words waiting", waiting);
+        rx_rst_n = 1'b0;
+        #2000;
+        rx_rst_n = 1'b1;
+        run_rx(4);
+        pop_mode = 1;
+        run_rx(16);
+        check("reset event raised once for a short rx reset", reset_events == events_before + 1);
+        check("block lock lost at a short rx reset", lane_status[0] == 1'b0);
+        $display("  writer resumed %0d times, %0d early", writer_resumes, early_resumes);
+        check("writer resumes only once the read side has caught up", writer_resumes == 3 && early_resumes == 0);
 
         // Totals
         $display("phase: totals");
