@@ -131,6 +131,18 @@ top-eco:
 	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-finish do-gds
 
+# The top as signed off: the routed top after its ECO, which runs again
+# whenever the route stage has written a new database. The top's ECO routes
+# every net again from the kept guides: routed incrementally, top_route_07's
+# ECO reached 2,484,064 violations at the end of the router's first pass.
+TOP_ECO_ODB = $(TOP_RESULTS)/5_4_eco.odb
+
+$(TOP_ECO_ODB): $(TOP_RESULTS)/5_3_fillcell.odb
+	$(MAKE) --no-print-directory top-eco ECO_REROUTE_ALL=1
+
+top-signed: top-final
+	$(MAKE) --no-print-directory $(TOP_ECO_ODB)
+
 # Global route of the placed top with a few passes, to judge a floorplan or
 # placement change before the clock tree (flow/scripts/grt_probe.tcl)
 TOP_PROBE_DB ?= $(TOP_RESULTS)/3_place.odb
@@ -254,7 +266,7 @@ ci-flow: lane-place
 	$(MAKE) --no-print-directory lane-ci-checks lane-ci-checks-bad lane-early lane-check lane-check-bad layout-check-bad
 
 .PHONY: lane-synth lane-floorplan lane-gp lane-place lane-cts lane-route lane-final lane-abstract lane-place-views ci-top-early top-synth top-floorplan top-place top-cts top-route top-final
-.PHONY: top-grt-probe lane-do top-do lane-clean-floorplan top-clean-floorplan lane-report top-report
+.PHONY: top-signed top-grt-probe lane-do top-do lane-clean-floorplan top-clean-floorplan lane-report top-report
 .PHONY: lane-ci-checks lane-ci-checks-bad lane-check top-check lane-check-bad lane-layout-check top-layout-check layout-check-bad
 .PHONY: lane-early top-early ci-flow
 

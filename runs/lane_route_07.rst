@@ -82,3 +82,16 @@ Sign-off
 0.1 ps of lane_route_06's, so the top's tree, built on lane_route_06's views,
 stays balanced to it. Flat timing, the clock report and the Gray-bus report
 were not run on this lane, since the top around it is not routed yet.
+
+Rebuilt from an empty work area
+-------------------------------
+
+The lane was built again from the same commits' files on a new machine
+(``make lane-abstract FLOW_THREADS=8``, 24 min) and signed off again
+(``signoff run signoff/sgr_lane.toml --record -j 3``, 16 min)::
+
+    SIGNOFF PASS sgr_lane: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Every figure that the run writes to ``runs/signoff.csv`` is unchanged (setup
++80.7 ps, hold +5.1 ps, 2,396.3 um2 of cells, 74,425 um of wire), so the
+flow repeats exactly at a fixed thread count.

@@ -13,6 +13,13 @@
 # SGR_ECO_REROUTE_ALL = 1: take the wires off every signal net and keep the
 #   global route's guides, for when an incremental route stops on nets that
 #   were not touched (DRT-1231, a pin without access point).
+# SGR_ECO_REPAIR_DESIGN = 1: mend slew and capacitance before timing.
+# SGR_ECO_HOLD_MARGIN: hold margin in ps, in place of HOLD_SLACK_MARGIN.
+# SGR_ECO_TNS_END_PERCENT: share of failing setup endpoints to repair, in
+#   place of TNS_END_PERCENT.
+# SGR_ECO_DELAY_PINS: pairs of a load pin pattern and a delay cell, each put
+#   in front of the pins that match, for hold misses that only a sign-off
+#   mode shows.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
@@ -67,8 +74,39 @@ foreach inst [$block getInsts] {
 source $::env(SGR_ROOT)/flow/scripts/grt_layers.tcl
 global_route -start_incremental
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+if {[env_var_equals SGR_ECO_REPAIR_DESIGN 1]} {
+    repair_design_helper
+}
+if {[env_var_exists_and_non_empty SGR_ECO_TNS_END_PERCENT]} {
+    set ::env(TNS_END_PERCENT) $::env(SGR_ECO_TNS_END_PERCENT)
+}
 repair_timing_helper -setup
+if {[env_var_exists_and_non_empty SGR_ECO_HOLD_MARGIN]} {
+    set ::env(HOLD_SLACK_MARGIN) $::env(SGR_ECO_HOLD_MARGIN)
+}
 repair_timing_helper -hold
+
+# Put a delay cell in front of each listed pin
+set micron [expr {double([$block getDbUnitsPerMicron])}]
+set delay_count 0
+if {[env_var_exists_and_non_empty SGR_ECO_DELAY_PINS]} {
+    foreach {pattern cell} $::env(SGR_ECO_DELAY_PINS) {
+        set pins [get_pins -quiet $pattern]
+        if {![llength $pins]} {
+            utl::error FLW 941 "ECO: no pin matches $pattern"
+        }
+        foreach pin $pins {
+            set box [[sta::sta_to_db_pin $pin] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+            set name eco_delay_$delay_count
+            insert_buffer -load_pins $pin -buffer_cell $cell \
+                -buffer_name $name -net_name ${name}_net -location [list $x $y]
+            puts "ECO: $cell in front of [get_full_name $pin]"
+            incr delay_count
+        }
+    }
+}
 
 # Legalize the new and resized cells around the others, which are locked so
 # that detailed_placement leaves them where they are routed

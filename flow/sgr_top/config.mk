@@ -129,3 +129,12 @@ export TNS_END_PERCENT = 20
 # Final report
 # M8 and M9 resistance for its drop analysis (flow/scripts/final_layers.tcl)
 export PRE_FINAL_REPORT_TCL = $(SGR_ROOT)/flow/scripts/final_layers.tcl
+
+# Timing ECO on the routed database (make top-eco, flow/scripts/eco.tcl)
+# Sign-off of top_route_06 read 82 pins over the slew limit at SS, setup
+# misses at 52 endpoints (the flow repairs only the worst fifth), and shift
+# hold of -10.0 ps at SS at the first scan input of chain 2, which the flow's
+# constraints, with scan inputs at the functional clock, showed as met.
+export SGR_ECO_REPAIR_DESIGN = 1
+export SGR_ECO_TNS_END_PERCENT = 100
+export SGR_ECO_DELAY_PINS = u_host_out.g_data_entry?9?.beat_q?93?*/SI HB2xp67_ASAP7_75t_L
