@@ -19,3 +19,4 @@ lane partition placed four times and a top level with 12 SRAMs.
    verification
    design_review
    integration
+   rtl_freeze

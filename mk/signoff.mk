@@ -4,10 +4,10 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT := $(BUILD)/signoff
 OWN_SCRIPTS = scan-shift flat-timing clock-report gray-bus-report lane-layout-check top-layout-check
 
-# Build both levels to GDS, the top with its ECO, then run signoff and the project's own scripts
+# Build both levels to GDS, then run signoff and the project's own scripts
 # Every step runs even when an earlier one fails. A level counts as passed
 # only on SIGNOFF PASS, since an open item also exits with 0.
-signoff: lane-abstract top-signed
+signoff: lane-abstract top-final
 	@mkdir -p $(SIGNOFF_OUT)
 	@failed=""; \
 	for level in sgr_lane sgr_top; do \
