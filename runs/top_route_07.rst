@@ -151,8 +151,30 @@ top_route_06 passed, whose layout this run repeated exactly before its ECO:
 The ECO's own router ended with 0 violations, so the rule breaks come after
 it or outside its view. The GDS merge of the ECO layout gave 30 warnings
 ``Joining path (or parts of it) because of short-edged begin or end segments
-(layer M2)``, which match the 29 missing M2 shapes. Where the other breaks
-come from is not yet found. ``make signoff`` therefore builds the top without
+(layer M2)``, which match the 29 missing M2 shapes. The DEF written from each
+database points at the router's patches (``write_def``, counted with
+``grep``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - DEF
+     - routed nets
+     - ``RECT`` patches in routed nets
+     - path points ending ``* 0 )``
+   * - top_route_07 before the ECO
+     - 74,501
+     - 126,239
+     - 6,120
+   * - top_route_07 after the ECO (``6_final.def``)
+     - 74,962
+     - 1,056
+     - 17,093
+
+The ECO layout has almost none of the rectangles with which the router mends
+minimum area and via enclosure, which fits the Min_Area and V1.M2.EN.2
+breaks. Why the router, run inside the ECO's session, leaves them out is not
+yet found. ``make signoff`` therefore builds the top without
 its ECO (``top-final``), and ``make top-signed`` stays as the ECO's target.
 
 The check ``levels`` failed because the lane's GDS had been written again
