@@ -111,34 +111,59 @@ top-do:
 	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-$(STAGE)
 
 # Timing ECO on a level's routed database (flow/scripts/eco.tcl): repair on
-# sign-off's parasitics when ECO_SPEF_DIR names them, route the touched nets
-# again, then finish and GDS from the repaired database. The route stage's
-# 5_3_fillcell.odb stays as the ECO's input.
+# the layout's parasitics (sign-off's when ECO_SPEF_DIR names them, else an
+# extraction in a session of its own, flow/scripts/eco_extract.tcl), route
+# the touched nets again, then finish and GDS from the repaired database.
+# ECO_IN is the database that the ECO repairs (the route stage's
+# 5_3_fillcell, which stays as it is, or an earlier ECO's output) and
+# ECO_OUT the ECO's stem.
 ECO_SPEF_DIR ?=
 ECO_REROUTE_ALL ?=
 ECO_END_ITER ?=
-ECO_RUN = run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	SGR_ECO_SPEF_DIR=$(ECO_SPEF_DIR) SGR_ECO_REROUTE_ALL=$(ECO_REROUTE_ALL) \
-	SGR_ECO_END_ITER=$(ECO_END_ITER)
+ECO_IN ?= 5_3_fillcell
+ECO_OUT ?= 5_4_eco
+ECO_CLOCK_SLEW ?=
+ECO_VARS = SGR_ECO_IN=$(ECO_IN) SGR_ECO_OUT=$(ECO_OUT) SGR_ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
+	SGR_ECO_REROUTE_ALL=$(ECO_REROUTE_ALL) SGR_ECO_END_ITER=$(ECO_END_ITER) \
+	SGR_ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) $(if $(ECO_NO_DELAY_PINS),SGR_ECO_DELAY_PINS=)
+ECO_EXTRACT = $(if $(ECO_SPEF_DIR),,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl \
+	RUN_LOG_NAME_STEM=$(ECO_OUT)_extract $(ECO_VARS))
+ECO_RUN = run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=$(ECO_OUT) $(ECO_VARS)
 
-lane-eco:
+# One ECO pass, without finish
+lane-eco-pass:
+	$(if $(ECO_EXTRACT),$(LANE_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" $(ECO_EXTRACT))
 	$(LANE_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" $(ECO_RUN)
-	cp $(LANE_RESULTS)/5_4_eco.odb $(LANE_RESULTS)/5_route.odb
+
+top-eco-pass:
+	$(if $(ECO_EXTRACT),$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" $(ECO_EXTRACT))
+	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" $(ECO_RUN)
+
+# One ECO pass, then finish and GDS from its database
+lane-eco: lane-eco-pass
+	cp $(LANE_RESULTS)/$(ECO_OUT).odb $(LANE_RESULTS)/5_route.odb
 	$(LANE_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-finish do-gds
 
-top-eco:
-	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" $(ECO_RUN)
-	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
+top-eco: top-eco-pass
+	cp $(TOP_RESULTS)/$(ECO_OUT).odb $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-finish do-gds
 
 # The top as signed off: the routed top after its ECO, which runs again
-# whenever the route stage has written a new database. The top's ECO routes
-# every net again from the kept guides: routed incrementally, top_route_07's
-# ECO reached 2,484,064 violations at the end of the router's first pass.
+# whenever the route stage has written a new database. The ECO splits the
+# clock leaves over the slew limit (flow/scripts/eco_clock_split.tcl),
+# repairs design rules, setup and hold on the route's parasitics, and routes
+# every net again from the kept guides: routed incrementally, top_route_08's
+# first ECO stopped in the router's third pass on a scan input without an
+# access point (DRT-1231).
 TOP_ECO_ODB = $(TOP_RESULTS)/5_4_eco.odb
 
 $(TOP_ECO_ODB): $(TOP_RESULTS)/5_3_fillcell.odb
-	$(MAKE) --no-print-directory top-eco ECO_REROUTE_ALL=1
+	$(MAKE) --no-print-directory top-eco ECO_REROUTE_ALL=1 ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW)
+
+# Clock leaves whose clock pins read more than this slew in ps at SS are
+# split; sign-off's limit is 60 ps at TT, and the top's clock slews at SS and
+# TT differed by at most 3 ps in top_route_07
+TOP_ECO_CLOCK_SLEW = 55
 
 top-signed: top-final
 	$(MAKE) --no-print-directory $(TOP_ECO_ODB)
@@ -266,7 +291,7 @@ ci-flow: lane-place
 	$(MAKE) --no-print-directory lane-ci-checks lane-ci-checks-bad lane-early lane-check lane-check-bad layout-check-bad
 
 .PHONY: lane-synth lane-floorplan lane-gp lane-place lane-cts lane-route lane-final lane-abstract lane-place-views ci-top-early top-synth top-floorplan top-place top-cts top-route top-final
-.PHONY: top-signed top-grt-probe lane-do top-do lane-clean-floorplan top-clean-floorplan lane-report top-report
+.PHONY: top-signed lane-eco-pass top-eco-pass top-grt-probe lane-do top-do lane-clean-floorplan top-clean-floorplan lane-report top-report
 .PHONY: lane-ci-checks lane-ci-checks-bad lane-check top-check lane-check-bad lane-layout-check top-layout-check layout-check-bad
 .PHONY: lane-early top-early ci-flow
 

@@ -1,20 +1,29 @@
 # Timing ECO on the routed database
 #
-# Reads the routed and filled database of the route stage (5_3_fillcell.odb,
-# which this stage never overwrites) with sign-off's parasitics of that
-# layout, repairs setup and hold with the kit's cells, legalizes only the new
-# and resized cells, takes the wires off every net whose pins changed or
-# moved, routes those nets again and writes 5_4_eco.odb. The make targets
-# lane-eco and top-eco copy that to 5_route.odb and run the finish stage.
+# Reads a routed and filled database (SGR_ECO_IN, by default the route
+# stage's 5_3_fillcell.odb, which this stage never overwrites) with the
+# parasitics of that layout, repairs setup and hold with the kit's cells,
+# legalizes only the new and resized cells, takes the wires off every net
+# whose pins changed or moved, routes those nets again and writes
+# SGR_ECO_OUT.odb (5_4_eco.odb by default). The make targets lane-eco and
+# top-eco copy that to 5_route.odb and run the finish stage.
 #
-# SGR_ECO_SPEF_DIR: folder with sign-off's SS.spef and FF.spef of the same
-#   layout (build/signoff/NAME/parasitics). Without it the stage extracts
-#   the layout with the kit's rules, which sign-off also uses.
+# Parasitics: SGR_ECO_SPEF_DIR names a folder with sign-off's SS.spef and
+# FF.spef of the same layout (build/signoff/NAME/parasitics); without it the
+# stage reads SGR_ECO_OUT_before.spef, which flow/scripts/eco_extract.tcl
+# writes in a session of its own. No extraction runs in this session before
+# the database is written: extraction orders the routed wires again and
+# drops the router's patches (see eco_extract.tcl).
+#
 # SGR_ECO_REROUTE_ALL = 1: take the wires off every signal net and keep the
-#   global route's guides, for when an incremental route stops on nets that
-#   were not touched (DRT-1231, a pin without access point).
+#   global route's guides.
 # SGR_ECO_REPAIR_DESIGN = 1: mend slew and capacitance before timing.
 # SGR_ECO_HOLD_MARGIN: hold margin in ps, in place of HOLD_SLACK_MARGIN.
+# SGR_ECO_HOLD_SETUP_MARGIN: setup slack in ps that hold repair keeps on the
+#   paths that it delays. A net that hold repair makes has no parasitics in
+#   this session (EST-0027), so its delay is an estimate.
+# SGR_ECO_CLOCK_SLEW: slew in ps at the slow corner above which a clock
+#   leaf is split (flow/scripts/eco_clock_split.tcl).
 # SGR_ECO_TNS_END_PERCENT: share of failing setup endpoints to repair, in
 #   place of TNS_END_PERCENT.
 # SGR_ECO_DELAY_PINS: pairs of a load pin pattern and a delay cell, each put
@@ -22,14 +31,19 @@
 #   mode shows.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design $::env(SGR_ECO_IN).odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 proc eco_parasitics {label} {
-    if {[env_var_exists_and_non_empty SGR_ECO_SPEF_DIR] && $label eq "before"} {
-        foreach {corner file} {slow SS.spef fast FF.spef} {
-            set path $::env(SGR_ECO_SPEF_DIR)/$file
+    if {$label eq "before"} {
+        if {[env_var_exists_and_non_empty SGR_ECO_SPEF_DIR]} {
+            set files [list slow $::env(SGR_ECO_SPEF_DIR)/SS.spef fast $::env(SGR_ECO_SPEF_DIR)/FF.spef]
+        } else {
+            set spef $::env(RESULTS_DIR)/$::env(SGR_ECO_OUT)_before.spef
+            set files [list slow $spef fast $spef]
+        }
+        foreach {corner path} $files {
             if {![file exists $path]} {
                 utl::error FLW 940 "ECO: no parasitics at $path"
             }
@@ -37,10 +51,11 @@ proc eco_parasitics {label} {
         }
         return
     }
-    # The kit has one set of extraction rules for every corner
+    # After the database is written: the kit has one set of extraction
+    # rules for every corner
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef $::env(RESULTS_DIR)/5_4_eco_$label.spef
+    set spef $::env(RESULTS_DIR)/$::env(SGR_ECO_OUT)_$label.spef
     write_spef $spef
     foreach corner {slow fast} {
         read_spef -corner $corner $spef
@@ -73,6 +88,14 @@ foreach inst [$block getInsts] {
 # allowed here, as in the flow's hold repair after the tree
 source $::env(SGR_ROOT)/flow/scripts/grt_layers.tcl
 global_route -start_incremental
+
+# Split the clock leaves over the slew limit (flow/scripts/eco_clock_split.tcl);
+# after the start of the incremental global route, which then routes the
+# nets that the split changes
+set ::sgr_split_nets {}
+if {[env_var_exists_and_non_empty SGR_ECO_CLOCK_SLEW]} {
+    source $::env(SGR_ROOT)/flow/scripts/eco_clock_split.tcl
+}
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 if {[env_var_equals SGR_ECO_REPAIR_DESIGN 1]} {
     repair_design_helper
@@ -83,6 +106,9 @@ if {[env_var_exists_and_non_empty SGR_ECO_TNS_END_PERCENT]} {
 repair_timing_helper -setup
 if {[env_var_exists_and_non_empty SGR_ECO_HOLD_MARGIN]} {
     set ::env(HOLD_SLACK_MARGIN) $::env(SGR_ECO_HOLD_MARGIN)
+}
+if {[env_var_exists_and_non_empty SGR_ECO_HOLD_SETUP_MARGIN]} {
+    set ::env(SETUP_SLACK_MARGIN) $::env(SGR_ECO_HOLD_SETUP_MARGIN)
 }
 repair_timing_helper -hold
 
@@ -160,6 +186,9 @@ if {[env_var_equals SGR_ECO_REROUTE_ALL 1]} {
         }
     }
 }
+foreach net $::sgr_split_nets {
+    dict set nets [$net getName] $net
+}
 foreach net [dict values $nets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -167,22 +196,6 @@ foreach net [dict values $nets] {
     }
 }
 puts "ECO: [llength $changed] cells added or resized, $removed removed, [dict size $nets] nets to route again"
-
-# The clock tree's nets carry a non-default rule of double spacing, which
-# their routed wires keep. On wires that it does not route again, the
-# router read that rule against the supply rails and the neighbours that
-# the first route had left (an ECO of 17 hold buffers on lane_route_07: 167
-# spacing markers on M1 and M2, every one on a clock net, none fixed in two
-# passes), where the deck's own spacing holds. Such nets keep their wires and
-# lose the rule; a net routed again keeps it.
-set ndr_cleared 0
-foreach net [$block getNets] {
-    if {![dict exists $nets [$net getName]] && [$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-        incr ndr_cleared
-    }
-}
-puts "ECO: non-default rule taken off $ndr_cleared nets whose wires stay"
 
 # Route the changed nets, fill and connect the supplies again
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
@@ -197,7 +210,7 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -drc_report_iter_
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+orfs_write_db $::env(RESULTS_DIR)/$::env(SGR_ECO_OUT).odb
 
 eco_parasitics after
 eco_report after
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

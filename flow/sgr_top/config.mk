@@ -138,3 +138,8 @@ export PRE_FINAL_REPORT_TCL = $(SGR_ROOT)/flow/scripts/final_layers.tcl
 export SGR_ECO_REPAIR_DESIGN = 1
 export SGR_ECO_TNS_END_PERCENT = 100
 export SGR_ECO_DELAY_PINS = u_host_out.g_data_entry?9?.beat_q?93?*/SI HB2xp67_ASAP7_75t_L
+# top_route_07's hold repair delayed a path into replay bank 5's SRAM by an
+# HB4xp67 whose new net had no parasitics in the ECO session; routed, it
+# read 270 ps at 22 fF and setup missed by 56.7 ps. Hold repair now keeps
+# 20 ps of setup slack on the paths that it delays.
+export SGR_ECO_HOLD_SETUP_MARGIN = 20
