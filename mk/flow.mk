@@ -148,17 +148,23 @@ top-eco: top-eco-pass
 	cp $(TOP_RESULTS)/$(ECO_OUT).odb $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-finish do-gds
 
-# The top as signed off: the routed top after its ECO, which runs again
-# whenever the route stage has written a new database. The ECO splits the
-# clock leaves over the slew limit (flow/scripts/eco_clock_split.tcl),
-# repairs design rules, setup and hold on the route's parasitics, and routes
-# every net again from the kept guides: routed incrementally, top_route_08's
-# first ECO stopped in the router's third pass on a scan input without an
-# access point (DRT-1231).
-TOP_ECO_ODB = $(TOP_RESULTS)/5_4_eco.odb
+# The top as signed off: the routed top after two ECO passes, which run
+# again whenever the route stage has written a new database. Each pass
+# splits the clock leaves over the slew limit (flow/scripts/eco_clock_split.tcl),
+# repairs design rules, setup and hold on the parasitics of its input, and
+# routes every net again from the kept guides. The second pass repairs on
+# the first pass's wires: a cell that an ECO adds has no parasitics until it
+# is routed. Routed incrementally, top_route_08's first ECO stopped in the
+# router's third pass on a scan input without an access point (DRT-1231).
+TOP_ECO_ODB = $(TOP_RESULTS)/5_5_eco.odb
 
-$(TOP_ECO_ODB): $(TOP_RESULTS)/5_3_fillcell.odb
-	$(MAKE) --no-print-directory top-eco ECO_REROUTE_ALL=1 ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW)
+$(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb
+	$(MAKE) --no-print-directory top-eco-pass ECO_IN=5_3_fillcell ECO_OUT=5_4_eco \
+		ECO_REROUTE_ALL=1 ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW)
+
+$(TOP_ECO_ODB): $(TOP_RESULTS)/5_4_eco.odb
+	$(MAKE) --no-print-directory top-eco ECO_IN=5_4_eco ECO_OUT=5_5_eco \
+		ECO_REROUTE_ALL=1 ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_NO_DELAY_PINS=1
 
 # Clock leaves whose clock pins read more than this slew in ps at SS are
 # split; sign-off's limit is 60 ps at TT, and the top's clock slews at SS and

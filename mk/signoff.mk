@@ -7,7 +7,7 @@ OWN_SCRIPTS = scan-shift flat-timing clock-report gray-bus-report lane-layout-ch
 # Build both levels to GDS, then run signoff and the project's own scripts
 # Every step runs even when an earlier one fails. A level counts as passed
 # only on SIGNOFF PASS, since an open item also exits with 0.
-signoff: lane-abstract top-final
+signoff: lane-abstract top-signed
 	@mkdir -p $(SIGNOFF_OUT)
 	@failed=""; \
 	for level in sgr_lane sgr_top; do \

@@ -16,7 +16,8 @@
 # drops the router's patches (see eco_extract.tcl).
 #
 # SGR_ECO_REROUTE_ALL = 1: take the wires off every signal net and keep the
-#   global route's guides.
+#   global route's guides, for when an incremental route stops on a pin
+#   without access point (DRT-1231).
 # SGR_ECO_REPAIR_DESIGN = 1: mend slew and capacitance before timing.
 # SGR_ECO_HOLD_MARGIN: hold margin in ps, in place of HOLD_SLACK_MARGIN.
 # SGR_ECO_HOLD_SETUP_MARGIN: setup slack in ps that hold repair keeps on the
@@ -196,6 +197,22 @@ foreach net [dict values $nets] {
     }
 }
 puts "ECO: [llength $changed] cells added or resized, $removed removed, [dict size $nets] nets to route again"
+
+# The clock tree's nets carry a non-default rule of double spacing, which
+# their routed wires keep. On wires that it does not route again, the
+# router read that rule against the supply rails and the neighbours that
+# the first route had left (an ECO of 17 hold buffers on lane_route_07: 167
+# spacing markers on M1 and M2, every one on a clock net, none fixed in two
+# passes), where the deck's own spacing holds. Such nets keep their wires and
+# lose the rule; a net routed again keeps it.
+set ndr_cleared 0
+foreach net [$block getNets] {
+    if {![dict exists $nets [$net getName]] && [$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_cleared
+    }
+}
+puts "ECO: non-default rule taken off $ndr_cleared nets whose wires stay"
 
 # Route the changed nets, fill and connect the supplies again
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
