@@ -94,6 +94,7 @@ global_route -start_incremental
 # after the start of the incremental global route, which then routes the
 # nets that the split changes
 set ::sgr_split_nets {}
+set ::sgr_moved_insts {}
 if {[env_var_exists_and_non_empty SGR_ECO_CLOCK_SLEW]} {
     source $::env(SGR_ROOT)/flow/scripts/eco_clock_split.tcl
 }
@@ -141,7 +142,8 @@ set changed {}
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]
+        || $name in $::sgr_moved_insts} {
         lappend changed $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED

@@ -10,11 +10,18 @@
 #
 # Each clock net whose worst register clock pin has more than
 # SGR_ECO_CLOCK_SLEW ps of slew (the slow corner of the read parasitics)
-# gives its far registers to a copy of its leaf buffer, fed from the same
-# parent net and placed among them, so that the copy adds one parent load
-# and no tree level. The far registers are those beyond an SRAM from the
-# buffer, or else the half of the registers, split across the longer side
-# of their box, whose centre lies farther from the buffer.
+# is mended in one of three ways, the first that applies:
+# - registers beyond an SRAM from the leaf buffer go to a copy of the
+#   buffer, fed from the same parent net and placed among them, so that the
+#   copy adds one parent load and no tree level;
+# - a leaf buffer more than SGR_ECO_CLOCK_PULL um (10 by default) from the
+#   median of its sinks moves to that median (a second ECO pass of
+#   top_route_08 found leaf buffers 50 um from their registers, whose far
+#   halves the first pass had split off);
+# - else the half of the registers, split across the longer side of their
+#   box, whose centre lies farther from the buffer goes to a copy.
+# A sink's place is its pin's. ::sgr_moved_insts lists the moved buffers, for
+# the caller to legalize.
 # ::sgr_split_nets lists the nets whose wires are no longer right, for the
 # caller to route again.
 
@@ -23,10 +30,25 @@ set micron [expr {double([$block getDbUnitsPerMicron])}]
 # get_property reads slew in the Liberty's time unit, ps for the kit
 set limit $::env(SGR_ECO_CLOCK_SLEW)
 set ::sgr_split_nets {}
+set ::sgr_moved_insts {}
+set pull 10
+if {[info exists ::env(SGR_ECO_CLOCK_PULL)] && $::env(SGR_ECO_CLOCK_PULL) ne ""} {
+    set pull $::env(SGR_ECO_CLOCK_PULL)
+}
+set pull [expr {$pull * $micron}]
 
 proc split_center {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# A sink's place is its pin's, since a lane's clock pin lies at its edge
+proc split_pin {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        return [split_center [$iterm getInst]]
+    }
+    list $x $y
 }
 
 set macros {}
@@ -67,9 +89,9 @@ dict for {name slew} $worst {
         }
     }
     set ps [format %.1f $slew]
-    if {$driver eq "" || [llength $sinks] < 2
+    if {$driver eq "" || ![llength $sinks]
         || ![string match "BUF*" [[[$driver getInst] getMaster] getName]]} {
-        puts "Clock split: $name at $ps ps left as it is (no buffer driver or one sink)"
+        puts "Clock split: $name at $ps ps left as it is (no buffer driver)"
         continue
     }
     set buffer [$driver getInst]
@@ -83,7 +105,7 @@ dict for {name slew} $worst {
         }
         set beyond {}
         foreach iterm $sinks {
-            lassign [split_center [$iterm getInst]] x y
+            lassign [split_pin $iterm] x y
             if {$y < [$box yMin] || $y > [$box yMax]} {
                 continue
             }
@@ -97,15 +119,57 @@ dict for {name slew} $worst {
             break
         }
     }
-    # Else the far half across the longer side of the registers' box
+    # Else move a leaf buffer that stands far from its sinks to their median
     if {![llength $far]} {
+        # The tree's dummy loads (clkload*) move with the buffer and leave
+        # the median to the registers
+        set loads {}
+        set registers {}
+        foreach iterm $sinks {
+            if {[string match clkload* [[$iterm getInst] getName]]} {
+                lappend loads $iterm
+            } else {
+                lappend registers $iterm
+            }
+        }
+        if {![llength $registers]} {
+            set registers $sinks
+            set loads {}
+        }
         set xs {}
         set ys {}
-        foreach iterm $sinks {
-            lassign [split_center [$iterm getInst]] x y
+        foreach iterm $registers {
+            lassign [split_pin $iterm] x y
             lappend xs $x
             lappend ys $y
         }
+        set middle [expr {[llength $xs] / 2}]
+        set median_x [lindex [lsort -integer $xs] $middle]
+        set median_y [lindex [lsort -integer $ys] $middle]
+        if {abs($driver_x - $median_x) + abs($driver_y - $median_y) > $pull || [llength $registers] < 2} {
+            $buffer setLocation [expr {$median_x - [[$buffer getMaster] getWidth] / 2}] $median_y
+            $buffer setPlacementStatus PLACED
+            lappend ::sgr_moved_insts [$buffer getName]
+            lappend ::sgr_split_nets $net [[$buffer findITerm A] getNet]
+            foreach iterm $loads {
+                set load [$iterm getInst]
+                $load setLocation $median_x $median_y
+                $load setPlacementStatus PLACED
+                lappend ::sgr_moved_insts [$load getName]
+                foreach other [$load getITerms] {
+                    if {[$other getNet] ne "NULL" && [[$other getNet] getSigType] in {SIGNAL CLOCK}} {
+                        lappend ::sgr_split_nets [$other getNet]
+                    }
+                }
+            }
+            puts [format "Clock split: %s at %s ps, leaf buffer %s and %d dummy loads moved %.1f um to the median of its %d registers" \
+                $name $ps [$buffer getName] [llength $loads] [expr {(abs($driver_x - $median_x) + abs($driver_y - $median_y)) / $micron}] [llength $registers]]
+            incr split
+            continue
+        }
+    }
+    # Else the far half across the longer side of the registers' box
+    if {![llength $far]} {
         set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
         set order [lsort -integer -indices [expr {$axis ? $ys : $xs}]]
         set half [expr {[llength $sinks] / 2}]
@@ -115,7 +179,7 @@ dict for {name slew} $worst {
         foreach group [list $low $high] {
             set sum 0
             foreach iterm $group {
-                set sum [expr {$sum + [lindex [split_center [$iterm getInst]] $axis]}]
+                set sum [expr {$sum + [lindex [split_pin $iterm] $axis]}]
             }
             lappend centres [expr {abs($sum / [llength $group] - ($axis ? $driver_y : $driver_x))}]
         }
@@ -124,9 +188,17 @@ dict for {name slew} $worst {
     }
 
     # Copy the leaf buffer onto the parent net, among the far registers
+    # A net split by an earlier pass keeps its name; the next copy takes
+    # the next free suffix
     set parent [[$buffer findITerm A] getNet]
-    set copy [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_split"]
-    set far_net [odb::dbNet_create $block "${name}_split"]
+    set suffix _split
+    set index 1
+    while {[$block findInst "[$buffer getName]$suffix"] ne "NULL" || [$block findNet "$name$suffix"] ne "NULL"} {
+        incr index
+        set suffix _split$index
+    }
+    set copy [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]$suffix"]
+    set far_net [odb::dbNet_create $block "$name$suffix"]
     $far_net setSigType CLOCK
     if {[$net getNonDefaultRule] ne "NULL"} {
         $far_net setNonDefaultRule [$net getNonDefaultRule]
@@ -136,7 +208,7 @@ dict for {name slew} $worst {
     set sum_x 0
     set sum_y 0
     foreach iterm $far {
-        lassign [split_center [$iterm getInst]] x y
+        lassign [split_pin $iterm] x y
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
         $iterm disconnect
@@ -150,4 +222,4 @@ dict for {name slew} $worst {
     incr split
 }
 global_connect
-puts "Clock split: $split leaves split"
+puts "Clock split: $split leaves split or moved"
