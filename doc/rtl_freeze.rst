@@ -39,13 +39,13 @@ What the top still misses is physical, and each miss is listed in
   registers, whose clock comes through the merge's group clock gate about
   86 ps after the clock of the capturing ``u_fields`` registers. That is a
   matter of the clock tree and of repair on the routed database. After the
-  ECO of top_route_07 the worst path runs through a hold buffer that the ECO
-  added.
+  two ECO passes of top_route_08 the worst paths end at replay banks 4 and
+  5's write data, behind hold buffers (runs/top_route_08.rst).
 - The hold misses of top_route_06 were scan links and one scan input, which
   the ECO's delay cells mend.
-- The clock slew, the slew limit, the port buffers and the ECO layout's rule
-  breaks are matters of the tree, of repair, of routing and of the
-  floorplan.
+- The slew limit, the port buffers, the die height and the static drop are
+  matters of repair, of the floorplan and of the power grid. The clock slew
+  and the ECO layout's rule breaks of top_route_07 pass in top_route_08.
 
 The register-level causes that the earlier runs found are fixed in the frozen
 RTL. The merge registers its pops (commit 4f2cabd), where top_route_04 missed
