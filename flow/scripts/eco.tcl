@@ -25,14 +25,23 @@
 #   this session (EST-0027), so its delay is an estimate.
 # SGR_ECO_CLOCK_SLEW: slew in ps at the slow corner above which a clock
 #   leaf is split (flow/scripts/eco_clock_split.tcl).
+# SGR_ECO_DRY_RUN = 1: stop after the repair with a report, before any
+#   legalizing or routing; the database is not written.
 # SGR_ECO_TNS_END_PERCENT: share of failing setup endpoints to repair, in
 #   place of TNS_END_PERCENT.
 # SGR_ECO_DELAY_PINS: pairs of a load pin pattern and a delay cell, each put
-#   in front of the pins that match, for hold misses that only a sign-off
-#   mode shows.
+#   in front of the pins that match after the repair, for hold misses that
+#   only a sign-off mode shows.
+# SGR_ECO_SKEW_PINS: pairs of a clock pin pattern and a buffer, each put in
+#   front of the pins that match before the repair, to give a clock branch
+#   a later arrival where its setup paths lack the time and its outgoing
+#   paths have it to spare. Two pairs on one pin make a chain of two.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(SGR_ECO_IN).odb 5_route.sdc
+# The flow's stages bar DONT_USE_CELLS in their own scripts, and load_design
+# does not; without this line the ECO's repair could take any cell
+set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -75,6 +84,35 @@ proc eco_report {label} {
     }
 }
 
+# Put a cell of the given kind in front of each pin that a pattern of the
+# variable names (pairs of a load pin pattern and a cell), at the pin, and
+# return how many were put
+proc eco_insert_delays {variable prefix} {
+    set block [ord::get_db_block]
+    set micron [expr {double([$block getDbUnitsPerMicron])}]
+    set count 0
+    if {![env_var_exists_and_non_empty $variable]} {
+        return 0
+    }
+    foreach {pattern cell} $::env($variable) {
+        set pins [get_pins -quiet $pattern]
+        if {![llength $pins]} {
+            utl::error FLW 941 "ECO: no pin matches $pattern"
+        }
+        foreach pin $pins {
+            set box [[sta::sta_to_db_pin $pin] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+            set name $prefix$count
+            insert_buffer -load_pins $pin -buffer_cell $cell \
+                -buffer_name $name -net_name ${name}_net -location [list $x $y]
+            puts "ECO: $cell in front of [get_full_name $pin]"
+            incr count
+        }
+    }
+    return $count
+}
+
 eco_parasitics before
 eco_report before
 
@@ -85,8 +123,9 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair setup, then hold; the delay cells that the platform bars are
-# allowed here, as in the flow's hold repair after the tree
+# Repair design rules and setup, then hold; the delay cells that the
+# platform bars are allowed for hold, as in the flow's hold repair after the
+# tree
 source $::env(SGR_ROOT)/flow/scripts/grt_layers.tcl
 global_route -start_incremental
 
@@ -98,7 +137,8 @@ set ::sgr_moved_insts {}
 if {[env_var_exists_and_non_empty SGR_ECO_CLOCK_SLEW]} {
     source $::env(SGR_ROOT)/flow/scripts/eco_clock_split.tcl
 }
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+# Delay the listed clock pins before the repair, which then sees the skew
+eco_insert_delays SGR_ECO_SKEW_PINS eco_skew_
 if {[env_var_equals SGR_ECO_REPAIR_DESIGN 1]} {
     repair_design_helper
 }
@@ -106,6 +146,12 @@ if {[env_var_exists_and_non_empty SGR_ECO_TNS_END_PERCENT]} {
     set ::env(TNS_END_PERCENT) $::env(SGR_ECO_TNS_END_PERCENT)
 }
 repair_timing_helper -setup
+# The HB delay cells are freed for hold repair only. With no cell barred in
+# the ECO session (top_route_08), they served design repair as its smallest
+# buffers: the 16 wire and slew buffers of the two ECO passes were HB1xp67,
+# 54 to 75 ps each at SS on long wires, and three of them in a row put 281 ps
+# of delay on the replay banks' write data, the worst setup path (-44.3 ps).
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 if {[env_var_exists_and_non_empty SGR_ECO_HOLD_MARGIN]} {
     set ::env(HOLD_SLACK_MARGIN) $::env(SGR_ECO_HOLD_MARGIN)
 }
@@ -113,27 +159,23 @@ if {[env_var_exists_and_non_empty SGR_ECO_HOLD_SETUP_MARGIN]} {
     set ::env(SETUP_SLACK_MARGIN) $::env(SGR_ECO_HOLD_SETUP_MARGIN)
 }
 repair_timing_helper -hold
-
-# Put a delay cell in front of each listed pin
-set micron [expr {double([$block getDbUnitsPerMicron])}]
-set delay_count 0
-if {[env_var_exists_and_non_empty SGR_ECO_DELAY_PINS]} {
-    foreach {pattern cell} $::env(SGR_ECO_DELAY_PINS) {
-        set pins [get_pins -quiet $pattern]
-        if {![llength $pins]} {
-            utl::error FLW 941 "ECO: no pin matches $pattern"
-        }
-        foreach pin $pins {
-            set box [[sta::sta_to_db_pin $pin] getBBox]
-            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
-            set name eco_delay_$delay_count
-            insert_buffer -load_pins $pin -buffer_cell $cell \
-                -buffer_name $name -net_name ${name}_net -location [list $x $y]
-            puts "ECO: $cell in front of [get_full_name $pin]"
-            incr delay_count
-        }
+set hb_outside 0
+foreach inst [$block getInsts] {
+    if {[string match HB* [[$inst getMaster] getName]] && ![regexp {^(hold|eco_delay_)} [$inst getName]]} {
+        incr hb_outside
     }
+}
+puts "ECO: $hb_outside HB delay cells outside hold repair"
+
+# Put the listed delay cells in front of the pins that SGR_ECO_DELAY_PINS
+# names, after the repair
+set delay_count [eco_insert_delays SGR_ECO_DELAY_PINS eco_delay_]
+
+# A dry run stops here, to judge a change to the repair before any routing
+if {[env_var_equals SGR_ECO_DRY_RUN 1]} {
+    eco_report repaired
+    puts "ECO: dry run, stopped before legalizing and routing"
+    exit
 }
 
 # Legalize the new and resized cells around the others, which are locked so

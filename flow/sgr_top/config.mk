@@ -143,3 +143,18 @@ export SGR_ECO_DELAY_PINS = u_host_out.g_data_entry?9?.beat_q?93?*/SI HB2xp67_AS
 # read 270 ps at 22 fF and setup missed by 56.7 ps. Hold repair now keeps
 # 20 ps of setup slack on the paths that it delays.
 export SGR_ECO_HOLD_SETUP_MARGIN = 20
+# Useful skew at two clock gates (runs/top_route_09.rst). On top_route_08
+# at SS, the 42 setup misses into the inflight result registers (worst
+# -17.2 ps, from the inflight SRAMs' read data) met their clock 29 ps
+# before the SRAM's own clock pin, while paths out of those 132 registers
+# had +57.0 ps; the 6 misses into the field registers (worst -29.8 ps) met
+# their clock 70 ps before the merge registers that launch them, with
+# +158.1 ps on the paths out of those 175 registers. A chain of two BUFx24,
+# about 45 ps at SS, goes in front of each gate's clock pin, and the same
+# pass repairs the hold that this costs at FF (+11.9 and +19.1 ps before).
+SKEW_CHAIN = BUFx24_ASAP7_75t_L
+export SGR_ECO_SKEW_PINS = \
+	u_order.u_inflight.u_result_gate.u_icg/CLK $(SKEW_CHAIN) \
+	u_order.u_inflight.u_result_gate.u_icg/CLK $(SKEW_CHAIN) \
+	u_fields.u_fields_icg.u_icg/CLK $(SKEW_CHAIN) \
+	u_fields.u_fields_icg.u_icg/CLK $(SKEW_CHAIN)
