@@ -40,12 +40,16 @@ What the top still misses is physical, and each miss is listed in
   86 ps after the clock of the capturing ``u_fields`` registers. That is a
   matter of the clock tree and of repair on the routed database. After the
   two ECO passes of top_route_08 the worst paths end at replay banks 4 and
-  5's write data, behind hold buffers (runs/top_route_08.rst).
+  5's write data, behind hold buffers (runs/top_route_08.rst). With the
+  ECO's cells barred as in the flow and two clock gates delayed (commit
+  776f101), top_route_09 misses by 2.7 ps at one endpoint
+  (runs/top_route_09.rst), with no change to the RTL.
 - The hold misses of top_route_06 were scan links and one scan input, which
   the ECO's delay cells mend.
 - The slew limit, the port buffers, the die height and the static drop are
   matters of repair, of the floorplan and of the power grid. The clock slew
-  and the ECO layout's rule breaks of top_route_07 pass in top_route_08.
+  and the ECO layout's rule breaks of top_route_07 pass in top_route_08 and
+  top_route_09.
 
 The register-level causes that the earlier runs found are fixed in the frozen
 RTL. The merge registers its pops (commit 4f2cabd), where top_route_04 missed

@@ -23,3 +23,5 @@ lane_route_07,sgr_lane,GDS and sign-off,0.081,0.000,0.005,0,0,2396
 top_route_05,sgr_top,global route (stopped in the hold fix),-0.238,not measured,not measured,0,not routed,not measured
 top_route_06,sgr_top,GDS and sign-off (all but bench coverage mutants gatesim rtl),-0.061,-0.651,-0.010,0,0 judged markers,12459
 top_route_07,sgr_top,GDS and sign-off after the ECO (routing drc lvs fail),-0.057,-0.400,0.004,0,24449 Min_Area 35699 V1.M2.EN.2,12507
+top_route_08,sgr_top,GDS and sign-off after two ECO passes,-0.044,-0.569,0.008,0,0 judged markers,12537
+top_route_09,sgr_top,make signoff from a clean clone (two ECO passes),-0.003,-0.003,0.007,0,0 judged markers,12550

@@ -23,11 +23,11 @@ sgr_top,core_area_um2,78680.7
 sgr_top,die_area_um2,79920
 sgr_top,excepted_endpoints,2801
 sgr_top,exceptions,24
-sgr_top,hold_slack_ns,0.007841
+sgr_top,hold_slack_ns,0.007416
 sgr_top,max_delays_ns,1.58889
 sgr_top,period_ns,0.88889
 sgr_top,power_mw,86.8666
-sgr_top,setup_slack_ns,-0.04435
+sgr_top,setup_slack_ns,-0.002722
 sgr_top,synth_cells,55039
 sgr_top,timed_endpoints,67478
 sgr_top,wire_length_um,711915
