@@ -136,29 +136,87 @@ inbound message and one order every 7 core cycles, one close and one insert
 fall in every 7-cycle window, which uses 4 of its 7 port cycles. Restores follow
 bad frames only and use one port cycle each.
 
+Planned cells
+-------------
+
+The plan first counted about 19,000 cells a lane and 18,000 for the top's own
+logic. The first synthesis of each level measured far fewer in the lane and
+about three times as many in the top (``runs/sizes.rst``), and the plan was
+corrected to those counts at RTL freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - Measured at first synthesis
+     - ``cells`` in the sign-off limits
+   * - ``sgr_lane``
+     - about 10,500 (``LANE_DEPTH`` 14)
+     - 10,508 (lane_place_03)
+     - 21,000
+   * - ``sgr_top``, own logic
+     - about 55,000
+     - 55,251 (top_place_01)
+     - 110,000
+
+The sign-off limits set ``cells`` to twice the planned count, and the
+command's size check allows a synthesized netlist of up to 1.5 times that
+setting. Neither level was padded with logic to reach a count or cut to fit
+one. The lane's count follows from its depth and its logarithmic aligner, and
+the top's from the queues and registers that the first plan left out, as
+``runs/sizes.rst`` explains.
+
 Outlines
 --------
 
+Both outlines are fixed at RTL freeze. The sign-off limits hold each level's
+die area to a goal (``die_area_um2``), and ``make lane-layout-check`` and
+``make top-layout-check`` hold the width and the height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die
+     - Area
+     - ``die_area_um2`` at most
+   * - ``sgr_lane``
+     - 50.6 x 84.5 um
+     - 4,275.4 um2
+     - 4,300
+   * - ``sgr_top``
+     - 270 x 296 um
+     - 79,920 um2
+     - 79,920
+
 Lane
-    About 2,700 scan flops (0.36 um2 each) and 16,300 other cells give about
-    2,550 um2 of cells with the tree and repair. At 58% utilization the core is
-    4,400 um2, and a rectangle of 1:1.7 is 51 um wide and 86 um tall.
+    The flow sizes the lane's core for 42% of the synthesized cell area
+    (``CORE_UTILIZATION`` in ``flow/sgr_lane/config.mk``), which ends near
+    the planned 58% once the tree and the hold repair are in. The 1,675 um2
+    of lane_place_03 give a core of 1,675 / 0.42 = 3,988 um2, which at 1:1.7
+    is 48.4 um wide and 82.3 um tall. With the 1.08 um margin on each side
+    the die is 50.6 x 84.5 um (aspect 1.67), 4,275.4 um2. The routed lane
+    holds 2,396 um2 of cells in its 3,971 um2 core, 60% (sign-off's figures
+    in top_route_09, whose lane is lane_route_07's database). Because the
+    flow derives the outline from the netlist, a lane whose netlist changes
+    gets another outline, which the layout check's width and height then
+    report. The area goal leaves 0.6% above today's die.
 
 Top
-    Four lanes of 51 um with three 12 um channels make a row 240 um wide on the
-    south edge. Twelve SRAMs of 16.72 by 84 um take 16,850 um2. The top's own
-    logic of about 18,000 cells and about 3,300 SRAM hold cells sit between and
-    north of them. The first outline was 270 um by 290 um; with the routed
-    lane's 84.5 um and the SRAM rows stacked on the lanes with 10.8 um
-    channels, the die is 270 um by 296 um.
+    The height is a stack from the south edge: the 1.08 um margin, the lanes
+    (84.5 um), a 10.8 um channel, the lower SRAM row (84.0 um), a 10.8 um
+    channel, the upper SRAM row (84.0 um), the 16.2 um host band and the
+    north margin of 1.08 um. That is 292.5 um, and the die is 296 um tall,
+    as every routed top has been since top_route_01. The width holds the
+    lane row (1.08 + 10.8 + 4 x 50.6 + 3 x 10.8 = 246.7 um), and above it
+    the in-flight table and the replay banks, which fill the SRAM rows from
+    x = 98.4 um to the east edge, with the ring, configuration and reset
+    logic west of them. The die area goal has no margin, so any change of
+    the top's outline fails sign-off.
 
-The routed lane came out at 50.6 um by 84.5 um with 2,343 um2 of cells,
-59.6% of its core (run lane_route_04), close to the plan above although it
-has fewer cells, because hold repair of its scan links to a 7 ps margin added
-about 2,000 delay cells (56% with about 1,000 at the near-zero margin of
-lane_route_02). The
-figures measured at each run are in ``runs/``, and :doc:`floorplan` gives the
-outlines that the flow uses.
+The figures measured at each run are in ``runs/``, and :doc:`floorplan` gives
+the placement that the flow uses.
 
 M7 budget
 ---------
@@ -175,5 +233,13 @@ IR drop
 -------
 
 The static IR drop limit of 3% a rail is shared between the levels, because
-their drops add: 1.0% inside the lane and 2.0% in the top. Each SRAM is counted
-at 2.5 mW.
+their drops add at a lane's cells. The lane's share is 0.5% and the top's is
+2.5%, and each SRAM is counted at 2.5 mW.
+
+The first split was 1.0% and 2.0%. The lane dropped 0.18% in run
+lane_route_04, and its sign-off in top_route_09 (the database of
+lane_route_07) read 0.179%, 1.25 mV. Half a percent keeps more than twice
+that in hand for the lane, and the 0.5% moved to the top covers the top's
+2.008% on ``VDD`` in top_route_09 with 0.49% to spare. The sum stays at 3%.
+Each SRAM draws the 2.5 mW stated in the limits, not a figure of a model of
+the macro, so the top's drop is an estimate.

@@ -48,9 +48,12 @@ Parameters
      - orders a replay bank holds (8 beats a slot)
 
 ``sgr_top`` instantiates its lanes with no parameter override, because the
-hardened lane is the same block in every place. The short-marker build sets
-``AM_INTERVAL`` to 256 in each lane instance by ``defparam`` in its own
-testbench. The sign-off bench uses the defaults.
+hardened lane is the same block in every place. The short-marker build
+compiles copies of ``rtl/lane/sgr_lane.sv`` and of the bench package in which
+only the ``AM_INTERVAL`` default is changed, to 256, because Verilator 5.046
+does not accept a ``defparam`` through two levels of hierarchy. Its testbench
+checks the value in every lane instance. The sign-off bench uses the
+defaults.
 
 Clocks
 ------
@@ -689,9 +692,11 @@ Table details
     order still finds the held entry. Where several ways hit, a valid way wins
     over a held one, and otherwise the lowest wins. A close during a sweep does
     not read the table and gives a miss record. A sweep request drops
-    ``ord_tready`` at once, even inside a frame, and starts when no lookup is
-    pending. Inserts still queued then are dropped, the frame in progress is
-    counted as untracked, and a request during a sweep gives a second sweep.
+    ``ord_tready`` two cycles after it reaches the table, even inside a
+    frame, and the sweep starts once ``ord_tready`` is 0 and no lookup is
+    pending. Inserts still queued then are dropped, and the frame in progress is
+    counted as untracked. A sweep written while a sweep is busy, the one
+    after core reset included, is ignored.
 
 Message verdict
 ~~~~~~~~~~~~~~~
@@ -760,8 +765,10 @@ Outbound streams
 ~~~~~~~~~~~~~~~~
 
 ``rsd_`` carries resend requests, replayed orders and unavailable notices. A
-packet is never interleaved with another. Resend requests go first, then
-notices, then replays.
+packet is never interleaved with another. At a packet boundary a waiting
+resend request goes first. The replay engine serves the venue's requests one
+at a time in their order, and each gives either the replayed order or a
+notice, so notices and replays leave in the order of their requests.
 
 ``host_`` carries received frames and latency records. A record goes out only at
 a packet boundary, ahead of the next frame. Every frame and record waits in its
@@ -769,7 +776,7 @@ own queue after the table: the frame queue holds 16 beats and the record queue
 8 records. When a queue is full the new frame or record is dropped and
 counted, and the receive path never stalls. A frame is admitted at its first
 beat only if at least 6 entries are free, which is room for a minimum frame
-and its trailer. An admitted frame always keeps one entry for its trailer.
+and its trailer, and fewer than 8 frames hold a trailer entry. An admitted frame always keeps one entry for its trailer.
 Data beats that find no other entry free are dropped, and the trailer then
 says that the frame was truncated.
 
@@ -831,3 +838,35 @@ register, lanes included, leaves reset in the same cycle. No port accepts a
 transfer while the logic behind it is in reset: ``ord_tready``, ``host_tvalid``
 and ``rsd_tvalid`` are 0 during core reset, and the ring node passes words
 unchanged only once it is out of ring reset.
+
+Physical targets
+----------------
+
+These targets were fixed at RTL freeze and stand in the sign-off limits of
+each level. :doc:`sizing` derives them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - ``sgr_lane``
+     - ``sgr_top``
+   * - Planned cells
+     - about 10,500 (``LANE_DEPTH`` 14)
+     - about 55,000 of its own logic
+   * - ``cells`` setting of the size check
+     - 21,000
+     - 110,000
+   * - Die
+     - 50.6 x 84.5 um
+     - 270 x 296 um
+   * - Die area (``die_area_um2``)
+     - 4,300 um2 at most
+     - 79,920 um2 at most
+   * - Share of the 3% static IR drop of each rail
+     - 0.5%
+     - 2.5%
+
+The layout checks (``make lane-layout-check``, ``make top-layout-check``)
+hold the width and the height of each die. The lane's count includes none of
+the top's cells, and the top's counts none of the lanes' or the SRAMs'.

@@ -2,10 +2,10 @@
 # Its port budgets follow from the top's and stand in the partition's own configuration.
 kind = "block"
 kit = "asap7"
-cells = 38000                 # twice the planned 19,000 cells a lane
+cells = 21000                 # twice the corrected plan of 10,500 cells a lane, at LANE_DEPTH 14
 
 [limits]
-ir_drop_pct = 1.0             # the lane's share of the 3% a rail; the top has 2.0
+ir_drop_pct = 0.5             # the lane's share of the 3% a rail; the top has 2.5
 
 [routing]
 top_layer = "M6"
@@ -36,3 +36,8 @@ name = ["rx_clk*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.150]
+
+# outline fixed at RTL freeze: 50.6 x 84.5 um, 1:1.7 at 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4300.0

@@ -1,10 +1,10 @@
 # sgr_top: the top level, with four sgr_lane partitions and 12 SRAMs.
 kind = "block"
 kit = "asap7"
-cells = 36000                 # twice the top's own planned 18,000 cells
+cells = 110000                # twice the top's own corrected plan of 55,000 cells
 
 [limits]
-ir_drop_pct = 2.0             # the top's share of the 3% a rail; each lane has 1.0
+ir_drop_pct = 2.5             # the top's share of the 3% a rail; each lane has 0.5
 
 [routing]
 top_layer = "M7"              # M8 and M9 carry power only
@@ -104,3 +104,8 @@ max = 7.0
 [[goal]]
 figure = "bench_max_close_latency_cycles"
 max = 10.0
+
+# outline fixed at RTL freeze: 270 x 296 um
+[[goal]]
+figure = "die_area_um2"
+max = 79920.0
