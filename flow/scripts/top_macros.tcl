@@ -45,14 +45,17 @@ set sram_master [[$block findInst [lindex $inflight 0]] getMaster]
 set sram_width [expr {[$sram_master getWidth] / $micron}]
 set sram_height [expr {[$sram_master getHeight] / $micron}]
 
-# Place the lanes side by side on the south edge, lane 0 at the west
+# Place the lanes side by side on the south edge, lane 0 at the west, on the
+# first row clear of the macro row halo above the band of port buffer rows
 set channel $::env(LANE_CHANNEL)
+set band_top [expr {$core_bottom + $::env(SGR_PORT_BAND_ROWS) * 0.270}]
+set lane_bottom [format %.3f [expr {ceil(($band_top + $::env(MACRO_ROWS_HALO_Y)) / 0.270 - 1e-6) * 0.270}]]
 set x [expr {$core_left + $channel}]
 foreach name $lanes {
-    place_macro -macro_name $name -location [list [on_site $x] [on_row $core_bottom]] -orientation R0
+    place_macro -macro_name $name -location [list [on_site $x] $lane_bottom] -orientation R0
     set x [expr {$x + $lane_width + $channel}]
 }
-set lane_top [expr {$core_bottom + $lane_height}]
+set lane_top [expr {$lane_bottom + $lane_height}]
 
 # Place a facing pair: the west SRAM mirrored so that its pins face east, the
 # east SRAM upright with its pins facing west, and the channel between them
@@ -90,4 +93,4 @@ set inflight_left [expr {$replay_left - 21.6 - $inflight_width}]
 place_pair [lindex $inflight 0] [lindex $inflight 1] $inflight_left $lower $::env(INFLIGHT_CHANNEL) $sram_width
 place_pair [lindex $inflight 2] [lindex $inflight 3] $inflight_left $upper $::env(INFLIGHT_CHANNEL) $sram_width
 
-puts "Macros placed: lanes to y [format %.1f $lane_top], SRAM rows at y [format %.1f $lower] and [format %.1f $upper]"
+puts "Macros placed: lanes from y $lane_bottom to y [format %.1f $lane_top], SRAM rows at y [format %.1f $lower] and [format %.1f $upper]"

@@ -46,20 +46,25 @@ export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export LANE_CHANNEL = 10.8
+# Four rows under the lanes for the rx port buffers, the most that the fixed
+# outline leaves room for with the row halo (doc/floorplan.rst)
+export SGR_PORT_BAND_ROWS = 4
 export INFLIGHT_CHANNEL = 14.04
 export REPLAY_CHANNEL = 10.8
 export POST_FLOORPLAN_TCL = $(SGR_ROOT)/flow/scripts/top_floorplan.tcl
 export M7_RESERVED_PITCH = 19.2
 export PDN_TCL = $(SGR_ROOT)/flow/scripts/top_pdn.tcl
+export POST_PDN_TCL = $(SGR_ROOT)/flow/scripts/top_pdn_band.tcl
 
 # Placement
 export PLACE_DENSITY = 0.55
-# Buffer the output ports only. The lanes sit flush with the south core edge,
-# so an rx input's port buffer has no row under its lane: the placer put those
-# buffers beside the lanes, and each rx_data net ran sideways under its lane
-# through the 1.08 um die margin, which overflowed global routing
-# (runs/top_route_01.rst). Unbuffered, each rx pin faces its lane pin.
-export BUFFER_PORTS_ARGS = -outputs
+# Buffer every port. The rx inputs' buffers go into the band of rows under
+# the lanes, each under its lane pin (flow/scripts/port_band.tcl). Without
+# that band the placer put them beside the lanes, and each rx_data net ran
+# sideways under its lane through the 1.08 um die margin, which overflowed
+# global routing (runs/top_route_01.rst).
+export BUFFER_PORTS_ARGS =
+export PRE_DETAIL_PLACE_TCL = $(SGR_ROOT)/flow/scripts/port_band.tcl
 export PRE_IO_PLACEMENT_TCL = $(SGR_ROOT)/flow/scripts/top_pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(SGR_ROOT)/flow/scripts/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(SGR_ROOT)/flow/scripts/scan_enable.tcl
