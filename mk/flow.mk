@@ -251,21 +251,33 @@ top-layout-check:
 LAYOUT_CASES = tests/cases/floorplan
 LAYOUT_CHECK_DIR = $(BUILD)/layout_check
 BAD_LANE_ITEMS = utilization outline slvt_share supply_layers wires signal_layers
-BAD_TOP_ITEMS = slvt_share pin_sides lane_row lane_channels lane_database slvt_share_design supply_layers \
+BAD_TOP_ITEMS = outline slvt_share pin_sides lane_row lane_channels lane_database slvt_share_design supply_layers \
 	wires signal_layers m7_reserved_tracks m7_free_tracks
 UNROUTED_ITEMS = wires signal_layers
+# A lane of the planned area and aspect but another width and height
+BAD_OUTLINE_ITEMS = outline
+# Placed tops with the port band: a port without buffer, an M5 strap under
+# lane 2 and a rail without a via stack in one, a buffer 5 um off its lane
+# pin in the other, whose lane row, straps and rails must pass
+BAD_BAND_ITEMS = port_buffers band_straps band_supply
+BAD_BAND_PASSES = lane_row lane_channels
+BAD_FAR_ITEMS = port_buffers
+BAD_FAR_PASSES = lane_row lane_channels band_straps band_supply
 expect_failures = $(CHECK_FLOORPLAN) > $(LAYOUT_CHECK_DIR)/$(1).log 2>&1; status=$$?; \
 	tail -n 1 $(LAYOUT_CHECK_DIR)/$(1).log; \
 	if [ $$status -eq 0 ]; then echo "check_floorplan passed $(1)"; exit 1; fi; \
 	for item in $(2); do \
 		grep -q "^FAIL $$item:" $(LAYOUT_CHECK_DIR)/$(1).log || { echo "check_floorplan did not fail $$item on $(1)"; exit 1; }; \
 	done; \
-	echo "check_floorplan failed $(1) on $(2), as it must"
+	for item in $(3); do \
+		grep -q "^PASS $$item:" $(LAYOUT_CHECK_DIR)/$(1).log || { echo "check_floorplan did not pass $$item on $(1)"; exit 1; }; \
+	done; \
+	echo "check_floorplan failed $(1) on $(2)$(if $(3), and passed $(3)), as it must"
 
 layout-check-bad:
 	@mkdir -p $(LAYOUT_CHECK_DIR)/cases
 	@tclsh $(LAYOUT_CASES)/bad_layout.tcl $(LAYOUT_CHECK_DIR)/cases
-	@for file in bad_lane_routed.def bad_top_routed.def bad_top_lane.lef; do \
+	@for file in bad_lane_routed.def bad_lane_outline.def bad_top_routed.def bad_top_lane.lef bad_top_band.def bad_top_far.def; do \
 		cmp $(LAYOUT_CHECK_DIR)/cases/$$file $(LAYOUT_CASES)/$$file || { echo "$$file differs from its generator's output"; exit 1; }; \
 	done
 	@CHECK_LEVEL=sgr_lane CHECK_STAGE=routed CHECK_DB=$(LAYOUT_CASES)/bad_lane_routed.def \
@@ -278,6 +290,15 @@ layout-check-bad:
 	@CHECK_LEVEL=sgr_lane CHECK_STAGE=routed CHECK_DB=$(LAYOUT_CASES)/bad_lane.def \
 		CHECK_CONFIG=$(LAYOUT_CASES)/bad_lane.mk CHECK_CHAINS=$(LAYOUT_CASES)/bad_lane_chains.txt \
 		$(call expect_failures,bad_lane_unrouted,$(UNROUTED_ITEMS))
+	@CHECK_LEVEL=sgr_lane CHECK_STAGE=placed CHECK_DB=$(LAYOUT_CASES)/bad_lane_outline.def \
+		CHECK_CONFIG=$(LAYOUT_CASES)/bad_lane.mk CHECK_CHAINS=$(LAYOUT_CASES)/bad_lane_chains.txt \
+		$(call expect_failures,bad_lane_outline,$(BAD_OUTLINE_ITEMS))
+	@CHECK_LEVEL=sgr_top CHECK_STAGE=placed CHECK_DB=$(LAYOUT_CASES)/bad_top_band.def \
+		CHECK_CONFIG=$(LAYOUT_CASES)/bad_top.mk CHECK_LEFS=$(LAYOUT_CASES)/bad_top_lane.lef \
+		$(call expect_failures,bad_top_band,$(BAD_BAND_ITEMS),$(BAD_BAND_PASSES))
+	@CHECK_LEVEL=sgr_top CHECK_STAGE=placed CHECK_DB=$(LAYOUT_CASES)/bad_top_far.def \
+		CHECK_CONFIG=$(LAYOUT_CASES)/bad_top.mk CHECK_LEFS=$(LAYOUT_CASES)/bad_top_lane.lef \
+		$(call expect_failures,bad_top_far,$(BAD_FAR_ITEMS),$(BAD_FAR_PASSES))
 
 # Hold each level's constraints to its limits before routing
 lane-early: lane-place

@@ -6,6 +6,8 @@ set targets {
         utilization 58.0
         utilization_placed 51.5
         utilization_tolerance 4.0
+        outline {50.596 84.501}
+        outline_area 4300.0
         aspect 1.7
         aspect_tolerance 0.05
         chains {rx_clk rx_clk core_clk}
@@ -17,6 +19,8 @@ set targets {
         grid_layers {M1 M2 M5 M6}
     }
     sgr_top {
+        outline {270.0 296.0}
+        outline_area 79920.0
         chains {core_clk core_clk core_clk core_clk ring_clk}
         slvt_share 32.0
         max_layer M7
@@ -25,6 +29,10 @@ set targets {
         supply_only_layers {M8 M9}
         grid_layers {M1 M2 M5 M6 M7 M8 M9}
         lane_channel 12.0
+        band_rows 4
+        band_pin_reach 2.0
+        buffered_ports {core_rst_n ring_rst_n host_tready rsd_tready}
+        buffered_port_reach 10.0
         reserved_share 0.333
         reserved_tolerance 0.03
     }
@@ -172,26 +180,35 @@ proc open_block {path} {
     return [[$db getChip] getBlock]
 }
 
-# Give the M7 boxes of a via placed at x y
-# Only the via's own M7 box counts, because its M6 enclosure reaches further
-# sideways and would mark a free neighbouring track as used.
+# Give the boxes of a via placed at x y on one layer
+# Only the via's own box on that layer counts: at M7, its M6 enclosure reaches
+# further sideways and would mark a free neighbouring track as used.
 set via_boxes {}
-proc via_m7_boxes {via x y m7} {
+proc via_layer_boxes {via x y layer} {
     global via_boxes
-    set name [$via getName]
-    if {![dict exists $via_boxes $name]} {
+    set key "[$via getName] [$layer getName]"
+    if {![dict exists $via_boxes $key]} {
         set boxes {}
         foreach box [$via getBoxes] {
-            if {[$box getTechLayer] eq $m7} {
+            if {[$box getTechLayer] eq $layer} {
                 lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             }
         }
-        dict set via_boxes $name $boxes
+        dict set via_boxes $key $boxes
     }
-    return [lmap box [dict get $via_boxes $name] {
+    return [lmap box [dict get $via_boxes $key] {
         lassign $box left bottom right top
         list [expr {$left + $x}] [expr {$bottom + $y}] [expr {$right + $x}] [expr {$top + $y}]
     }]
+}
+
+# Give the via of a special wire's via box
+proc via_of {box} {
+    set via [$box getTechVia]
+    if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+    }
+    return $via
 }
 
 # Load the design
@@ -246,16 +263,37 @@ if {[dict exists $target utilization]} {
             $utilization $core_width $core_height [dict get $counts cell] [dict get $counts tap] [dict get $counts fill] $goal $tolerance]
 }
 
-# Check the outline: a rectangle of the planned aspect, taller than wide
+# Check the outline: a rectangle of the fixed width and height, to a
+# database unit, within its area limit and, where the level has one, of the
+# planned aspect
+lassign [dict get $target outline] outline_width outline_height
+set rectangle [[$block getDieAreaPolygon] isRect]
+set die_area [expr {$die_width * $die_height}]
+set outline_problems {}
+if {!$rectangle} {
+    lappend outline_problems "not a rectangle"
+}
+if {abs(([$die xMax] - [$die xMin]) - round($outline_width * $micron)) > 1} {
+    lappend outline_problems [format "width %.3f um" $die_width]
+}
+if {abs(([$die yMax] - [$die yMin]) - round($outline_height * $micron)) > 1} {
+    lappend outline_problems [format "height %.3f um" $die_height]
+}
+if {$die_area > [dict get $target outline_area]} {
+    lappend outline_problems [format "area %.1f um2" $die_area]
+}
+set outline_detail [format "die %.3f x %.3f um, %.1f um2, target %.3f x %.3f um to a database unit and %.0f um2 at most" \
+    $die_width $die_height $die_area $outline_width $outline_height [dict get $target outline_area]]
 if {[dict exists $target aspect]} {
     set aspect [expr {$die_height / $die_width}]
-    set goal [dict get $target aspect]
-    set rectangle [[$block getDieAreaPolygon] isRect]
-    report outline [expr {$rectangle && $die_height > $die_width && abs($aspect - $goal) <= [dict get $target aspect_tolerance]}] \
-        [format "die %.2f x %.2f um%s, height over width %.3f (core %.3f), target %.2f +/- %.2f" \
-            $die_width $die_height [expr {$rectangle ? "" : ", not a rectangle"}] $aspect [expr {$core_height / $core_width}] \
-            $goal [dict get $target aspect_tolerance]]
+    if {$die_height <= $die_width || abs($aspect - [dict get $target aspect]) > [dict get $target aspect_tolerance]} {
+        lappend outline_problems [format "height over width %.3f" $aspect]
+    }
+    append outline_detail [format ", height over width %.3f (core %.3f), target %.2f +/- %.2f" \
+        $aspect [expr {$core_height / $core_width}] [dict get $target aspect] [dict get $target aspect_tolerance]]
 }
+report outline [expr {[llength $outline_problems] == 0}] \
+    "$outline_detail[expr {[llength $outline_problems] ? ", off in [join $outline_problems {, }]" : ""}]"
 
 # Check the SLVT share of the level's own cells
 set slvt_limit [dict get $target slvt_share]
@@ -460,6 +498,51 @@ proc box_of {inst} {
     return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+# Give the centre of a box
+proc centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Merge spans that touch or overlap
+proc merge_spans {spans} {
+    set merged {}
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span left right
+        if {[llength $merged] && $left <= [lindex $merged end 1]} {
+            lset merged end 1 [expr {max($right, [lindex $merged end 1])}]
+        } else {
+            lappend merged [list $left $right]
+        }
+    }
+    return $merged
+}
+
+# Tell whether spans cover left to right without a gap
+proc covers {spans left right} {
+    foreach span [merge_spans $spans] {
+        if {[lindex $span 0] <= $left && [lindex $span 1] >= $right} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Give the buffer that a port drives alone, or why there is none
+proc port_buffer {bterm} {
+    set net [$bterm getNet]
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1 || [llength [$net getBTerms]] != 1} {
+        return [list "" "drives [llength $iterms] pins"]
+    }
+    set iterm [lindex $iterms 0]
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] || [[$iterm getMTerm] getName] ne "A"} {
+        return [list "" "drives [[$iterm getMTerm] getName] of [$inst getName] ($master), no buffer"]
+    }
+    return [list $inst ""]
+}
+
 # Check the top's macros: lane row, channels, facing SRAM pairs, grid and halos
 if {$level eq "sgr_top"} {
     set srams {}
@@ -472,12 +555,27 @@ if {$level eq "sgr_top"} {
             lappend macros $inst
         }
     }
-    report outline [expr {[$die xMax] - [$die xMin] <= 270 * $micron && [$die yMax] - [$die yMin] <= 290 * $micron}] \
-        [format "die %.1f x %.1f um, plan 270 x 290 um at most" $die_width $die_height]
-
-    # Check the lane row: four lanes flush with the south core edge, in index
-    # order from west to east, none overlapping
+    # Find the port band: its rows at the bottom of the core, and the first
+    # row boundary above the band and the macro row halo, where the lanes sit
     set problems {}
+    set rows [$block getRows]
+    set row_height [expr {[llength $rows] ? [[[lindex $rows 0] getSite] getHeight] : 0}]
+    set band_rows [dict get $target band_rows]
+    set band_bottom [$core yMin]
+    set band_top [expr {$band_bottom + $band_rows * $row_height}]
+    set lane_y ""
+    if {$row_height == 0} {
+        lappend problems "no rows"
+    } elseif {![dict exists $settings MACRO_ROWS_HALO_Y]} {
+        lappend problems "no MACRO_ROWS_HALO_Y in the settings"
+    } else {
+        set halo_y [expr {round([dict get $settings MACRO_ROWS_HALO_Y] * $micron)}]
+        set rows_up [expr {($band_top + $halo_y - $band_bottom + $row_height - 1) / $row_height}]
+        set lane_y [expr {$band_bottom + $rows_up * $row_height}]
+    }
+
+    # Check the lane row: four lanes side by side on that row boundary, in
+    # index order from west to east, none overlapping, with narrow channels
     set by_index {}
     foreach inst $lanes {
         if {[regexp {([0-9]+)$} [$inst getName] -> index]} {
@@ -494,10 +592,12 @@ if {$level eq "sgr_top"} {
     if {$order ne [lsort -integer $order]} {
         lappend problems "lanes from west to east: $order"
     }
-    foreach inst $ordered {
-        set offset [expr {[[$inst getBBox] yMin] - [$core yMin]}]
-        if {$offset != 0} {
-            lappend problems [format "%s is %.3f um off the core's south edge" [$inst getName] [expr {$offset / double($micron)}]]
+    if {$lane_y ne ""} {
+        foreach inst $ordered {
+            if {[[$inst getBBox] yMin] != $lane_y} {
+                lappend problems [format "%s at y %.3f um, not %.3f um" [$inst getName] \
+                    [expr {[[$inst getBBox] yMin] / double($micron)}] [expr {$lane_y / double($micron)}]]
+            }
         }
     }
     foreach a $lanes {
@@ -507,8 +607,21 @@ if {$level eq "sgr_top"} {
             }
         }
     }
+    set limit [dict get $target lane_channel]
+    set gaps {}
+    foreach west [lrange $ordered 0 end-1] east [lrange $ordered 1 end] {
+        set gap [expr {([[$east getBBox] xMin] - [[$west getBBox] xMax]) / double($micron)}]
+        lappend gaps $gap
+        if {$gap > $limit} {
+            lappend problems [format "%.2f um between %s and %s" $gap [$west getName] [$east getName]]
+        }
+    }
+    set gaps [lsort -real $gaps]
     report lane_row [expr {[llength $problems] == 0}] \
-        [expr {[llength $problems] ? [join $problems {; }] : "[llength $lanes] lanes flush with the south core edge, lane 0 to 3 from west to east, none overlapping"}]
+        [expr {[llength $problems] ? [join [lrange $problems 0 5] {; }] : [format \
+            "%d lanes at y %.3f um, the first row boundary %.1f um above the %d-row port band, lane 0 to 3 from west to east, none overlapping, channels %.2f to %.2f um, limit %.0f um" \
+            [llength $lanes] [expr {$lane_y / double($micron)}] [dict get $settings MACRO_ROWS_HALO_Y] $band_rows \
+            [lindex $gaps 0] [lindex $gaps end] $limit]}]
 
     # Check the channels on every side of each lane, to the neighbouring lane or
     # to any other macro that faces it with nothing between them
@@ -535,7 +648,6 @@ if {$level eq "sgr_top"} {
             }
         }
     }
-    set limit [dict get $target lane_channel]
     set wide {}
     set widest {0.0 {} {}}
     foreach channel [lsort -real -decreasing -index 0 $channels] {
@@ -554,6 +666,263 @@ if {$level eq "sgr_top"} {
     } else {
         report lane_channels 1 [format "%d lane channels, widest %.2f um between %s and %s, limit %.0f um" [llength $channels] {*}$widest $limit]
     }
+
+    # Check the port buffers: every rx data and reset port drives one buffer in
+    # the band under the lane pin that it feeds, and each other switching
+    # input one buffer beside its pin (centre to centre, along x plus y)
+    set rx_ports 0
+    set rx_problems {}
+    set rx_worst 0.0
+    set pin_reach [dict get $target band_pin_reach]
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {![regexp {^(rx_data|rx_rst_n)([0-9]+)(.*)$} $name -> bus lane bit]} {
+            continue
+        }
+        incr rx_ports
+        lassign [port_buffer $bterm] buffer problem
+        if {$buffer eq ""} {
+            lappend rx_problems "$name $problem"
+            continue
+        }
+        set lane_pin $bus$bit
+        set output [[$buffer findITerm Y] getNet]
+        set sinks {}
+        if {$output ne "NULL"} {
+            foreach iterm [$output getITerms] {
+                if {[$iterm getInst] ne $buffer} {
+                    lappend sinks $iterm
+                }
+            }
+        }
+        if {![dict exists $by_index $lane] || [llength $sinks] != 1 || [llength [$output getBTerms]]
+            || [[lindex $sinks 0] getInst] ne [dict get $by_index $lane] || [[[lindex $sinks 0] getMTerm] getName] ne $lane_pin} {
+            lappend rx_problems "$name: [$buffer getName] drives [llength $sinks] pins, not $lane_pin of lane $lane alone"
+            continue
+        }
+        set box [$buffer getBBox]
+        set offset [expr {abs([lindex [centre $box] 0] - [lindex [centre [[lindex $sinks 0] getBBox]] 0]) / double($micron)}]
+        set rx_worst [expr {max($rx_worst, $offset)}]
+        if {[$box yMin] < $band_bottom || [$box yMax] > [[[dict get $by_index $lane] getBBox] yMin]} {
+            lappend rx_problems [format "%s: %s at y %.3f um, outside the band" $name [$buffer getName] [expr {[$box yMin] / double($micron)}]]
+        } elseif {$offset > $pin_reach} {
+            lappend rx_problems [format "%s: %s %.2f um in x from %s" $name [$buffer getName] $offset $lane_pin]
+        }
+    }
+    set others [dict get $target buffered_ports]
+    set other_problems {}
+    set other_worst 0.0
+    set port_reach [dict get $target buffered_port_reach]
+    foreach name $others {
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            lappend other_problems "no port $name"
+            continue
+        }
+        lassign [port_buffer $bterm] buffer problem
+        if {$buffer eq ""} {
+            lappend other_problems "$name $problem"
+            continue
+        }
+        lassign [centre [$bterm getBBox]] pin_x pin_y
+        lassign [centre [$buffer getBBox]] x y
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($micron)}]
+        set other_worst [expr {max($other_worst, $distance)}]
+        if {$distance > $port_reach} {
+            lappend other_problems [format "%s: %s %.2f um from the pin" $name [$buffer getName] $distance]
+        }
+    }
+    set port_problems [concat $rx_problems $other_problems]
+    report port_buffers [expr {$rx_ports > 0 && [llength $port_problems] == 0}] \
+        [format "%d of %d rx data and reset ports buffered in the band under their lane pins, worst %.2f um in x, limit %.1f um; %d of %d other inputs buffered beside their pins, worst %.2f um, limit %.0f um%s" \
+            [expr {$rx_ports - [llength $rx_problems]}] $rx_ports $rx_worst $pin_reach \
+            [expr {[llength $others] - [llength $other_problems]}] [llength $others] $other_worst $port_reach \
+            [expr {[llength $port_problems] ? "; [llength $port_problems] ports fail, first: [join [lrange $port_problems 0 3] {; }]" : ""}]]
+
+    # Find the band's rows under each lane
+    set band_spans {}
+    foreach row $rows {
+        set box [$row getBBox]
+        if {[$box yMin] >= $band_bottom && [$box yMin] < $band_top} {
+            dict lappend band_spans [$box yMin] [list [$box xMin] [$box xMax]]
+        }
+    }
+    set band_missing {}
+    if {[dict size $by_index] == 0} {
+        lappend band_missing "no lanes"
+    }
+    foreach index [lsort -integer [dict keys $by_index]] {
+        set lane_box [[dict get $by_index $index] getBBox]
+        set covered 0
+        dict for {y spans} $band_spans {
+            incr covered [covers $spans [$lane_box xMin] [$lane_box xMax]]
+        }
+        if {$covered < $band_rows || [$lane_box yMin] < $band_top} {
+            lappend band_missing "[[dict get $by_index $index] getName] has $covered of $band_rows band rows under it"
+        }
+    }
+    set band_detail [format "band y %.3f to %.3f um" [expr {$band_bottom / double($micron)}] [expr {$band_top / double($micron)}]]
+
+    # Check that no supply shape on M5 lies under a lane below its bottom edge,
+    # where the lane's rx pins take the M5 tracks. The lane pitch is no
+    # multiple of the M5 strap pitch, so a strap lands on different tracks
+    # under each lane.
+    set m5 [[ord::get_db_tech] findLayer M5]
+    set regions {}
+    set region_top [$die yMin]
+    foreach index [lsort -integer [dict keys $by_index]] {
+        set lane_box [[dict get $by_index $index] getBBox]
+        lappend regions [list [$lane_box xMin] [$die yMin] [$lane_box xMax] [$lane_box yMin] [[dict get $by_index $index] getName]]
+        set region_top [expr {max($region_top, [$lane_box yMin])}]
+    }
+    set m5_shapes 0
+    set crossing {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box yMin] >= $region_top} {
+                    continue
+                }
+                if {[$box isVia]} {
+                    set via [via_of $box]
+                    if {[$via getBottomLayer] ne $m5 && [$via getTopLayer] ne $m5} {
+                        continue
+                    }
+                    set shapes [via_layer_boxes $via {*}[$box getViaXY] $m5]
+                } elseif {[$box getTechLayer] eq $m5} {
+                    set shapes [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+                } else {
+                    continue
+                }
+                foreach shape $shapes {
+                    incr m5_shapes
+                    foreach region $regions {
+                        if {[overlaps $shape [lrange $region 0 3]]} {
+                            lappend crossing [format "%s at x %.3f um under %s" [$net getName] \
+                                [expr {([lindex $shape 0] + [lindex $shape 2]) / 2.0 / $micron}] [lindex $region 4]]
+                            break
+                        }
+                    }
+                }
+            }
+        }
+    }
+    set straps_detail [format "%d M5 supply shapes reach below the lanes, %d of them under a lane" $m5_shapes [llength $crossing]]
+    if {[llength $crossing]} {
+        append straps_detail ", first: [join [lrange $crossing 0 3] {; }]"
+    }
+    if {[llength $band_missing]} {
+        append straps_detail ", no band: [join $band_missing {; }]"
+    }
+    report band_straps [expr {[llength $band_missing] == 0 && [llength $crossing] == 0}] "$band_detail, $straps_detail"
+
+    # Check that the band's rails reach the grid: each M2 rail segment through
+    # at least one via stack to an M5 strap of its net, each M1 rail segment
+    # through a via to M2
+    set rails {}
+    set stacks {}
+    set m5_straps {}
+    set m1_vias {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        set net_name [$net getName]
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box yMin] > $band_top + $row_height || [$box yMax] < $band_bottom - $row_height} {
+                    continue
+                }
+                if {[$box isVia]} {
+                    set bottom [[[via_of $box] getBottomLayer] getName]
+                    if {$bottom eq "M1"} {
+                        dict lappend m1_vias $net_name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    } elseif {$bottom in {M2 M3 M4}} {
+                        dict lappend stacks "$net_name [$box getViaXY]" $bottom
+                    }
+                    continue
+                }
+                set layer [[$box getTechLayer] getName]
+                if {$layer eq "M5" && [$box getWireShapeType] eq "STRIPE"} {
+                    dict lappend m5_straps $net_name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                if {$layer in {M1 M2} && [$box getWireShapeType] eq "FOLLOWPIN" && $y >= $band_bottom && $y <= $band_top} {
+                    dict lappend rails "$net_name $layer [$box yMin] [$box yMax]" [list [$box xMin] [$box xMax]]
+                }
+            }
+        }
+    }
+
+    # Keep the stacks that land on an M5 strap of their net
+    set grid_stacks {}
+    dict for {key bottoms} $stacks {
+        lassign $key net_name x y
+        if {[llength [lsort -unique $bottoms]] != 3 || ![dict exists $m5_straps $net_name]} {
+            continue
+        }
+        foreach strap [dict get $m5_straps $net_name] {
+            lassign $strap left bottom right top
+            if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+                dict lappend grid_stacks $net_name [list $x $y]
+                break
+            }
+        }
+    }
+
+    # Count the connections of each rail segment
+    set supply_problems $band_missing
+    set lines {}
+    set segments {M1 0 M2 0}
+    set fewest ""
+    set most 0
+    dict for {key spans} $rails {
+        lassign $key net_name layer bottom top
+        dict set lines "$layer [expr {($bottom + $top) / 2}]" 1
+        foreach span [merge_spans $spans] {
+            lassign $span left right
+            dict incr segments $layer
+            set count 0
+            if {$layer eq "M2" && [dict exists $grid_stacks $net_name]} {
+                foreach point [dict get $grid_stacks $net_name] {
+                    lassign $point x y
+                    if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+                        incr count
+                    }
+                }
+            } elseif {$layer eq "M1" && [dict exists $m1_vias $net_name]} {
+                foreach via [dict get $m1_vias $net_name] {
+                    if {[overlaps $via [list $left $bottom $right $top]]} {
+                        incr count
+                    }
+                }
+            }
+            if {$layer eq "M2"} {
+                set fewest [expr {$fewest eq "" ? $count : min($fewest, $count)}]
+                set most [expr {max($most, $count)}]
+            }
+            if {$count == 0} {
+                lappend supply_problems [format "%s %s rail at y %.3f um from x %.3f to %.3f um has no via %s" $net_name $layer \
+                    [expr {($bottom + $top) / 2.0 / $micron}] [expr {$left / double($micron)}] [expr {$right / double($micron)}] \
+                    [expr {$layer eq "M2" ? "stack to an M5 strap" : "to M2"}]]
+            }
+        }
+    }
+    foreach layer {M1 M2} {
+        for {set index 0} {$index <= $band_rows} {incr index} {
+            set y [expr {$band_bottom + $index * $row_height}]
+            if {![dict exists $lines "$layer $y"]} {
+                lappend supply_problems [format "no %s rail at y %.3f um" $layer [expr {$y / double($micron)}]]
+            }
+        }
+    }
+    report band_supply [expr {[llength $supply_problems] == 0}] \
+        [format "%s, %d M2 rail segments with %s to %d via stacks to M5 each, %d M1 rail segments%s" $band_detail \
+            [dict get $segments M2] [expr {$fewest eq "" ? 0 : $fewest}] $most [dict get $segments M1] \
+            [expr {[llength $supply_problems] ? "; [llength $supply_problems] faults, first: [join [lrange $supply_problems 0 3] {; }]" : ", each with a via to M2"}]]
 
     # SRAMs in facing pairs: pins on the west edge at R0 and the east edge at MY
     set problems {}
@@ -801,7 +1170,7 @@ if {$stage eq "placed"} {
                         dict set signal_layers [$bottom_layer getRoutingLevel] [$bottom_layer getName]
                         if {$layer eq $m7 || $bottom_layer eq $m7} {
                             lassign [$shape getViaXY] x y
-                            lappend m7_shapes {*}[via_m7_boxes $via $x $y $m7]
+                            lappend m7_shapes {*}[via_layer_boxes $via $x $y $m7]
                         }
                     } else {
                         set layer [$shape getTechLayer]

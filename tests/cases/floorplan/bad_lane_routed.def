@@ -1,4 +1,4 @@
-# Written by bad_layout.tcl
+# Written by bad_layout.tcl for make layout-check-bad
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

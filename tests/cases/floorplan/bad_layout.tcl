@@ -22,7 +22,7 @@ proc row {name y sites cells} {
 # Write a DEF, leaving out empty sections
 proc write_def {path design die rows tracks blockages components pins specialnets nets} {
     set file [open $path w]
-    puts $file "# Written by bad_layout.tcl"
+    puts $file "# Written by bad_layout.tcl for make layout-check-bad"
     puts $file "VERSION 5.8 ;"
     puts $file "DIVIDERCHAR \"/\" ;"
     puts $file "BUSBITCHARS \"\[\]\" ;"
@@ -85,9 +85,17 @@ set nets {
 }
 write_def $out/bad_lane_routed.def sgr_lane {8640 4320} $rows {} {} $components $pins $specialnets $nets
 
-# Stand-in lane abstract for the top, of another size than the bad lane
+# Lane of the planned area and nearly the planned aspect, but 50.0 x 85.5 um
+set rows {}
+set components {}
+row ROW_0 1080 885 {tap0 TAPCELL_ASAP7_75t_L 108}
+write_def $out/bad_lane_outline.def sgr_lane {50000 85500} $rows {} {} $components {} {} {}
+
+# Stand-in lane abstract for the top, of another size than the bad lane, with
+# three rx pins on M5 at its south edge
+set lane_pins {rx_data[0] 4.0 rx_data[1] 8.0 rx_rst_n 12.0}
 set file [open $out/bad_top_lane.lef w]
-puts $file "# Written by bad_layout.tcl"
+puts $file "# Written by bad_layout.tcl for make layout-check-bad"
 puts $file "VERSION 5.8 ;"
 puts $file "BUSBITCHARS \"\[\]\" ;"
 puts $file "DIVIDERCHAR \"/\" ;"
@@ -96,6 +104,16 @@ puts $file "  CLASS BLOCK ;"
 puts $file "  ORIGIN 0 0 ;"
 puts $file "  SIZE 20 BY 30 ;"
 puts $file "  SYMMETRY X Y ;"
+foreach {pin x} $lane_pins {
+    puts $file "  PIN $pin"
+    puts $file "    DIRECTION INPUT ;"
+    puts $file "    USE SIGNAL ;"
+    puts $file "    PORT"
+    puts $file "      LAYER M5 ;"
+    puts $file [format "        RECT %.3f 0 %.3f 0.084 ;" [expr {$x - 0.012}] [expr {$x + 0.012}]]
+    puts $file "    END"
+    puts $file "  END $pin"
+}
 puts $file "END sgr_lane"
 puts $file "END LIBRARY"
 close $file
@@ -183,3 +201,96 @@ set nets {
     "    - open ( inv2 Y ) ( inv3 A ) ;"
 }
 write_def $out/bad_top_routed.def sgr_top [list $die_width $die_height] $rows $tracks $blockages $components $pins $specialnets $nets
+
+# Top with the port band: four stand-in lanes at y 4.32 um, the first row
+# boundary 2 um above a band of four rows, and buffers in the band under the
+# lane pins. The faults named in the list are put in: a port without buffer
+# (unbuffered), a buffer 5 um from its lane pin (far), an M5 strap across the
+# band under lane 2 (strap) and an M2 rail segment under lane 1 without a via
+# stack to M5 (rail).
+proc band_top {path faults} {
+    global rows components lane_pins
+    set die_width 137160
+    set die_height 39690
+    set rows {}
+    set components {}
+    set pins {}
+    set specialnets {}
+    set nets {}
+    foreach index {0 1 2 3} {
+        row ROW_$index [expr {1080 + 270 * $index}] 2500 {}
+    }
+    row ROW_4 38340 2500 {}
+
+    # Place the lanes and buffer their rx ports
+    foreach lane {0 1 2 3} {
+        set lane_x [expr {11880 + 30800 * $lane}]
+        lappend components "    - u_lane$lane sgr_lane + FIXED ( $lane_x 4320 ) N ;"
+        foreach {pin x} $lane_pins {
+            regexp {^([a-z_]+)(.*)$} $pin -> bus bit
+            set port $bus$lane$bit
+            set pin_x [expr {$lane_x + round($x * 1000)}]
+            lappend pins "    - $port + NET $port + DIRECTION INPUT + USE SIGNAL"
+            lappend pins "      + LAYER M5 ( -12 0 ) ( 12 84 ) + PLACED ( $pin_x 0 ) N ;"
+            if {"unbuffered" in $faults && $port eq "rx_data0\[1\]"} {
+                lappend nets "    - $port ( PIN $port ) ( u_lane$lane $pin ) ;"
+                continue
+            }
+            set buffer buffer_[string map {\[ _ \] {}} $port]
+            set buffer_x [expr {1080 + 54 * round(($pin_x - 135 - 1080) / 54.0)}]
+            if {"far" in $faults && $port eq "rx_data1\[0\]"} {
+                incr buffer_x 5022
+            }
+            lappend components "    - $buffer BUFx2_ASAP7_75t_L + PLACED ( $buffer_x 1080 ) N ;"
+            lappend nets "    - $port ( PIN $port ) ( $buffer A ) ;"
+            lappend nets "    - ${buffer}_out ( $buffer Y ) ( u_lane$lane $pin ) ;"
+        }
+    }
+
+    # Buffer the other switching inputs beside their pins
+    foreach {port layer pin_box pin_x pin_y buffer_x buffer_y orient} [list \
+        core_rst_n M4 {( 0 -12 ) ( 100 12 )} 0 1485 1080 1350 FS \
+        ring_rst_n M4 {( 0 -12 ) ( 100 12 )} 0 1755 1080 1620 N \
+        rsd_tready M4 {( -100 -12 ) ( 0 12 )} $die_width 1485 [expr {$die_width - 1350}] 1350 FS \
+        host_tready M5 {( -12 -100 ) ( 12 0 )} 60000 $die_height 59832 38340 N] {
+        lappend pins "    - $port + NET $port + DIRECTION INPUT + USE SIGNAL"
+        lappend pins "      + LAYER $layer $pin_box + PLACED ( $pin_x $pin_y ) N ;"
+        lappend components "    - buffer_$port BUFx2_ASAP7_75t_L + PLACED ( $buffer_x $buffer_y ) $orient ;"
+        lappend nets "    - $port ( PIN $port ) ( buffer_$port A ) ;"
+    }
+
+    # Draw the band's rails, the M5 straps in the channels and the via stacks
+    # where they cross
+    set channels {6480 37280 68080 98880 129680}
+    foreach net {VDD VSS} offset {-96 96} first {1350 1080} {
+        set lines [list "    - $net + USE [expr {$net eq "VDD" ? "POWER" : "GROUND"}]"]
+        set keyword "+ ROUTED"
+        for {set y $first} {$y <= 2160} {incr y 540} {
+            lappend lines "      $keyword M1 18 + SHAPE FOLLOWPIN ( 1080 $y ) ( 136080 $y )"
+            set keyword NEW
+            lappend lines "      NEW M1 0 ( 2000 $y ) VIA12"
+            if {"rail" in $faults && $y == 2160} {
+                foreach {left right} {1080 44000 45000 55000 56000 136080} {
+                    lappend lines "      NEW M2 18 + SHAPE FOLLOWPIN ( $left $y ) ( $right $y )"
+                }
+            } else {
+                lappend lines "      NEW M2 18 + SHAPE FOLLOWPIN ( 1080 $y ) ( 136080 $y )"
+            }
+        }
+        foreach channel $channels {
+            set x [expr {$channel + $offset}]
+            lappend lines "      NEW M5 120 + SHAPE STRIPE ( $x 1080 ) ( $x 38610 )"
+            for {set y $first} {$y <= 2160} {incr y 540} {
+                lappend lines "      NEW M2 0 ( $x $y ) VIA23" "      NEW M3 0 ( $x $y ) VIA34" "      NEW M4 0 ( $x $y ) VIA45"
+            }
+        }
+        if {"strap" in $faults && $net eq "VDD"} {
+            lappend lines "      NEW M5 120 + SHAPE STRIPE ( 80000 1080 ) ( 80000 4320 )"
+        }
+        lset lines end "[lindex $lines end] ;"
+        lappend specialnets {*}$lines
+    }
+    write_def $path sgr_top [list $die_width $die_height] $rows {} {} $components $pins $specialnets $nets
+}
+band_top $out/bad_top_band.def {unbuffered strap rail}
+band_top $out/bad_top_far.def {far}
