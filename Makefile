@@ -10,6 +10,7 @@ help:
 	@echo "make test       the checks that CI runs"
 	@echo "make lane-place the lane through global placement"
 	@echo "make signoff    every level to GDS, then signoff and the project's scripts"
+	@echo "make handoff    hand-off views of both levels from a signed build, read back"
 
 include $(sort $(wildcard mk/*.mk))
 

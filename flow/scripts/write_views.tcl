@@ -1,6 +1,7 @@
-# Lane abstract views
+# Abstract views of a level
 
 # Load one corner only, so that the model keeps that corner's clock to output
+set design $::env(DESIGN_NAME)
 set corner $::env(SGR_CORNER)
 source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
@@ -9,10 +10,13 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(SGR_ODB)
 
 # Read the constraints without input drivers, and the parasitics
-# A routed lane gives its extracted parasitics and its built tree. A placed
+# A routed level gives its extracted parasitics and its built tree. A placed
 # lane, which only the top's synthesis and early checks read, gives estimates
-# and ideal clocks.
+# and ideal clocks. The top's functional constraints set input drivers in
+# every session, so set_driving_cell is an empty command while they are read.
 set ::sgr_views 1
+rename ::set_driving_cell ::sgr_set_driving_cell
+proc ::set_driving_cell {args} {}
 if {$::env(SGR_SPEF) ne ""} {
     set ::clock_tree_built 1
     read_sdc $::env(SGR_SDC)
@@ -22,13 +26,15 @@ if {$::env(SGR_SPEF) ne ""} {
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
     estimate_parasitics -placement
 }
+rename ::set_driving_cell {}
+rename ::sgr_set_driving_cell ::set_driving_cell
 
 # Write the timing model and, once, the abstract
-# The model's clock ports carry the lane's own tree as clock tree path arcs,
-# which the top's tree builder takes as each lane's insertion delay.
+# The model's clock ports carry the level's own tree as clock tree path arcs,
+# which the tree builder of the level above takes as its insertion delay.
 file mkdir $::env(SGR_VIEWS)
-set model $::env(SGR_VIEWS)/sgr_lane_$corner.lib
-write_timing_model -library_name sgr_lane_$corner -cell_name sgr_lane $model
+set model $::env(SGR_VIEWS)/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $model
 
 # Drop the supply pins, which the model lists as signal inputs
 set file [open $model]
@@ -41,7 +47,14 @@ if {$dropped != 2} {
 set file [open $model w]
 puts -nonewline $file $text
 close $file
+
+# Write the abstract with the slow model
+# SGR_ABSTRACT_TCL, when given, then edits and checks the written abstract.
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $::env(SGR_VIEWS)/sgr_lane.lef
+    set abstract $::env(SGR_VIEWS)/$design.lef
+    write_abstract_lef -bloat_occupied_layers $abstract
+    if {[info exists ::env(SGR_ABSTRACT_TCL)] && $::env(SGR_ABSTRACT_TCL) ne ""} {
+        source $::env(SGR_ABSTRACT_TCL)
+    }
 }
-puts "Lane views written for the $corner corner"
+puts "Views of $design written for the $corner corner"
