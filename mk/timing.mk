@@ -54,7 +54,7 @@ TIMING_CLOCK_RUNS := $(foreach corner,$(TIMING_CORNERS),$(TIMING_DIR)/clock/$(co
 TIMING_GRAY_RUNS := $(foreach corner,$(TIMING_CORNERS),$(TIMING_DIR)/gray/$(corner))
 TIMING_GRAY_REPORT := $(TIMING_DIR)/gray_bus_report.txt
 
-.PHONY: flat-timing clock-report gray-bus-report timing-scripts-bad timing-force
+.PHONY: flat-timing clock-report gray-bus-report gray-bus-doc gray-bus-doc-bad timing-scripts-bad timing-force
 
 # Setup and hold of the flat design in every mode and corner
 flat-timing:
@@ -84,6 +84,38 @@ gray-bus-report:
 
 $(TIMING_DIR)/gray/%.status: timing-force
 	$(call timing_run,gray_bus_report,func,$*,$(@D)/$*.rpt,$(@D)/$*)
+
+# Hand-off page of the Gray buses from the last gray-bus-report. Name the run
+# that built the databases, for example GRAY_BUS_RUN=top_route_09.
+GRAY_BUS_RUN ?=
+GRAY_BUS_DOC := doc/gray_bus.rst
+gray_bus_doc = python3 scripts/gray_bus_doc.py --report $(1) --run "$(3)" --target "make gray-bus-doc" \
+	--slow-log $(TIMING_DIR)/gray/slow.log --fast-log $(TIMING_DIR)/gray/fast.log --out $(2)
+
+gray-bus-doc:
+	$(call gray_bus_doc,$(TIMING_GRAY_REPORT),$(GRAY_BUS_DOC),$(GRAY_BUS_RUN))
+
+# The page must not be written from a missing report, nor from one that lacks
+# u_lane3's read pointer at FF
+GRAY_DOC_BAD_DIR := $(TIMING_DIR)/bad/gray_doc
+gray-bus-doc-bad:
+	@rm -rf $(GRAY_DOC_BAD_DIR)
+	@mkdir -p $(GRAY_DOC_BAD_DIR)
+	@test -s $(TIMING_GRAY_REPORT) || { echo "gray-bus-doc-bad: there is no $(TIMING_GRAY_REPORT) to cut; run make gray-bus-report"; echo "gray-bus-doc-bad: FAIL"; exit 1; }
+	@awk '/^u_lane3 read pointer, fast corner/ {skip = 1} !skip {print} skip && /^Spread / {skip = 0}' \
+	    $(TIMING_GRAY_REPORT) > $(GRAY_DOC_BAD_DIR)/cut.txt
+	@failed=0; \
+	for case in "missing:there is no Gray-bus report" "cut:the report has no u_lane3 read pointer at the fast corner"; do \
+	    name=$${case%%:*}; pattern=$${case#*:}; \
+	    $(call gray_bus_doc,$(GRAY_DOC_BAD_DIR)/$$name.txt,$(GRAY_DOC_BAD_DIR)/$$name.rst,bad_case) > $(GRAY_DOC_BAD_DIR)/$$name.log 2>&1; \
+	    status=$$?; \
+	    if [ $$status != 0 ] && [ ! -e $(GRAY_DOC_BAD_DIR)/$$name.rst ] && grep -q -- "$$pattern" $(GRAY_DOC_BAD_DIR)/$$name.log; then \
+	        echo "gray-bus-doc-bad: $$name report refused, as it must: $$(grep -m 1 -- "$$pattern" $(GRAY_DOC_BAD_DIR)/$$name.log)"; \
+	    else \
+	        echo "gray-bus-doc-bad: $$name report not refused (status $$status, see $(GRAY_DOC_BAD_DIR)/$$name.log)"; failed=1; \
+	    fi; \
+	done; \
+	if [ $$failed = 0 ]; then echo "gray-bus-doc-bad: PASS"; else echo "gray-bus-doc-bad: FAIL"; exit 1; fi
 
 # Each script must report FAIL, and name the fault, on a bad input: a read
 # pointer bit loaded at its first stage in u_lane2, and the root of u_lane1's
