@@ -37,6 +37,19 @@ The runs and what they cover are listed in ``model/runs.py``; the figures
 ``order_interval_cycles``, ``inbound_interval_cycles`` and
 ``close_latency_cycles`` are printed as ``FIGURE`` lines.
 
+Power-up. The testbench starts every reset released at time 0, asserts them
+all 1 ps later and starts the clocks 1 ps after that, so that no clock edge
+falls between. Silicon cannot tell this from resets held from time 0. A
+two-state simulation, as the gate-level runs are, applies an asynchronous
+clear only on an edge, and the lane's pointer reset flag
+(``u_reset.u_ptr_reset_pending``) has no other edge while ``rx_clk`` is
+stopped: held from time 0, its clear never acts from a start of ones. Keep
+that falling edge ahead of the first clock edge in any change to the bench.
+With the flag's clear removed from the lane RTL, the powerup run from a start
+of ones fails on the lane's netlists, so the bench keeps that power. It does
+not always: at the top, seeds 1 and 3 pass on that broken design, since a
+random start can leave the flag clear.
+
 Own tests
 ---------
 
@@ -108,16 +121,23 @@ levels are built.
        the latest late arrival less the earliest early arrival, each counted
        from the launching edge at the top pin (200 ps or less). The report is
        a hand-off item.
+   * - ``make gray-bus-doc GRAY_BUS_RUN=RUN``
+     - Writes :doc:`gray_bus` from the last Gray-bus report and its two
+       session logs, naming the run and the netlists and parasitics that the
+       sessions read. It fails, and writes nothing, if the report is missing,
+       lacks a bus or a corner, or holds a line that it cannot read.
    * - ``make lane-layout-check``, ``make top-layout-check``
-     - The routed databases against the floorplan targets: the lane's outline
-       and utilization, the lanes in a row on the top's south edge and the
+     - The routed databases against the floorplan targets: the width and
+       height of each level's fixed outline, the lane's aspect and
+       utilization, the lanes in a row on the top's south edge and the
        channels, pin sides, routing and supply layers, the M7 reservation as
        routed, and the SLVT share of cells at each level and over the whole
        design.
 
 Each of these is seen to fail on a bad input by ``make scan-shift-bad`` (a
 chain with one link moved), ``make timing-scripts-bad`` (SPEF fragments that
-make a Gray bit and a lane's clock root late) and ``make layout-check-bad``
+make a Gray bit and a lane's clock root late), ``make gray-bus-doc-bad`` (no
+report, and a report without ``u_lane3``'s read pointer at FF) and ``make layout-check-bad``
 (generated databases that break each layout item).
 
 Mutants

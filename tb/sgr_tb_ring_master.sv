@@ -2,7 +2,9 @@
 
 `timescale 1ns/1ps
 
-module sgr_tb_ring_master (
+module sgr_tb_ring_master #(
+    parameter bit START_RELEASED = 1'b0
+) (
     input  logic        clk,
     output logic        rst_n,
     output logic [15:0] in_data,
@@ -25,7 +27,7 @@ module sgr_tb_ring_master (
     longint unsigned ring_cycle;
 
     initial begin
-        rst_n = 1'b0;
+        rst_n = START_RELEASED;
         in_data = '0;
         in_valid = 1'b0;
         ring_cycle = 0;
@@ -163,6 +165,10 @@ module sgr_tb_ring_master (
         if (!complete || reply[0] != words[0] || reply[1] != 16'h5555 || reply[4] != 16'h8888) begin
             fail("ring packet already served was not passed unchanged");
         end
+    endtask
+
+    task automatic assert_power_up();
+        rst_n = 1'b0;
     endtask
 
     task automatic release_power_up();

@@ -213,7 +213,7 @@ module sgr_top_tb;
         .tready       (rsd_tready)
     );
 
-    sgr_tb_ring_master u_ring (
+    sgr_tb_ring_master #(.START_RELEASED(1'b1)) u_ring (
         .clk       (ring_clk),
         .rst_n     (ring_rst_n),
         .in_data   (ring_in_data),
@@ -873,12 +873,21 @@ module sgr_top_tb;
         int lane;
         int repeats;
         clocks_enabled = 0;
-        core_rst_n = 1'b0;
-        rx_rst_n = 4'b0000;
+        core_rst_n = 1'b1;
+        rx_rst_n = 4'b1111;
         scan_en = 1'b0;
         scan_in = '0;
 
         // Let the other modules set themselves up first
+        #0.001;
+
+        // Assert every reset 1 ps after time 0 and 1 ps before any clock starts. Silicon cannot
+        // tell this from resets held from time 0, but a two-state simulation applies an
+        // asynchronous clear only on an edge, and the lane's pointer reset flag has no other
+        // edge while rx_clk is stopped.
+        core_rst_n = 1'b0;
+        rx_rst_n = 4'b0000;
+        u_ring.assert_power_up();
         #0.001;
 
         // Set every shared variable, since gate-level runs start them random
