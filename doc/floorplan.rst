@@ -9,12 +9,12 @@ and ``flow/sgr_top/config.mk``, and the sizes below are derived in
 Lane
 ----
 
-The lane is a rectangle about 1:1.7, taller than wide, sized by the flow for
-58% utilization once the clock tree and repair are in (a core for 42% of the
-synthesized area; the routed lane fills 59.6% of a 48.4 x 82.1 um core, run
-lane_route_04). Data enters on the
+The lane's die is 50.6 um wide and 84.5 um tall (1:1.67), the outline fixed
+at RTL freeze. The flow derives it from a core for 42% of the synthesized
+area, which ends near the planned 58% once the clock tree and repair are in
+(the routed lane fills 60% of its core, lane_route_07). Data enters on the
 south edge and leaves on the north edge, and the placer, which has no fences,
-puts the cells along that flow (``runs/sgr_lane_place.png``, made by
+puts the cells along that flow (``runs/sgr_lane.png``, made by
 ``make lane-picture``):
 
 - the rx side (input register, aligner, marker lock, descrambler, decode and
@@ -28,14 +28,16 @@ puts the cells along that flow (``runs/sgr_lane_place.png``, made by
 ``rx_rst_n`` and ``rx_data`` on the south edge and every ``core_clk`` port and
 the scan ports on the north edge. The lane routes on M2 to M6. Its grid
 (``flow/scripts/lane_pdn.tcl``) has M1 and M2 rails, M5 and M6 straps every
-5.4 um, and its supply pins on M6.
+5.4 um, and its supply pins on M6. The lane's share of the static drop is
+0.5% of a rail, and it dropped 0.18% (:doc:`sizing`).
 
 Top
 ---
 
-The top's die is 270 um by 296 um. The lanes sit in a row on the south edge,
-and the two SRAM rows are stacked on them with plain 10.8 um channels, which
-leaves the rest of the height for the host band at the north.
+The top's die is 270 um by 296 um, the outline fixed at RTL freeze. The lanes
+sit in a row on the south edge, and the two SRAM rows are stacked on them
+with plain 10.8 um channels, which leaves the rest of the height for the host
+band at the north.
 
 .. list-table::
    :header-rows: 1
@@ -62,11 +64,44 @@ SRAM is mirrored, so that the pin edges of both face the channel between
 them. ``flow/scripts/top_pins.tcl`` puts ``host_`` on the north edge, ``ord_``
 and ``rsd_`` on the east edge, each ``rx_*N`` pin on the south edge straight
 under the lane pin that it feeds (same M5 track and size), and the ring,
-``core_clk``, ``core_rst_n`` and scan ports on the west edge. The lanes sit
-flush with the south core edge, so the rx inputs get no port buffer
-(``BUFFER_PORTS_ARGS = -outputs``): each rx net is a 1.08 um M5 stub across
-the die margin. With port buffers, which the placer could only put beside the
-lanes, those nets overflowed global routing (runs/top_route_01.rst).
+``core_clk``, ``core_rst_n`` and scan ports on the west edge. Every
+port has a buffer, the flow's own ``buffer_ports`` on all of them
+(``BUFFER_PORTS_ARGS`` empty).
+
+Port buffer band
+~~~~~~~~~~~~~~~~
+
+Sign-off counts a port that switches without a buffer as an electrical miss,
+inputs included. The 532 ``rx_data`` and ``rx_rst_n`` pins face their lane
+pins across the 1.08 um die margin, and with the lanes flush with the south
+core edge there was no row between them: the placer put those buffers beside
+the lanes, and the rx nets that ran sideways under them overflowed global
+routing (runs/top_route_01.rst). The lanes therefore stand on a band of
+``SGR_PORT_BAND_ROWS`` = 4 rows (1.08 um) along the south core edge:
+
+- ``flow/scripts/top_macros.tcl`` places each lane on the first row clear of
+  the band and the macro row halo (``MACRO_ROWS_HALO_Y`` = 2 um), at
+  y = 4.32 um. The outline is fixed, and the core had 3.46 um to spare above
+  the host band in top_route_09, so four rows are the most that fit with the
+  halo; the lanes stay side by side with their 10.8 um channels.
+- ``flow/scripts/port_band.tcl`` (``PRE_DETAIL_PLACE_TCL``) moves each rx
+  port buffer to the band under its lane pin, taking the four rows in turn
+  so that neighbours 0.216 um apart do not collide, and pulls every other
+  input port's buffer to its pin. It stops with FLW-950 or FLW-951 if a
+  buffer is missing or cannot be placed. Detailed placement then legalizes
+  them where they stand: in the placed top of top_route_10, 532 rx buffers
+  stood in the band with a worst offset of 0.16 um from their pin.
+- The lane pitch of 61.4 um is not a multiple of the 5.4 um M5 strap pitch,
+  so some of the top's M5 straps would share a column with a lane's M5 pin in
+  the band. ``flow/scripts/top_pdn.tcl`` puts a temporary M5 obstruction over
+  the band under each lane, so that pdngen cuts its straps short of it, and
+  ``flow/scripts/top_pdn_band.tcl`` (``POST_PDN_TCL``) removes the
+  obstructions after the grid is built. The band's rails are fed from the
+  straps in the channels between lanes.
+
+``make top-layout-check`` holds this: a buffer within reach under every rx
+pin (``port_buffers``), no M5 strap over the band (``band_straps``) and a
+via stack to every band rail (``band_supply``).
 
 M7 reservation and grid
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -75,12 +110,19 @@ The chip keeps a third of the M7 tracks over the block.
 ``flow/scripts/top_floorplan.tcl`` models this as north-south M7 routing
 obstructions, 6.4 um wide every 19.2 um. The grid
 (``flow/scripts/top_pdn.tcl``) runs M1 and M2 rails, M5 and M6 straps every
-5.4 um, M7 straps of 1.056 um between the reserved stripes (about 13% of M7,
+5.4 um (cut over the port buffer band), M7 straps of 1.056 um between the reserved stripes (about 13% of M7,
 against the 11% budgeted in :doc:`sizing`), and an
 M8 and M9 mesh every 19.2 um with its pins on M9. The lanes join the grid from
 their M6 pins through M7, and the SRAMs through M4 and M5. The vias between M6
 and M7 use a cut pitch of 0.078 um and those between M8 and M9 0.114 um, which
-the kit's via spacing rules need. The top signals route on M2 to M7.
+the kit's via spacing rules need. Every row beside a macro is fed by a
+strap over it: where the regular M5 pitch leaves a macro side's rows without
+a VDD and VSS pair near the halo edge, ``top_pdn.tcl`` adds one pair beside
+that side (19 pairs). In top_route_09 the rows beside replay bank 0 drew
+through M1 and M2 alone, since their nearest VDD strap lay in the bank's
+halo with no rail under it, and that spot gave the top's worst drop
+(runs/top_route_09.rst). The top signals route on M2 to M7. The
+top's share of the static drop is 2.5% of a rail.
 
 Clocks
 ------
@@ -137,7 +179,9 @@ Global routing
 At the top, ``flow/scripts/grt_layers.tcl`` (``PRE_GLOBAL_ROUTE_TCL``) holds
 back more of M2 (0.5) and M3 (0.4) than the platform's 0.25, since the
 detailed router's misses of top_route_02 lay on those layers while global
-routing used 17% of the capacity. It is set ahead of global routing only,
+routing used 17% of the capacity. It holds back less of M4 to M7 (0.1),
+because over the SRAMs M6 is the only horizontal layer, and at 0.25 the lane
+words' way west over the in-flight SRAMs overflowed (runs/top_route_06.rst). It is set ahead of global routing only,
 because the placer reads the adjustment too. ``flow/scripts/post_grt.tcl``
 then repairs on global-route parasitics: the design repair and setup repair
 of the flow, without its hold pass, which ran about two endpoints a minute

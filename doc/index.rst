@@ -19,4 +19,5 @@ lane partition placed four times and a top level with 12 SRAMs.
    verification
    design_review
    integration
+   gray_bus
    rtl_freeze

@@ -410,8 +410,8 @@ Counters count in the core, saturate at 0xFFFF, and are cleared by core reset.
 The miss counter counts miss records when they are released, so a withdrawn
 miss is not counted. ``LANE_COUNTn`` belongs to the physical lane ``u_laneN``.
 Marker lock losses count falling edges of marker lock.
-Registers 0x10 to 0x1F read the held copy made by the last snapshot. A
-snapshot or apply written while the previous one is busy is ignored.
+Registers 0x10 to 0x1F read the held copy made by the last snapshot. An
+apply, sweep or snapshot written while one of its kind is busy is ignored.
 Registers 0x10 to 0x1F and ``STATUS`` bits 12:8 read 0 while a snapshot is
 busy and in the cycle after, and from core reset until the next snapshot
 completes, because the ring node reads the held copy only while it cannot
@@ -421,43 +421,222 @@ writes are ignored while an apply is busy.
 Where requests meet
 -------------------
 
+The tables below give the outcome wherever two requests can meet on one
+address, register or resource, and say so where the order is free. The last
+column names the RTL module that decides it.
+
+Lane buffer
+~~~~~~~~~~~
+
 .. list-table::
    :header-rows: 1
 
    * - Requests
      - Outcome
+     - Module
+   * - ``lane_pop`` and the load of the next word, in one cycle
+     - The head register takes the next word at the same edge, and
+       ``lane_valid`` stays 1. A pop without ``lane_valid`` is ignored.
+     - ``sgr_lane_read``
+   * - ``lane_pop`` in the cycle in which an overrun is seen
+     - The pop takes the head word, which is valid. ``lane_valid`` falls at
+       that edge and the flush starts.
+     - ``sgr_lane_read``
+   * - overrun and an rx reset event together
+     - Both start a flush. The buffer event pulses only for the overrun.
+       During ``core_reset`` neither raises an event.
+     - ``sgr_lane_read``
+   * - writer and reader on one entry
+     - Cannot happen. The writer writes one entry every ``rx_clk`` cycle and
+       never waits for the reader. The reader never loads an entry within
+       ``LANE_DEPTH - 1`` of the synchronized write position and calls an
+       overrun instead.
+     - ``sgr_lane_read``
+   * - pops of the four lanes in one cycle
+     - Each lane has its own buffer and pop, so nothing is shared. While
+       seeking, each lane pops alone when its head is not a marker. While
+       merging, all four pop together or none does.
+     - ``sgr_merge``
+
+In-flight table and records
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each way is a single-port SRAM that does one operation a cycle, chosen in
+this order: the sweep write, the result write of a lookup, a close read, a
+restore write and an insert read. A read and a write to one address in one
+cycle therefore never happen. The one write that can land in a lookup's
+compare cycle is bypassed into the compare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+     - Module
    * - insert and close on one bucket, in one cycle or on consecutive cycles
      - The close takes the port first. Each lookup sees the other's write
        through the bypass, so the insert never takes a way that the close
        frees in the same pass, and the close finds an order inserted one cycle
        earlier.
+     - ``sgr_inflight``
+   * - an order and an ack for the same order ID in the same cycle
+     - The ack misses. An order's insert is queued only after its last beat,
+       and a close finds the order only if the insert read its bucket at least
+       one cycle before the close read it. The ack gives a miss record, and the
+       order is inserted after it and stays open until a later close or a
+       sweep.
+     - ``sgr_ingest``, ``sgr_inflight``
    * - insert into a bucket whose cleared way awaits its verdict
      - The held way is not free. The insert takes another free way, or waits for
        the verdict if the held way is the only one.
+     - ``sgr_inflight``
+   * - two closes of one order, the first still awaiting its verdict
+     - The second close waits on the first one's verdict. If the first takes
+       effect, the second is a miss. If not, the held entry passes to the
+       second close with no restore write.
+     - ``sgr_record_queue``
    * - restore after a bad FCS, against inserts and closes
      - The restore writes the held way back to its bucket at its next free port
-       cycle, ahead of any insert. A table sweep drops pending restores.
+       cycle, ahead of any insert. It waits while a close is in its compare or
+       write-back cycle, so it never lands in a close's compare. A table sweep
+       drops pending restores.
+     - ``sgr_record_queue``, ``sgr_inflight``
+   * - a verdict and a new message in one cycle
+     - Both are taken. Records are released in message order, each once its
+       own verdict is known.
+     - ``sgr_record_queue``
+   * - close during a sweep
+     - The close does not read the table and gives a miss record.
+     - ``sgr_inflight``
+   * - sweep request against lookups and orders
+     - ``ord_tready`` falls two cycles after the request reaches the table.
+       The sweep starts once ``ord_tready`` is 0, no lookup is in flight and no
+       result write is due. Inserts still queued then are dropped, and the
+       order frame in progress is counted as untracked.
+     - ``sgr_inflight``, ``sgr_ingest``
+
+Replay and ``rsd_``
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+     - Module
    * - replay read and order write on one bank
      - The order write takes the port. The replay reads in other cycles. A write
-       to the slot under read makes the replay an unavailable notice.
-   * - ring write against the use of a key or the seed
-     - Ring writes change only the shadows. The working keys change at apply,
-       in one cycle; a message whose fields are taken in that cycle or later
-       uses the new keys. A key that changes clears its session's sequence
-       state in that cycle, after any verdict taken in the same cycle. The seed
-       is used from the next sweep.
+       to the slot under read, or the slot held open by a frame between its
+       first and last beats, makes the replay an unavailable notice.
+     - ``sgr_replay``
+   * - replay request and a full request queue
+     - The request is dropped and counted, also in a cycle in which the engine
+       takes a request from the queue.
+     - ``sgr_replay``
+   * - resend requests against replays and notices on ``rsd_``
+     - Whole packets only. At a packet boundary a waiting resend request goes
+       first. The replay engine serves the venue's requests in their order,
+       each as a replayed order or a notice.
+     - ``sgr_rsd_out``, ``sgr_replay``
+   * - resend requests of several sessions
+     - One request is held at a time, and the lowest session with a gap goes
+       next.
+     - ``sgr_seqcheck``
+   * - a new gap range for a session whose request still waits
+     - The waiting request is replaced with the new range. If ``rsd_`` takes
+       the old request in that cycle, the new range follows as a request of
+       its own. A waiting request is withdrawn if the gap closes.
+     - ``sgr_seqcheck``
+
+Host output
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+     - Module
    * - records and frames against host back-pressure
      - Closes commit at their fixed cycle. Records and frames wait in their
        queues and are dropped and counted when a queue is full. A record goes
-       out only between frames.
-   * - resend requests against replays on ``rsd_``
-     - Whole packets only. Requests first, then notices, then replays.
+       out only between frames, ahead of the next frame's first beat.
+     - ``sgr_host_out``
+   * - a record arriving at a full record queue
+     - The record is dropped and counted, also in a cycle in which a record
+       leaves.
+     - ``sgr_host_out``
+
+Ring and configuration
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+     - Module
+   * - ring write against the use of a key or the seed
+     - Ring writes change only the shadows. The working keys change at apply,
+       in one cycle. A message whose fields are taken in that cycle or later
+       uses the new keys, and an order is matched with the keys in force at
+       its third beat. The seed is used from the next sweep, so an apply
+       during a sweep reaches the table at the sweep after.
+     - ``sgr_config``, ``sgr_fields``, ``sgr_ingest``
+   * - key, seed or trim write while an apply is busy
+     - The write is lost. Reads return the shadow, the value last written.
+     - ``sgr_ring_node``
+   * - key write in the cycle in which an apply completes
+     - The write lands and marks its session for the next apply.
+     - ``sgr_ring_node``
+   * - write in the cycle of a ring reset's clear
+     - The write is lost.
+     - ``sgr_ring_node``
+   * - apply, sweep or snapshot written while one of its kind is busy
+     - That bit is ignored, and the other bits of the same write act. A sweep
+       is busy also during the sweep after core reset.
+     - ``sgr_ring_node``
+   * - apply or snapshot during core reset
+     - It waits until core reset ends, and ``STATUS`` shows it busy until
+       then.
+     - ``sgr_config``
+   * - key change against the sequence check of its session
+     - A message of that session that is being checked keeps its verdict,
+       but its write to the session state is dropped. The session starts
+       again at base 1 with an empty bitmap and no gap, and a resend request
+       of that session that still waits is withdrawn.
+     - ``sgr_seqcheck``
+   * - counter event in the cycle of a snapshot
+     - The held copy has the count before that event. The next snapshot
+       includes it. Core reset in the same cycle as an event clears the
+       counter.
+     - ``sgr_config``
+   * - snapshot during a sweep
+     - The two are independent. The snapshot copies the counters and the
+       session bases in its cycle, and the sweep goes on.
+     - ``sgr_config``
+   * - ring read of the held copy while a snapshot is busy
+     - Registers 0x10 to 0x1F and ``STATUS`` bits 12:8 read 0.
+     - ``sgr_ring_node``
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Outcome
+     - Module
    * - core reset alone
      - See :doc:`spec`, Resets. After it ends, ``ord_tready`` stays 0 for the
        256-cycle sweep; ``host_`` and ``rsd_`` start empty.
+     - ``sgr_core_reset``, ``sgr_inflight``
    * - one rx lane's reset alone
      - Other lanes keep running. The top drops deskew and resumes once the lane
        relocks. Frames of that period are lost; their orders stay open.
+     - ``sgr_lane_reset``, ``sgr_merge``
    * - ring reset alone
      - The working configuration and the counters in the core are unchanged.
        The first packet after the reset is served normally.
+     - ``sgr_ring_node``
