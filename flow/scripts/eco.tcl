@@ -19,6 +19,8 @@
 #   global route's guides, for when an incremental route stops on a pin
 #   without access point (DRT-1231).
 # SGR_ECO_REPAIR_DESIGN = 1: mend slew and capacitance before timing.
+# SGR_ECO_SETUP_MARGIN: setup margin in ps for the setup repair, since the
+#   route after the repair moves each path's slack by a few ps.
 # SGR_ECO_HOLD_MARGIN: hold margin in ps, in place of HOLD_SLACK_MARGIN.
 # SGR_ECO_HOLD_SETUP_MARGIN: setup slack in ps that hold repair keeps on the
 #   paths that it delays. A net that hold repair makes has no parasitics in
@@ -144,6 +146,9 @@ if {[env_var_equals SGR_ECO_REPAIR_DESIGN 1]} {
 }
 if {[env_var_exists_and_non_empty SGR_ECO_TNS_END_PERCENT]} {
     set ::env(TNS_END_PERCENT) $::env(SGR_ECO_TNS_END_PERCENT)
+}
+if {[env_var_exists_and_non_empty SGR_ECO_SETUP_MARGIN]} {
+    set ::env(SETUP_SLACK_MARGIN) $::env(SGR_ECO_SETUP_MARGIN)
 }
 repair_timing_helper -setup
 # The HB delay cells are freed for hold repair only. With no cell barred in

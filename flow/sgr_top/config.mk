@@ -148,6 +148,10 @@ export SGR_ECO_DELAY_PINS = u_host_out.g_data_entry?9?.beat_q?93?*/SI HB2xp67_AS
 # read 270 ps at 22 fF and setup missed by 56.7 ps. Hold repair now keeps
 # 20 ps of setup slack on the paths that it delays.
 export SGR_ECO_HOLD_SETUP_MARGIN = 20
+# top_route_09's last ECO pass repaired setup to 0 on sign-off's parasitics,
+# and its route, which lays every net again, left u_fields.msg_valid at
+# -2.7 ps. Setup repair keeps 10 ps over the route's change.
+export SGR_ECO_SETUP_MARGIN = 10
 # Useful skew at two clock gates (runs/top_route_09.rst). On top_route_08
 # at SS, the 42 setup misses into the inflight result registers (worst
 # -17.2 ps, from the inflight SRAMs' read data) met their clock 29 ps
