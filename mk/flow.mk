@@ -145,11 +145,14 @@ lane-eco: lane-eco-pass
 	$(LANE_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-finish do-gds
 
 top-eco: top-eco-pass
+	$(MAKE) --no-print-directory top-eco-finish
+
+top-eco-finish:
 	cp $(TOP_RESULTS)/$(ECO_OUT).odb $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-finish do-gds
 
-# The top as signed off: the routed top after two ECO passes, which run
-# again whenever the route stage has written a new database. Each pass
+# The top as signed off: the routed top after one or two ECO passes, which
+# run again whenever the route stage has written a new database. Each pass
 # splits the clock leaves over the slew limit (flow/scripts/eco_clock_split.tcl),
 # repairs design rules, setup and hold on the parasitics of its input, and
 # routes every net again from the kept guides. The second pass repairs on
@@ -162,9 +165,22 @@ $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb
 	$(MAKE) --no-print-directory top-eco-pass ECO_IN=5_3_fillcell ECO_OUT=5_4_eco \
 		ECO_REROUTE_ALL=1 ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW)
 
+# The second pass runs only when the first, on the extraction after its
+# route, leaves a setup or hold miss ("worst slack max" or "min" below 0 after
+# "ECO after:" in its log); otherwise the first pass's database is finished
+# and signed off as it is. A log without both lines counts as a miss.
+TOP_LOGS = $(TOP_WORK)/logs/asap7/sgr_top/base
+eco_met = awk '/^ECO after:/ {after = 1; next} after && /^worst slack (max|min) / {count++; if ($$4 + 0 < 0) miss = 1} \
+	END {exit !(count == 2 && !miss)}' $(1)
+
 $(TOP_ECO_ODB): $(TOP_RESULTS)/5_4_eco.odb
-	$(MAKE) --no-print-directory top-eco ECO_IN=5_4_eco ECO_OUT=5_5_eco \
-		ECO_REROUTE_ALL=1 ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_NO_DELAY_PINS=1
+	if $(call eco_met,$(TOP_LOGS)/5_4_eco.log); then \
+		echo "ECO: pass 1 meets setup and hold after its route; no second pass"; \
+		$(MAKE) --no-print-directory top-eco-finish ECO_OUT=5_4_eco && cp $(TOP_RESULTS)/5_4_eco.odb $@; \
+	else \
+		$(MAKE) --no-print-directory top-eco ECO_IN=5_4_eco ECO_OUT=5_5_eco \
+			ECO_REROUTE_ALL=1 ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_NO_DELAY_PINS=1; \
+	fi
 
 # Clock leaves whose clock pins read more than this slew in ps at SS are
 # split; sign-off's limit is 60 ps at TT, and the top's clock slews at SS and
@@ -318,7 +334,7 @@ ci-flow: lane-place
 	$(MAKE) --no-print-directory lane-ci-checks lane-ci-checks-bad lane-early lane-check lane-check-bad layout-check-bad
 
 .PHONY: lane-synth lane-floorplan lane-gp lane-place lane-cts lane-route lane-final lane-abstract lane-place-views ci-top-early top-synth top-floorplan top-place top-cts top-route top-final
-.PHONY: top-signed lane-eco-pass top-eco-pass top-grt-probe lane-do top-do lane-clean-floorplan top-clean-floorplan lane-report top-report
+.PHONY: top-signed lane-eco-pass top-eco-pass top-eco-finish top-grt-probe lane-do top-do lane-clean-floorplan top-clean-floorplan lane-report top-report
 .PHONY: lane-ci-checks lane-ci-checks-bad lane-check top-check lane-check-bad lane-layout-check top-layout-check layout-check-bad
 .PHONY: lane-early top-early ci-flow
 

@@ -131,6 +131,9 @@ Open items:
 | `make top-signed` | the top to GDS, then its two ECO passes, each routing every net again (runs/top_route_08.rst, runs/top_route_09.rst) |
 | `make lane-mutants`, `make order-mutants`, `make lane-guard-proof` | each surviving mutant applied to a copy of the RTL must fail its unit testbench; the proof that one lane survivor is equivalent |
 | `make signoff` | every level to GDS, then `signoff` and the project's own scripts |
+| `make handoff`, `make handoff-bad` | the hand-off views of both levels from a signed build into `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes) with a generated manifest, read back in OpenROAD and klayout; the check seen to fail on six bad folders (`doc/integration.rst`) |
+| `make gray-bus-doc GRAY_BUS_RUN=RUN`, `make gray-bus-doc-bad` | `doc/gray_bus.rst` from the last Gray-bus report; the generator seen to refuse a missing and a cut report |
+| `make layout-check-bad` | the layout checks seen to fail on generated bad databases (`tests/cases/floorplan`) |
 
 Builds go to `build/`. The documents are in `doc/`, starting at
 `doc/index.rst`: the specification (`spec.rst`), the ports and registers
