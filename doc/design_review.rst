@@ -4,8 +4,12 @@ Design review
 The plan was reviewed before any design work against the requirements, by
 working concrete cases through it. A second review of the plan added cases 12
 to 17. Cases 18 to 21 held for the RTL and were found at the first full
-sign-off of the top (top_route_04) and in the crossings it listed. Each finding
-below was removed by a change to the plan, the specification or the RTL. The last column names the test or run that covers
+sign-off of the top (top_route_04) and in the crossings it listed. Cases 22
+to 25 came with the outlines and IR shares fixed at RTL freeze and the top's
+misses in top_route_09, and were removed by changes to the floorplan, the
+grid and the layout checks. Each finding
+below was removed by a change to the plan, the specification, the RTL or the
+layout. The last column names the test or run that covers
 it. Bench runs are ``make bench`` runs (``+test=NAME``) of the sign-off
 testbench, unit tests are ``make lane-test``, ``make order-test`` and
 ``make top-rtl-test``, and the models are ``make model``.
@@ -215,3 +219,61 @@ testbench, unit tests are ``make lane-test``, ``make order-test`` and
      - The completion clears the flags before the write sets its own.
      - unit test ``ring`` (key write swept over 12 positions around the
        completion)
+   * - 22
+     - Sign-off counts a top port that switches without a buffer as an
+       electrical miss, inputs included. The flow buffered outputs only, and
+       the 532 rx pins faced their lane pins across the 1.08 um die margin,
+       where no row could take a buffer; the four other inputs
+       (``core_rst_n``, ``ring_rst_n``, ``host_tready``, ``rsd_tready``) sit
+       on the west, north and east edges, away from the lanes, and a buffer
+       placed by the placer alone can land far from its pin.
+     - major
+     - Every port is buffered. The lanes stand on a band of four rows along
+       the south core edge, each rx buffer is placed under its lane pin, and
+       every other input buffer is pulled to its pin before detailed
+       placement (``flow/scripts/port_band.tcl``); the tready paths' 330 ps
+       budget counts that buffer (:doc:`floorplan`).
+     - ``make top-layout-check`` item ``port_buffers``, failed by
+       ``make layout-check-bad`` (a port without buffer, a buffer 5 um off
+       its pin); sign-off's electrical check at the top (top_route_10)
+   * - 23
+     - An outline held by its area alone passes a lane of the same area in
+       another shape: a square lane of 4,275 um2 passes the die-area goal,
+       while its pins no longer meet the top's rx pins and its height no
+       longer leaves the host band its room.
+     - major
+     - Both layout checks hold the width and the height of the fixed
+       outline (lane 50.596 x 84.501 um, top 270 x 296 um), besides
+       sign-off's die-area goal.
+     - ``make lane-layout-check`` and ``make top-layout-check`` item
+       ``outline``, failed by ``make layout-check-bad`` (a lane of the same
+       area and aspect but another width and height)
+   * - 24
+     - The lane pitch of 61.4 um is not a multiple of the top's 5.4 um M5
+       strap pitch, so with a band of rows under the lanes some top M5 straps
+       would run in the same column as a lane's M5 rx pin, shorting or
+       blocking that pin's net.
+     - critical
+     - The top's M5 straps stop short of the band under each lane: pdngen
+       builds the grid around temporary M5 obstructions there, which are
+       taken off after it. The band's rails are fed from the straps in the
+       channels.
+     - ``make top-layout-check`` items ``band_straps`` and ``band_supply``,
+       failed by ``make layout-check-bad`` (an M5 strap under lane 2, a rail
+       without a via stack); sign-off's routing, drc and lvs checks at the
+       top (top_route_10)
+   * - 25
+     - The 3% a rail was split as 1.0% for the lane and 2.0% for the top,
+       and each level is judged alone. The lane's own drop (0.18%) stacks
+       only on the top's drop at the lane's supply pins, while the top's
+       worst spot (top_route_09) lay in the channel between replay banks 0
+       and 1, in the top's own logic, where no lane drop adds. The top then
+       failed its share at 2.0079% although no point of the rail came near
+       3%.
+     - minor
+     - The split follows the measured lane: 0.5% for the lane and 2.5% for
+       the top, with the sum unchanged. The grid defect under that spot is
+       fixed all the same (an M5 pair beside each macro side whose rows had
+       no strap near the halo edge).
+     - sign-off's ir check at each level against its share (lane_route_07's
+       lane, top_route_10)

@@ -21,3 +21,4 @@ lane partition placed four times and a top level with 12 SRAMs.
    integration
    gray_bus
    rtl_freeze
+   release

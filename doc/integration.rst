@@ -280,9 +280,10 @@ DRC and LVS take each SRAM as its LEF pins and check nothing inside it.
 What is not signed off
 ----------------------
 
-The lane is signed off (``SIGNOFF PASS sgr_lane``, lane_route_07 and again in
-top_route_09). The top is not. Each open item stands in ``signoff/pending``
-with its figure, and those of top_route_09 are:
+The lane is signed off (``SIGNOFF PASS sgr_lane``, lane_route_07 and again
+on the lane built anew in top_route_10). The top is not. Each open item
+stands in ``signoff/pending`` with its figure. top_route_10, the latest
+top, was judged before any ECO pass:
 
 .. list-table::
    :header-rows: 1
@@ -290,23 +291,23 @@ with its figure, and those of top_route_09 are:
    * - Item
      - Figure
    * - setup at SS
-     - -2.7 ps at one endpoint (``u_fields.msg_valid``), also in
-       ``make flat-timing``
-   * - slew and unbuffered ports
-     - 7 pins over 0.32 ns (worst 0.3247 ns), and 536 top ports that meet
-       logic with no buffer
-   * - static drop
-     - 2.008% on ``VDD``, judged in that run against the earlier 2% share
-   * - outline
-     - ``make top-layout-check`` failed the 270 x 296 um die against an earlier
-       height estimate
-   * - gate-level ``powerup`` at the top
-     - fails from ones for a reason in the tool; the lane's own gate-level
-       runs of the same test pass and stand in
+     - -50.5 ps at 71 endpoints (``u_fields.msg_bucket[0]``), the same in
+       ``make flat-timing``; after two ECO passes in top_route_09, -2.7 ps
+       at one endpoint
+   * - hold
+     - -15.0 ps at FF at 306 endpoints, -9.4 ps at SS in shift at
+       ``scan_in[1]``
+   * - slew
+     - 119 pins over 0.32 ns at SS (worst 0.4322 ns)
+   * - clock slew at TT
+     - 191.34 ps at 53 clock pins, against 60 ps
+   * - layout check
+     - ``rsd_tready``'s port buffer 10.94 um from its pin, against 10 um
 
-The clock report also shows the SRAM clock pins outside the 20 ps of the
-plan, which it reports and does not judge. The README lists the open items
-with their runs.
+Every top port has a buffer, and the static drop is 1.22% on ``VDD`` and
+0.79% on ``VSS`` against the top's 2.5% (top_route_10). The clock report
+also shows the SRAM clock pins outside the 20 ps of the plan, which it
+reports and does not judge. The README lists the open items with their runs.
 
 Hand-off views
 --------------

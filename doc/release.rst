@@ -1,0 +1,46 @@
+Release 1.0
+===========
+
+Release 1.0 has not been made. Its run is ``make signoff`` from a clean clone
+with an empty build folder at the release commit, then ``make handoff`` and
+``signoff run signoff/NAME.toml --release`` at both levels. That run needs
+the top signed off, and the top is not (see below). This page lists what 1.0
+is to contain and where each part stands, and is rewritten from the release
+run when it is made.
+
+Contents
+--------
+
+- RTL of ``sgr_lane`` and ``sgr_top``, frozen at commit d35e685
+  (:doc:`rtl_freeze`), with the specification (:doc:`spec`), ports and
+  registers (:doc:`interface`), sizes (:doc:`sizing`) and the design review
+  (:doc:`design_review`).
+- The sign-off testbench, its Python reference model and the project's own
+  tests (:doc:`verification`).
+- The physical flow of both levels (``flow/``, ``mk/flow.mk``) with its
+  constraints (``constraints/``), the timing ECO and the layout checks
+  (:doc:`floorplan`).
+- The hand-off views (``make handoff``, :doc:`integration`) and the Gray-bus
+  page (:doc:`gray_bus`).
+
+Signed off
+----------
+
+``sgr_lane``: ``SIGNOFF PASS sgr_lane`` with every check (lane_route_07, and
+again on the lane built anew in top_route_10 with the same figures).
+
+Open
+----
+
+``sgr_top`` is not signed off. Each item stands in ``signoff/pending`` with
+its figure and reason, and the README lists them. In short, from
+top_route_10, judged before any ECO pass: setup -50.5 ps at SS, hold -15.0
+ps at FF, 119 pins over the 0.32 ns slew limit at SS and clock slew of
+191.34 ps at TT, which the ECO passes mended to one setup miss of -2.7 ps in
+top_route_09; and ``rsd_tready``'s port buffer 10.94 um from its pin in the
+layout check.
+
+Release run
+-----------
+
+Not made. No commit is the release commit yet.

@@ -19,7 +19,8 @@ The routed lane (`runs/sgr_lane.png`, drawn by `make lane-picture` from run
 lane_route_07): rx side in blue, lane buffer entries in orange, the core-side
 band in green, other logic and the hold buffers in grey. The routed top, with
 its four lanes on the south edge and the twelve SRAMs in facing pairs stacked
-on them, is `runs/sgr_top.png` (`make top-picture`, run top_route_09).
+on them and the port buffer rows under the lanes, is `runs/sgr_top.png`
+(`make top-picture`, run top_route_10, before any ECO pass).
 
 ## Targets and measured results
 
@@ -30,30 +31,34 @@ again when built anew at commit 01c8b63). Top figures are from `make signoff` (`
 signoff/sgr_top.toml` and the project's own scripts) on run top_route_09, a
 clean clone built from synthesis to GDS with two ECO passes (RTL of commit
 d35e685, ECO of commit 776f101; runs/top_route_09.rst), unless the row names
-another run.
+another run. Run top_route_10 (flow inputs of commit ac83ce9,
+runs/top_route_10.rst) built both levels anew with the port buffer band and
+the grid beside the macros, and was judged by `signoff run` before any ECO
+pass; its rows say so.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | core_clk period, lane | 0.889 ns | setup +0.081 ns at SS (recovery of core_reset), +0.202 ns at FF (sign-off, extracted) | lane_route_07, be35bb4 |
 | Hold, lane | 0 ns, every corner and mode | +5.1 ps at FF, +20.0 ps at SS; 2,512 hold buffers | lane_route_07, be35bb4 |
-| core_clk period, top | 0.889 ns | -2.7 ps at SS at one endpoint (`u_fields.msg_valid`), -2.7 ps flat (`make flat-timing`); -44.4 ps at 50 endpoints in top_route_08, -60.9 ps before any ECO (top_route_06) | top_route_09 |
-| Hold, top | 0 ns, every corner and mode | +7.4 ps at FF (sign-off), +5.1 ps at FF flat; 755 hold buffers and 818 delay cells after the tree, 986 after global routing (top_route_08), 651 and 176 in the two ECO passes | top_route_09 |
+| core_clk period, top | 0.889 ns | -2.7 ps at SS at one endpoint (`u_fields.msg_valid`), -2.7 ps flat (`make flat-timing`); -44.4 ps at 50 endpoints in top_route_08; before any ECO: -60.9 ps (top_route_06), -50.5 ps at 71 endpoints, the same flat (top_route_10) | top_route_09, top_route_10 |
+| Hold, top | 0 ns, every corner and mode | +7.4 ps at FF (sign-off), +5.1 ps at FF flat; 755 hold buffers and 818 delay cells after the tree, 986 after global routing (top_route_08), 651 and 176 in the two ECO passes; before any ECO: -15.0 ps at FF at 306 endpoints (top_route_10) | top_route_09, top_route_10 |
 | Order interval | 7 cycles or less | 5.000 cycles | bench, every run |
 | Inbound interval, rx clocks 8% fast | 7 cycles or less | 6.999 cycles | bench `capacity` |
 | Close latency | 10 cycles or less | 6 cycles | bench, every run |
 | Lane skew tolerance at LANE_DEPTH 14 | (14 - 4) x 5.12 ns = 51.2 ns | locks and merges 20 us at 51.2 ns with lanes at four ppm offsets | `make short-marker-test` |
 | rx_clk in the lane | 350 ps insertion, 80 ps skew | 245.5 ps, 24.4 ps at SS from the top's pin, each of the four lanes (`make clock-report`) | top_route_08 |
-| core_clk, flat over top and lanes | 595 ps insertion, 100 ps skew | 533.1 ps, 87.1 ps at SS; 362.7 ps, 67.4 ps at FF (`make clock-report`), with two clock gates delayed by about 41 ps at SS for setup | top_route_09 |
-| SRAM clock pins | within 20 ps of the registers that drive their inputs | 56.9 ps early to 44.8 ps late at SS (reported by `make clock-report`, not judged) | top_route_09 |
-| Gray buses | 200 ps spread, 700 ps delay at SS and FF | all eight buses pass, worst spread 145.3 ps, worst delay 150.8 ps (`make gray-bus-report`) | top_route_09 |
-| Lane cells | about 19,000 | 10,508 synthesized, 9,797 logic cells (LANE_DEPTH 14) | lane_route_04, runs/sizes.rst |
-| Top's own cells | about 18,000 (sign-off limit 54,000 logic cells) | 55,039 synthesized; sign-off's size check passes | top_route_07 |
-| Lane outline | 1:1.7, 58% utilization | 50.6 x 84.5 um die (1.67), 60.9% routed (`make lane-layout-check`, 15 of 15 items pass) | lane_route_07 |
-| Top outline | lanes side by side on the south edge, channels 12 um or less | 270 x 296 um die, 10.8 um channels; the outline has been fixed at that size (79,920 um2) since RTL freeze, and this run's `make top-layout-check` failed only the outline, against an earlier height estimate (24 of 25 items pass) | top_route_09 |
-| SLVT share | 32% or less | lane 0.3%; top 2.5%, whole design 1.6% (2,036 of 127,889 cells) | lane_route_07, top_route_09 |
-| IR drop | 1.0% for the lane (its share of 3%), 2% for the top (its share) | lane 0.18%; top 2.0079% on VDD, 1.6733% on VSS (sign-off's ir check fails on VDD, at a spot in the channel between replay banks 0 and 1 that one grid strap feeds; it passed on top_route_07) | lane_route_04, top_route_09 |
-| DRC, LVS | no marker beyond a stock block's | lane and top: sign-off's routing, drc and lvs checks pass | lane_route_07, top_route_09 |
-| Clock slew | 60 ps at TT | lane and top: sign-off's clock slew items pass (top: 45.3 ps at worst; 194.1 ps on 47 pins before the ECO's clock leaf splits, top_route_07) | lane_route_07, top_route_09 |
+| core_clk, flat over top and lanes | 595 ps insertion, 100 ps skew | 533.1 ps, 87.1 ps at SS; 362.7 ps, 67.4 ps at FF (`make clock-report`), with two clock gates delayed by about 41 ps at SS for setup (top_route_09); 578.7 ps, 99.8 ps at SS and 407.7 ps, 85.8 ps at FF before any ECO (top_route_10) | top_route_09, top_route_10 |
+| SRAM clock pins | within 20 ps of the registers that drive their inputs | 47.8 ps early to 52.8 ps late at SS (reported by `make clock-report`, not judged) | top_route_10 |
+| Gray buses | 200 ps spread, 700 ps delay at SS and FF | all eight buses pass, worst spread 149.8 ps, worst delay 150.8 ps (`make gray-bus-report`, `doc/gray_bus.rst`) | top_route_10 |
+| Port buffers | every top port that switches | every port buffered; sign-off's `port_buffers` item passes (536 ports unbuffered in top_route_09) | top_route_10 |
+| Lane cells | about 10,500 (sign-off limit 21,000) | 10,508 synthesized, 9,797 logic cells (LANE_DEPTH 14); sign-off's size check passes | top_route_10 (lane signed off) |
+| Top's own cells | about 55,000 (sign-off limit 110,000) | 55,039 synthesized; sign-off's size check passes | top_route_10 |
+| Lane outline | 50.6 x 84.5 um fixed (4,300 um2 at most), 1:1.7, 58% utilization | 50.596 x 84.501 um die, 4,275.4 um2, 60.9% routed (`make lane-layout-check`, 15 of 15 items pass) | top_route_10 |
+| Top outline | 270 x 296 um fixed (79,920 um2 at most); lanes side by side on the south edge, channels 12 um or less | 270 x 296 um die, lanes at y 4.32 um on a band of four port buffer rows, channels 10.75 to 10.80 um; `make top-layout-check` passes 27 of 28 items and fails `port_buffers` (rsd_tready's buffer 10.94 um from its pin, against 10 um) | top_route_10 |
+| SLVT share | 32% or less | lane 0.3%; top 2.5%, whole design 1.6% (2,036 of 127,889 cells) after two ECO passes (top_route_09); placed, before any ECO: top 0.6%, whole design 0.4% (top_route_10) | top_route_09, top_route_10 |
+| IR drop | 0.5% for the lane, 2.5% for the top (their shares of 3% a rail) | lane 0.18%; top 1.22% on VDD (8.54 mV, worst at replay bank 7's supply pin, 258.4 236.3 um), 0.79% on VSS, with an M5 pair beside each macro side (top_route_09: 2.0079% on VDD in the channel between replay banks 0 and 1) | top_route_10 |
+| DRC, LVS | no marker beyond a stock block's | lane and top: sign-off's routing, drc and lvs checks pass | top_route_10 |
+| Clock slew | 60 ps at TT | lane and top: sign-off's clock slew items pass (top: 45.3 ps at worst, top_route_09); before the ECO's clock leaf splits 194.1 ps on 47 pins (top_route_07) and 191.34 ps on 53 pins (top_route_10) | top_route_09, top_route_10 |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 93% and 80%, lane 93% and 90%; every survivor fails a unit check or is proven equivalent (`make lane-mutants`, `order-mutants`, `lane-guard-proof`) | sign-off runs |
 | Coverage | 90% of lines and branches | top 99.4% and 98.9%, lane 98.5% and 98.6% | sign-off runs |
 
@@ -63,46 +68,43 @@ The RTL of both levels is complete at full size and frozen at commit d35e685
 (`doc/rtl_freeze.rst`). After the freeze, an RTL change needs a reason from a
 report, a review case or a failing test.
 
-The lane is routed to GDS with its hand-off views and `signoff` passes it
-(`SIGNOFF PASS sgr_lane`, run lane_route_07, and again in top_route_09). The
-top is routed to GDS on those views and signed off in full in both modes
-after two timing ECO passes. `make signoff` ran end to end from a clean
-clone with an empty build folder in run top_route_09 (321 min at 12 flow
-threads and 11 sign-off jobs): both levels from synthesis to GDS, the top's
-ECO passes, `signoff` at both levels and the project's scripts. The lane's
-routed database came out byte for byte as lane_route_07's. Each miss is
-listed in `signoff/pending`, and `make signoff` ends `not passed: sgr_top
-flat-timing top-layout-check`. The top's verdict in that run was `SIGNOFF
-FAIL`, on the `record` check alone: setup had moved from the recorded -44.35
-ps to -2.7 ps. `signoff run signoff/sgr_top.toml --only slack --record`
-renewed the record (`runs/signoff.csv`); the whole top was not run again
-after that, so the verdict with the renewed record was not seen. Coverage
-and the mutant checks run in CI.
+The lane is signed off: `SIGNOFF PASS sgr_lane` with every check (28 passed),
+on lane_route_07 and again on the lane that top_route_10 built anew, with the
+same figures. The top is not signed off.
 
-Open items:
+top_route_10 built both levels from an empty build folder with the port
+buffer band under the lanes, the top's M5 straps cut over it and an M5 pair
+beside each macro side, and `signoff run signoff/sgr_top.toml` judged the
+routed top before any ECO pass. Every top port now has a buffer (sign-off's
+`port_buffers` item passes), the static drop on VDD fell from 2.0079% to
+1.22%, and routing, drc, lvs, gatesim (12 of 12, with the power-up that
+asserts the resets within the first nanosecond) and 22 more checks pass. The
+top's two ECO passes were not run: on this session's machine the detailed
+route took 2 h 35 min, and a pass that routes every net again would not have
+ended, with its sign-off, within the session. Setup (-50.5 ps), hold (-15.0
+ps), 119 slew pins and the clock slew (191.34 ps) are therefore the figures
+before the ECO, which mended the same classes in top_route_09. `make signoff`
+from a clean clone has not been run since top_route_09, and release 1.0 has
+not been made (`doc/release.rst`).
 
-- Setup at SS misses by 2.7 ps at one endpoint, `u_fields.msg_valid`
-  (top_route_09). The ECO passes now bar the flow's cells and delay two clock
-  gates; top_route_08 missed by 44.4 ps at 50 endpoints.
-- The ECO's hold repair cannot see the wire of a net that it makes: on
-  top_route_09's first pass, an HB4xp67 hold buffer drove 19.4 fF of wire
-  with 253.9 ps of delay and setup missed by 35.0 ps there, which the second
-  pass mended. Hold repair on placement estimates instead was tried in a
-  dry run and not kept (runs/top_route_09.rst).
-- Static drop on VDD is 2.0079% against the top's 2% share, in the channel
-  between replay banks 0 and 1, where one M5 strap feeds the rows and eight
-  BUFx24 sit (runs/top_route_09.rst); a grid or placement change in the
-  floorplan is needed.
-- 7 pins over the 0.32 ns slew limit at SS. 536 top ports meet logic with no
-  buffer: the rx_data pins face their lane pins across the 1.08 um die
-  margin, where there is no row for a buffer.
-- top_route_09's layout check failed the top's outline against an earlier
-  height estimate, which the outline fixed at 270 x 296 um replaces.
-- The SRAM clock pins are up to 56.9 ps from the registers that drive their
+Open items (each in `signoff/pending` with its figure):
+
+- Setup, hold, slew and clock slew at the top before any ECO pass
+  (top_route_10); after two ECO passes in top_route_09, setup missed by 2.7
+  ps at one endpoint. The ECO now keeps 10 ps of setup margin and runs its
+  second pass only when the first leaves a miss; neither has run yet.
+- Each ECO pass routes every net again. A route of only the touched nets,
+  with each cell whose pin lost its access point (DRT-1231) routed again,
+  was tried on top_route_10 and stopped by hand after its pin access (22.7
+  min at 4 threads) to free memory for sign-off; it is not in the flow.
+- `make top-layout-check` fails `port_buffers`: `rsd_tready` faces replay
+  bank 7 on the east edge, and its buffer stands 10.94 um from the pin. The
+  pin should face the channel between the SRAM rows.
+- The SRAM clock pins are up to 52.8 ps from the registers that drive their
   inputs, against the plan's 20 ps (reported, not judged).
-- Gate-level simulation of `powerup` at the top fails for a reason in the
-  tool, listed as a `tool:` row in `signoff/pending`; the lane's own
-  gate-level runs of the same test pass and stand in.
+- `make signoff`'s `record` check compares with top_route_09's figures,
+  which a layout before its ECO does not meet; the record was not renewed
+  from top_route_10.
 - Walking the lane's stages again (as `make top-signed` does) merges the
   lane's GDS anew, which the top's `levels` check then sees as a GDS that no
   lane run has judged, until the lane is signed off again. `make signoff`
