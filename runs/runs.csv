@@ -25,3 +25,4 @@ top_route_06,sgr_top,GDS and sign-off (all but bench coverage mutants gatesim rt
 top_route_07,sgr_top,GDS and sign-off after the ECO (routing drc lvs fail),-0.057,-0.400,0.004,0,24449 Min_Area 35699 V1.M2.EN.2,12507
 top_route_08,sgr_top,GDS and sign-off after two ECO passes,-0.044,-0.569,0.008,0,0 judged markers,12537
 top_route_09,sgr_top,make signoff from a clean clone (two ECO passes),-0.003,-0.003,0.007,0,0 judged markers,12550
+top_route_10,sgr_top,GDS and sign-off before any ECO pass (port buffer band),-0.050,-0.537,-0.015,0,0 judged markers,12551

@@ -101,7 +101,7 @@ Sign-off
 ended ``SIGNOFF PASS sgr_lane: 28 passed``, with lane_route_07's figures
 (setup +80.7 ps at SS, hold +5.1 ps at FF, IR 0.18%, 13,569 placed cells).
 ``signoff run signoff/sgr_top.toml -j 14`` on the top's routed database,
-before any ECO pass::
+before any ECO pass (76 min, of which the rtl check took 4,590 s)::
 
     OPEN  electrical   7 of 13 items passed, 472 s
             fail slew/func/SS: 119 pins over; worst place9909/A 0.4322 ns (at most 0.32), _86197_/A1 0.4321 ns (at most 0.32)
@@ -123,6 +123,27 @@ before any ECO pass::
             fail slew/func/TT: 191.34 ps (at most 60), u_fields.msg_seq[20]$_DFF_P_/CLK; 53 of 15569 pins over
             fail slew/shift/TT: 191.34 ps (at most 60), u_fields.msg_seq[20]$_DFF_P_/CLK; 53 of 15569 pins over
     PASS  drc          3 of 3 items passed, 2827 s
+
+The run ended::
+
+    PASS  rtl          7 of 7 items passed, 4590 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail sgr_lane: no run of its own has judged this GDS; see 'signoff help levels'
+    PASS  goals        4 of 4 items passed, 0 s
+    FAIL  record       15 of 18 items passed, 0 s
+            fail hold_slack_ns: -0.014988, recorded as 0.007416 (within 0.0178)
+            fail power_mw: 80.543, recorded as 86.867 (within 1.74)
+            fail setup_slack_ns: -0.050467, recorded as -0.002722 (within 0.0178)
+    SIGNOFF FAIL sgr_top (not signed off): 24 passed; failed: ir, clocks, levels, record; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+``levels`` failed because ``make top-final``, run after the lane's sign-off,
+walked the lane's stages again and merged its GDS anew (the README lists
+this); the lane was signed off again on that GDS, and the top's ``levels``
+check was run again alone (below). ``record`` compares with top_route_09's
+figures after its ECO, which a layout before its ECO does not meet; the
+record was not renewed from this run. ``clocks`` failed with no pending row
+for it; the row ``sgr_top:clocks`` is added. Power fell from 86.9 to 80.5
+mW, with no ECO cells.
 
 The electrical check's ``port_buffers`` item passes: every top port has a
 buffer (536 ports without one in top_route_09). The static drop is 1.22% on

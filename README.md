@@ -77,8 +77,13 @@ buffer band under the lanes, the top's M5 straps cut over it and an M5 pair
 beside each macro side, and `signoff run signoff/sgr_top.toml` judged the
 routed top before any ECO pass. Every top port now has a buffer (sign-off's
 `port_buffers` item passes), the static drop on VDD fell from 2.0079% to
-1.22%, and routing, drc, lvs, gatesim (12 of 12, with the power-up that
-asserts the resets within the first nanosecond) and 22 more checks pass. The
+1.22%, and routing, drc, lvs and gatesim (12 of 12, with the power-up that
+asserts the resets within the first nanosecond) are among the 24 checks that
+pass. The run ended `SIGNOFF FAIL sgr_top: 24 passed; failed: ir, clocks,
+levels, record; open: slack, electrical`: `ir` failed on a pending row left
+from top_route_09's drop, which is removed; `clocks` had no pending row,
+which is added; `levels` because the lane's GDS had been merged anew after
+its sign-off; `record` against top_route_09's figures. The
 top's two ECO passes were not run: on this session's machine the detailed
 route took 2 h 35 min, and a pass that routes every net again would not have
 ended, with its sign-off, within the session. Setup (-50.5 ps), hold (-15.0
