@@ -313,7 +313,9 @@ Hand-off views
 --------------
 
 ``make handoff`` collects the views of both levels into ``build/handoff/``
-with a manifest of the files:
+with a manifest of the files. The top is not signed off, so its views come
+from the best routed database at hand: in top_route_10, the routed top
+before any ECO pass (runs/top_route_10.rst). The views are:
 
 - GDS of the lane and of the top;
 - the LEF abstracts;

@@ -139,7 +139,10 @@ The run ended::
 ``levels`` failed because ``make top-final``, run after the lane's sign-off,
 walked the lane's stages again and merged its GDS anew (the README lists
 this); the lane was signed off again on that GDS, and the top's ``levels``
-check was run again alone (below). ``record`` compares with top_route_09's
+check was run again alone: ``signoff run signoff/sgr_lane.toml -j 14`` on
+the merged GDS ended ``SIGNOFF PASS sgr_lane: 28 passed``, and ``signoff run
+signoff/sgr_top.toml --only levels`` then read ``PASS  levels  1 of 1 items
+passed``. ``record`` compares with top_route_09's
 figures after its ECO, which a layout before its ECO does not meet; the
 record was not renewed from this run. ``clocks`` failed with no pending row
 for it; the row ``sgr_top:clocks`` is added. Power fell from 86.9 to 80.5
@@ -242,3 +245,31 @@ Before and after
    * - detailed route
      - 58 min
      - 2 h 35 min, on another machine
+
+Hand-off views and release bars
+-------------------------------
+
+``make handoff HANDOFF_THREADS=4`` built the 22 views of both levels from
+this run's databases in 17 min, the top's from its routed database before
+any ECO pass, which is not signed off; ``make handoff-check`` read every
+view back (OpenROAD, OpenSTA and klayout) and the manifest was written at
+commit 76f44f7 with the README edited. The top's views, from the manifest
+(size in bytes, the first 16 digits of the SHA-256)::
+
+    sgr_top/sgr_top.gds          GDS             135335294  95d31f33d249a57c
+    sgr_top/sgr_top.lef          LEF abstract       163327  165b3234cf57b415
+    sgr_top/sgr_top_slow.lib     Liberty SS         774608  48f90d75f2fc6d59
+    sgr_top/sgr_top_typical.lib  Liberty TT         773636  3710b0b718a24e3a
+    sgr_top/sgr_top_fast.lib     Liberty FF         772950  fec59f1ee35b2ff7
+    sgr_top/sgr_top.v            netlist          10173294  63f9523254331f6d
+    sgr_top/sgr_top_slow.spef    SPEF SS         126924023  2cd8d3e6007817e9
+    sgr_top/sgr_top_typical.spef SPEF TT         126924023  2cd8d3e6007817e9
+    sgr_top/sgr_top_fast.spef    SPEF FF         126924023  2cd8d3e6007817e9
+    sgr_top/sgr_top.func.sdc     SDC func             6042  3701ccd68026f3f1
+    sgr_top/sgr_top.shift.sdc    SDC shift            5568  d58c2bb88f3feac2
+
+Sign-off extracts every corner with one set of rules, so the three SPEF
+files of a level are the same file. ``signoff run signoff/sgr_lane.toml
+--release -j 10`` ended ``SIGNOFF PASS sgr_lane: 28 passed``. The top's
+release run was not made: its sign-off took 76 min, and it cannot pass with
+the open rows above.

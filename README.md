@@ -83,7 +83,8 @@ pass. The run ended `SIGNOFF FAIL sgr_top: 24 passed; failed: ir, clocks,
 levels, record; open: slack, electrical`: `ir` failed on a pending row left
 from top_route_09's drop, which is removed; `clocks` had no pending row,
 which is added; `levels` because the lane's GDS had been merged anew after
-its sign-off; `record` against top_route_09's figures. The
+its sign-off (signed off again on that GDS, the lane passes and the top's
+`--only levels` run passes); `record` against top_route_09's figures. The
 top's two ECO passes were not run: on this session's machine the detailed
 route took 2 h 35 min, and a pass that routes every net again would not have
 ended, with its sign-off, within the session. Setup (-50.5 ps), hold (-15.0
