@@ -27,7 +27,9 @@ Signed off
 ----------
 
 ``sgr_lane``: ``SIGNOFF PASS sgr_lane`` with every check (lane_route_07, and
-again on the lane built anew in top_route_10 with the same figures).
+again on the lane built anew in top_route_10 with the same figures), and
+with the release bars: ``signoff run signoff/sgr_lane.toml --release`` on
+top_route_10's lane ended ``SIGNOFF PASS sgr_lane: 28 passed``.
 
 Open
 ----
