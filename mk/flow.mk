@@ -21,6 +21,7 @@ DONT_USE_SYNTH = $(DONT_USE_BASE) SDFH* *_ASAP7_75t_SL
 LANE_WORK = $(FLOW_ROOT)/sgr_lane
 LANE_RESULTS = $(LANE_WORK)/results/asap7/sgr_lane/base
 LANE_VIEWS = $(LANE_WORK)/views
+LANE_LOGS = $(LANE_WORK)/logs/asap7/sgr_lane/base
 LANE_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/sgr_lane/config.mk WORK_HOME=$(LANE_WORK) \
 	NUM_CORES=$(FLOW_THREADS) SGR_ROOT=$(CURDIR) SGR_LANE_FILES="$(LANE_FILES)"
 
@@ -130,14 +131,40 @@ ECO_EXTRACT = $(if $(ECO_SPEF_DIR),,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_ex
 	RUN_LOG_NAME_STEM=$(ECO_OUT)_extract $(ECO_VARS))
 ECO_RUN = run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=$(ECO_OUT) $(ECO_VARS)
 
+# The ECO's detailed route (flow/scripts/eco_route.tcl), in sessions of its
+# own: an attempt that stops on a pin without access point (DRT-1231) lists
+# the pin in STEM_access.txt, and the next attempt routes that pin's net
+# again too. Any other stop, or ECO_ROUTE_TRIES attempts without a route,
+# fails the pass. The log of the attempt that routed is copied to
+# STEM_route.log, which holds the pass's report after its route.
+ECO_ROUTE_TRIES ?= 4
+ECO_ROUTE = run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl $(ECO_VARS)
+# $(1): the level's flow command, $(2): its results, $(3): its logs
+eco_route = rm -f $(2)/$(ECO_OUT)_access.txt $(3)/$(ECO_OUT)_route.log; \
+	for try in $$(seq 1 $(ECO_ROUTE_TRIES)); do \
+		if $(1) DONT_USE_CELLS="$(DONT_USE_BASE)" $(ECO_ROUTE) RUN_LOG_NAME_STEM=$(ECO_OUT)_route_$$try; then \
+			cp $(3)/$(ECO_OUT)_route_$$try.log $(3)/$(ECO_OUT)_route.log; \
+			echo "ECO route: routed at attempt $$try"; exit 0; \
+		fi; \
+		pin=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(3)/$(ECO_OUT)_route_$$try.log | head -n 1); \
+		if [ -z "$$pin" ]; then echo "ECO route: attempt $$try stopped, not on DRT-1231"; exit 1; fi; \
+		if grep -qxF "$$pin" $(2)/$(ECO_OUT)_access.txt 2>/dev/null; then \
+			echo "ECO route: attempt $$try stopped again on $$pin"; exit 1; fi; \
+		echo "ECO route: attempt $$try stopped on $$pin without access point; its net is routed again"; \
+		echo "$$pin" >> $(2)/$(ECO_OUT)_access.txt; \
+	done; \
+	echo "ECO route: no route in $(ECO_ROUTE_TRIES) attempts"; exit 1
+
 # One ECO pass, without finish
 lane-eco-pass:
 	$(if $(ECO_EXTRACT),$(LANE_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" $(ECO_EXTRACT))
 	$(LANE_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" $(ECO_RUN)
+	$(call eco_route,$(LANE_ORFS),$(LANE_RESULTS),$(LANE_LOGS))
 
 top-eco-pass:
 	$(if $(ECO_EXTRACT),$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" $(ECO_EXTRACT))
 	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" $(ECO_RUN)
+	$(call eco_route,$(TOP_ORFS),$(TOP_RESULTS),$(TOP_LOGS))
 
 # One ECO pass, then finish and GDS from its database
 lane-eco: lane-eco-pass
@@ -155,31 +182,34 @@ top-eco-finish:
 # run again whenever the route stage has written a new database. Each pass
 # splits the clock leaves over the slew limit (flow/scripts/eco_clock_split.tcl),
 # repairs design rules, setup and hold on the parasitics of its input, and
-# routes every net again from the kept guides. The second pass repairs on
-# the first pass's wires: a cell that an ECO adds has no parasitics until it
-# is routed. Routed incrementally, top_route_08's first ECO stopped in the
-# router's third pass on a scan input without an access point (DRT-1231).
+# routes the nets that it touched again, with every other wire kept. The
+# second pass repairs on the first pass's wires: a cell that an ECO adds has
+# no parasitics until it is routed. top_route_08's first ECO, routed
+# incrementally in one session, stopped in the router's third pass on a scan
+# input without an access point (DRT-1231), and top_route_09 and 10 routed
+# every net again (ECO_REROUTE_ALL = 1), which took as long as the route
+# stage; the route's attempts (eco_route above) now meet that stop.
 TOP_ECO_ODB = $(TOP_RESULTS)/5_5_eco.odb
+TOP_LOGS = $(TOP_WORK)/logs/asap7/sgr_top/base
 
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb
 	$(MAKE) --no-print-directory top-eco-pass ECO_IN=5_3_fillcell ECO_OUT=5_4_eco \
-		ECO_REROUTE_ALL=1 ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW)
+		ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW)
 
 # The second pass runs only when the first, on the extraction after its
 # route, leaves a setup or hold miss ("worst slack max" or "min" below 0 after
 # "ECO after:" in its log); otherwise the first pass's database is finished
 # and signed off as it is. A log without both lines counts as a miss.
-TOP_LOGS = $(TOP_WORK)/logs/asap7/sgr_top/base
 eco_met = awk '/^ECO after:/ {after = 1; next} after && /^worst slack (max|min) / {count++; if ($$4 + 0 < 0) miss = 1} \
 	END {exit !(count == 2 && !miss)}' $(1)
 
 $(TOP_ECO_ODB): $(TOP_RESULTS)/5_4_eco.odb
-	if $(call eco_met,$(TOP_LOGS)/5_4_eco.log); then \
+	if $(call eco_met,$(TOP_LOGS)/5_4_eco_route.log); then \
 		echo "ECO: pass 1 meets setup and hold after its route; no second pass"; \
 		$(MAKE) --no-print-directory top-eco-finish ECO_OUT=5_4_eco && cp $(TOP_RESULTS)/5_4_eco.odb $@; \
 	else \
 		$(MAKE) --no-print-directory top-eco ECO_IN=5_4_eco ECO_OUT=5_5_eco \
-			ECO_REROUTE_ALL=1 ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_NO_DELAY_PINS=1; \
+			ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_NO_DELAY_PINS=1; \
 	fi
 
 # Clock leaves whose clock pins read more than this slew in ps at SS are

@@ -4,9 +4,10 @@
 # stage's 5_3_fillcell.odb, which this stage never overwrites) with the
 # parasitics of that layout, repairs setup and hold with the kit's cells,
 # legalizes only the new and resized cells, takes the wires off every net
-# whose pins changed or moved, routes those nets again and writes
-# SGR_ECO_OUT.odb (5_4_eco.odb by default). The make targets lane-eco and
-# top-eco copy that to 5_route.odb and run the finish stage.
+# whose pins changed or moved, routes those nets globally and writes
+# SGR_ECO_OUT_grt.odb. flow/scripts/eco_route.tcl then routes them in detail
+# and writes SGR_ECO_OUT.odb (5_4_eco.odb by default). The make targets
+# lane-eco and top-eco copy that to 5_route.odb and run the finish stage.
 #
 # Parasitics: SGR_ECO_SPEF_DIR names a folder with sign-off's SS.spef and
 # FF.spef of the same layout (build/signoff/NAME/parasitics); without it the
@@ -16,8 +17,10 @@
 # drops the router's patches (see eco_extract.tcl).
 #
 # SGR_ECO_REROUTE_ALL = 1: take the wires off every signal net and keep the
-#   global route's guides, for when an incremental route stops on a pin
-#   without access point (DRT-1231).
+#   global route's guides. The detailed route then takes about as long as
+#   the route stage's; without it only the touched nets are routed again,
+#   and a pin without access point (DRT-1231) is met by routing its net
+#   again too (flow/scripts/eco_route.tcl).
 # SGR_ECO_REPAIR_DESIGN = 1: mend slew and capacitance before timing.
 # SGR_ECO_SETUP_MARGIN: setup margin in ps for the setup repair, since the
 #   route after the repair moves each path's slack by a few ps.
@@ -47,44 +50,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-proc eco_parasitics {label} {
-    if {$label eq "before"} {
-        if {[env_var_exists_and_non_empty SGR_ECO_SPEF_DIR]} {
-            set files [list slow $::env(SGR_ECO_SPEF_DIR)/SS.spef fast $::env(SGR_ECO_SPEF_DIR)/FF.spef]
-        } else {
-            set spef $::env(RESULTS_DIR)/$::env(SGR_ECO_OUT)_before.spef
-            set files [list slow $spef fast $spef]
-        }
-        foreach {corner path} $files {
-            if {![file exists $path]} {
-                utl::error FLW 940 "ECO: no parasitics at $path"
-            }
-            read_spef -corner $corner $path
-        }
-        return
-    }
-    # After the database is written: the kit has one set of extraction
-    # rules for every corner
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef $::env(RESULTS_DIR)/$::env(SGR_ECO_OUT)_$label.spef
-    write_spef $spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
-    }
-}
-
-proc eco_report {label} {
-    puts "ECO $label:"
-    report_worst_slack -max -digits 1
-    report_worst_slack -min -digits 1
-    report_tns -digits 1
-    foreach corner {slow fast} {
-        puts "ECO $label, corner $corner:"
-        report_checks -path_delay min -corner $corner -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
-        report_checks -path_delay max -corner $corner -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
-    }
-}
+source $::env(SGR_ROOT)/flow/scripts/eco_procs.tcl
 
 # Put a cell of the given kind in front of each pin that a pattern of the
 # variable names (pairs of a load pin pattern and a cell), at the pin, and
@@ -263,20 +229,11 @@ foreach net [$block getNets] {
 }
 puts "ECO: non-default rule taken off $ndr_cleared nets whose wires stay"
 
-# Route the changed nets, fill and connect the supplies again
+# Route the changed nets globally and write the database for the route
+# session (flow/scripts/eco_route.tcl), which routes them in detail, fills
+# and connects the supplies. The detailed route runs in sessions of its own
+# so that a route that stops on a pin without access point (DRT-1231) can
+# start again from this database with that pin's net unrouted too.
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-# SGR_ECO_END_ITER bounds the router's passes (the flow's 64 by default);
-# the markers are written every pass so that a stopped run can be read
-set end_iter 64
-if {[env_var_exists_and_non_empty SGR_ECO_END_ITER]} {
-    set end_iter $::env(SGR_ECO_END_ITER)
-}
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -drc_report_iter_step 1 \
-    -droute_end_iter $end_iter -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-orfs_write_db $::env(RESULTS_DIR)/$::env(SGR_ECO_OUT).odb
-
-eco_parasitics after
-eco_report after
+orfs_write_db $::env(RESULTS_DIR)/$::env(SGR_ECO_OUT)_grt.odb
+puts "ECO: repaired and routed globally, $::env(SGR_ECO_OUT)_grt.odb written"

@@ -52,6 +52,33 @@ foreach port [get_ports *] {
         default { lappend west $name }
     }
 }
+# rsd_tready goes opposite the channel between the two SRAM rows, where its
+# port buffer has rows within reach of the pin. Anywhere else on the east
+# edge it faces a replay bank and the bank's halo, which reach to 0.2 um of
+# the core edge, and its buffer then stood 10.94 um from the pin in
+# top_route_10, against the layout check's 10 um.
+set core [$block getCoreArea]
+set spans {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK" || [[$inst getMaster] getName] eq "sgr_lane"} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$core xMax] - [$box xMax] < 10.0 * $micron} {
+        lappend spans [list [$box yMin] [$box yMax]]
+    }
+}
+set spans [lsort -integer -index 0 $spans]
+if {[llength $spans] != 2} {
+    utl::error FLW 923 "Expected two SRAMs on the east edge, one in each row, found [llength $spans]"
+}
+set gap_bottom [expr {[lindex $spans 0 1] / $micron}]
+set gap_top [expr {[lindex $spans 1 0] / $micron}]
+set middle [expr {($gap_bottom + $gap_top) / 2.0}]
+set east [lsearch -all -inline -not -exact $east rsd_tready]
+set_io_pin_constraint -pin_names rsd_tready -region [format "right:%.3f-%.3f" [expr {$middle - 1.0}] [expr {$middle + 1.0}]]
+puts [format "Pin sides: rsd_tready at y %.3f to %.3f um, between the east SRAMs at %.3f and %.3f um" \
+    [expr {$middle - 1.0}] [expr {$middle + 1.0}] $gap_bottom $gap_top]
 set_io_pin_constraint -pin_names $north -region top:*
 set_io_pin_constraint -pin_names $east -region right:*
 set_io_pin_constraint -pin_names $west -region left:*
