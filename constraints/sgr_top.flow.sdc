@@ -20,8 +20,16 @@ foreach lane {0 1 2 3} {
 # these inputs. Repaired here too, the delay cells went beside the lanes and
 # their nets ran under them, which stopped global routing (top_route_01).
 
+# The top's own chains start 15 ps earlier here than in the shift mode's
+# constraints. top_route_11's ECO read every hold path at +8.6 ps or more at
+# FF, and sign-off read scan_in[1] to its chain's first flop at -4.3 ps at
+# FF in shift (top_route_10: -9.4 ps at SS). The gap was not traced; the
+# flow loads both corners in one session, and sign-off one at a time. The
+# flow times no setup from these ports, so the earlier arrival costs only
+# hold delay on the first hop. Not yet run.
+set scan_early -15
 set core_shift [at_mean_arrival core_clk]
 set core_scan [get_ports [lmap chain {0 1 2 3 7 10 13 16} {format {scan_in[%d]} $chain}]]
-set_input_delay {*}$core_shift 0 $core_scan
+set_input_delay {*}$core_shift $scan_early $core_scan
 set ring_shift [at_mean_arrival ring_clk]
-set_input_delay {*}$ring_shift 0 [get_ports {scan_in[4]}]
+set_input_delay {*}$ring_shift $scan_early [get_ports {scan_in[4]}]

@@ -22,6 +22,8 @@
 #   and a pin without access point (DRT-1231) is met by routing its net
 #   again too (flow/scripts/eco_route.tcl).
 # SGR_ECO_REPAIR_DESIGN = 1: mend slew and capacitance before timing.
+# SGR_ECO_SLEW_MARGIN, SGR_ECO_CAP_MARGIN: margins in percent for that
+#   repair, since sign-off reads slews and loads on its own extraction.
 # SGR_ECO_SETUP_MARGIN: setup margin in ps for the setup repair, since the
 #   route after the repair moves each path's slack by a few ps.
 # SGR_ECO_HOLD_MARGIN: hold margin in ps, in place of HOLD_SLACK_MARGIN.
@@ -108,6 +110,11 @@ if {[env_var_exists_and_non_empty SGR_ECO_CLOCK_SLEW]} {
 # Delay the listed clock pins before the repair, which then sees the skew
 eco_insert_delays SGR_ECO_SKEW_PINS eco_skew_
 if {[env_var_equals SGR_ECO_REPAIR_DESIGN 1]} {
+    foreach name {SLEW_MARGIN CAP_MARGIN} {
+        if {[env_var_exists_and_non_empty SGR_ECO_$name]} {
+            set ::env($name) $::env(SGR_ECO_$name)
+        }
+    }
     repair_design_helper
 }
 if {[env_var_exists_and_non_empty SGR_ECO_TNS_END_PERCENT]} {

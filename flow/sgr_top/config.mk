@@ -141,6 +141,12 @@ export PRE_FINAL_REPORT_TCL = $(SGR_ROOT)/flow/scripts/final_layers.tcl
 # hold of -10.0 ps at SS at the first scan input of chain 2, which the flow's
 # constraints, with scan inputs at the functional clock, showed as met.
 export SGR_ECO_REPAIR_DESIGN = 1
+# top_route_11's second pass left no slew or load miss on its own
+# extraction, and sign-off read 8 pins over the 0.32 ns slew limit at SS
+# (worst 0.339 ns, 6% over) and one output at 23.31 fF against 23.04 fF
+# (1.2% over). Design repair keeps margins over those gaps. Not yet run.
+export SGR_ECO_SLEW_MARGIN = 10
+export SGR_ECO_CAP_MARGIN = 5
 export SGR_ECO_TNS_END_PERCENT = 100
 export SGR_ECO_DELAY_PINS = u_host_out.g_data_entry?9?.beat_q?93?*/SI HB2xp67_ASAP7_75t_L
 # top_route_07's hold repair delayed a path into replay bank 5's SRAM by an
