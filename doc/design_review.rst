@@ -277,3 +277,30 @@ testbench, unit tests are ``make lane-test``, ``make order-test`` and
        no strap near the halo edge).
      - sign-off's ir check at each level against its share (lane_route_07's
        lane, top_route_10)
+   * - 26
+     - A port pin placed only by its edge can face a macro whose halo
+       reaches to the core edge: ``rsd_tready`` faced replay bank 7, the
+       nearest row lay below the bank, and its port buffer stood 10.94 um
+       from the pin (top_route_10), against the 10 um that the layout check
+       allows.
+     - minor
+     - ``rsd_tready`` is placed opposite the channel between the two east
+       SRAMs, found from the placed macros (``flow/scripts/top_pins.tcl``).
+     - ``make top-layout-check`` item ``port_buffers``, failed by ``make
+       layout-check-bad`` (a buffer 5 um off its lane pin); top_route_11
+       (2.25 um at worst)
+   * - 27
+     - An ECO pass that takes the wires off every net and routes them again
+       costs as long as the route stage (2 h 35 min in top_route_10), so a
+       two-pass ECO and its sign-off do not fit one session. Routed in the
+       session that repaired, only the touched nets, the router stopped on a
+       pin without access point (DRT-1231) on a net that the ECO had not
+       touched (top_route_08).
+     - major
+     - The repair session writes its globally routed database, and the
+       detailed route runs in sessions of its own on the touched nets alone
+       (``flow/scripts/eco_route.tcl``); a stop on DRT-1231 starts the route
+       again with that pin's net unrouted too, up to four times.
+     - top_route_11: two passes, 1,468 and 201 nets, 23 and 22 min of
+       route, no DRT-1231 stop; runs/lane_eco_02.rst for the restart's
+       reading of a listed pin

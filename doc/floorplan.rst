@@ -64,7 +64,11 @@ SRAM is mirrored, so that the pin edges of both face the channel between
 them. ``flow/scripts/top_pins.tcl`` puts ``host_`` on the north edge, ``ord_``
 and ``rsd_`` on the east edge, each ``rx_*N`` pin on the south edge straight
 under the lane pin that it feeds (same M5 track and size), and the ring,
-``core_clk``, ``core_rst_n`` and scan ports on the west edge. Every
+``core_clk``, ``core_rst_n`` and scan ports on the west edge.
+``rsd_tready`` stands opposite the channel between the two east SRAMs (y
+189.8 um in top_route_11), since elsewhere on the east edge it faces a
+replay bank whose halo reaches to the core edge and leaves its buffer no
+row within 10 um (design review case 26). Every
 port has a buffer, the flow's own ``buffer_ports`` on all of them
 (``BUFFER_PORTS_ARGS`` empty).
 

@@ -281,41 +281,39 @@ What is not signed off
 ----------------------
 
 The lane is signed off (``SIGNOFF PASS sgr_lane``, lane_route_07 and again
-on the lane built anew in top_route_10). The top is not. Each open item
-stands in ``signoff/pending`` with its figure. top_route_10, the latest
-top, was judged before any ECO pass:
+on the lane built anew in top_route_11). The top is not. Each open item
+stands in ``signoff/pending`` with its figure. top_route_11, the latest
+top, was judged after its two ECO passes:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
-   * - setup at SS
-     - -50.5 ps at 71 endpoints (``u_fields.msg_bucket[0]``), the same in
-       ``make flat-timing``; after two ECO passes in top_route_09, -2.7 ps
-       at one endpoint
-   * - hold
-     - -15.0 ps at FF at 306 endpoints, -9.4 ps at SS in shift at
-       ``scan_in[1]``
-   * - slew
-     - 119 pins over 0.32 ns at SS (worst 0.4322 ns)
-   * - clock slew at TT
-     - 191.34 ps at 53 clock pins, against 60 ps
-   * - layout check
-     - ``rsd_tready``'s port buffer 10.94 um from its pin, against 10 um
+   * - hold in shift mode
+     - -4.3 ps at FF and -0.2 ps at TT at one endpoint, ``scan_in[1]`` to
+       its chain's first flop (-5.7 ps in ``make flat-timing``); func hold
+       and every setup item pass (+10.4 ps at SS)
+   * - slew and load
+     - 8 pins over 0.32 ns at SS (worst 0.339 ns); one output at 23.31 fF
+       against 23.04 fF
+   * - core_clk flat skew
+     - 104.3 ps at SS against 100 ps (``make clock-report``)
 
-Every top port has a buffer, and the static drop is 1.22% on ``VDD`` and
-0.79% on ``VSS`` against the top's 2.5% (top_route_10). The clock report
-also shows the SRAM clock pins outside the 20 ps of the plan, which it
-reports and does not judge. The README lists the open items with their runs.
+Every top port has a buffer, clock slew is 47.84 ps at worst, and the static
+drop is 1.22% against the top's 2.5% (top_route_11). The shift-mode miss
+bears on scan shift at the fast corner only, on the first hop of one chain.
+The clock report also shows the SRAM clock pins outside the 20 ps of the
+plan, which it reports and does not judge. The README lists the open items
+with their runs.
 
 Hand-off views
 --------------
 
 ``make handoff`` collects the views of both levels into ``build/handoff/``
 with a manifest of the files. The top is not signed off, so its views come
-from the best routed database at hand: in top_route_10, the routed top
-before any ECO pass (runs/top_route_10.rst). The views are:
+from the best routed database at hand: in top_route_11, the routed top
+after its two ECO passes (runs/top_route_11.rst). The views are:
 
 - GDS of the lane and of the top;
 - the LEF abstracts;

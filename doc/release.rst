@@ -27,20 +27,22 @@ Signed off
 ----------
 
 ``sgr_lane``: ``SIGNOFF PASS sgr_lane`` with every check (lane_route_07, and
-again on the lane built anew in top_route_10 with the same figures), and
-with the release bars: ``signoff run signoff/sgr_lane.toml --release`` on
-top_route_10's lane ended ``SIGNOFF PASS sgr_lane: 28 passed``.
+again on the lane built anew in top_route_10 and in top_route_11 with the
+same figures), and with the release bars: ``signoff run
+signoff/sgr_lane.toml --release`` on top_route_10's lane ended ``SIGNOFF PASS
+sgr_lane: 28 passed``. LANE_RELEASE
 
 Open
 ----
 
 ``sgr_top`` is not signed off. Each item stands in ``signoff/pending`` with
 its figure and reason, and the README lists them. In short, from
-top_route_10, judged before any ECO pass: setup -50.5 ps at SS, hold -15.0
-ps at FF, 119 pins over the 0.32 ns slew limit at SS and clock slew of
-191.34 ps at TT, which the ECO passes mended to one setup miss of -2.7 ps in
-top_route_09; and ``rsd_tready``'s port buffer 10.94 um from its pin in the
-layout check.
+top_route_11 after its two ECO passes: shift hold -4.3 ps at FF at one
+endpoint (``scan_in[1]``), 8 pins over the 0.32 ns slew limit at SS (worst
+0.339 ns) and one output 1.2% over its load limit; and, in the project's
+clock report, core_clk's flat skew of 104.3 ps at SS against 100 ps.
+``signoff run signoff/sgr_top.toml --release`` has not been run on it; with
+these items open it cannot pass.
 
 Release run
 -----------

@@ -26,3 +26,5 @@ top_route_07,sgr_top,GDS and sign-off after the ECO (routing drc lvs fail),-0.05
 top_route_08,sgr_top,GDS and sign-off after two ECO passes,-0.044,-0.569,0.008,0,0 judged markers,12537
 top_route_09,sgr_top,make signoff from a clean clone (two ECO passes),-0.003,-0.003,0.007,0,0 judged markers,12550
 top_route_10,sgr_top,GDS and sign-off before any ECO pass (port buffer band),-0.050,-0.537,-0.015,0,0 judged markers,12551
+top_route_11,sgr_top,GDS and sign-off after two ECO passes routing only the touched nets,0.010,0,-0.004,0,0 judged markers,12566
+lane_eco_02,sgr_lane,ECO pass with its route in sessions of its own (not signed off),0.080,0,0.007,0,0 violations,not measured

@@ -20,7 +20,7 @@ lane_route_07): rx side in blue, lane buffer entries in orange, the core-side
 band in green, other logic and the hold buffers in grey. The routed top, with
 its four lanes on the south edge and the twelve SRAMs in facing pairs stacked
 on them and the port buffer rows under the lanes, is `runs/sgr_top.png`
-(`make top-picture`, run top_route_10, before any ECO pass).
+(`make top-picture`, run top_route_11, after its two ECO passes).
 
 ## Targets and measured results
 
@@ -28,37 +28,38 @@ SS is 0.63 V and 100 C; FF is the fast corner. Lane figures are from
 `signoff run signoff/sgr_lane.toml --record` on the routed lane (run
 lane_route_07, commits 59a6706 and be35bb4, `SIGNOFF PASS`, the same figures
 again when built anew at commit 01c8b63). Top figures are from `make signoff` (`signoff run
-signoff/sgr_top.toml` and the project's own scripts) on run top_route_09, a
-clean clone built from synthesis to GDS with two ECO passes (RTL of commit
-d35e685, ECO of commit 776f101; runs/top_route_09.rst), unless the row names
-another run. Run top_route_10 (flow inputs of commit ac83ce9,
-runs/top_route_10.rst) built both levels anew with the port buffer band and
-the grid beside the macros, and was judged by `signoff run` before any ECO
-pass; its rows say so.
+signoff/sgr_top.toml` and the project's own scripts) on run top_route_11:
+both levels built from an empty build folder with the flow inputs of commit
+06c6f73 (RTL of commit d35e685), the top through two ECO passes that route
+only the nets that they touched, then `signoff run` at both levels and the
+project's scripts, each started by hand in the working tree
+(runs/top_route_11.rst). It was not a `make signoff` from a clean clone; the
+last one was top_route_09 (commit 776f101). Rows that name another run say
+so.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | core_clk period, lane | 0.889 ns | setup +0.081 ns at SS (recovery of core_reset), +0.202 ns at FF (sign-off, extracted) | lane_route_07, be35bb4 |
 | Hold, lane | 0 ns, every corner and mode | +5.1 ps at FF, +20.0 ps at SS; 2,512 hold buffers | lane_route_07, be35bb4 |
-| core_clk period, top | 0.889 ns | -2.7 ps at SS at one endpoint (`u_fields.msg_valid`), -2.7 ps flat (`make flat-timing`); -44.4 ps at 50 endpoints in top_route_08; before any ECO: -60.9 ps (top_route_06), -50.5 ps at 71 endpoints, the same flat (top_route_10) | top_route_09, top_route_10 |
-| Hold, top | 0 ns, every corner and mode | +7.4 ps at FF (sign-off), +5.1 ps at FF flat; 755 hold buffers and 818 delay cells after the tree, 986 after global routing (top_route_08), 651 and 176 in the two ECO passes; before any ECO: -15.0 ps at FF at 306 endpoints (top_route_10) | top_route_09, top_route_10 |
+| core_clk period, top | 0.889 ns | +10.4 ps at SS (`u_fields.msg_valid`, sign-off), +142.2 ps at TT, +190.3 ps at FF; `make flat-timing` passes func at SS and FF; before any ECO -24.8 ps on the flow's extraction (top_route_11), -50.5 ps by sign-off (top_route_10) | top_route_11 |
+| Hold, top | 0 ns, every corner and mode | func +8.6 ps at FF, +20.9 ps at SS; shift +6.4 ps at SS, but -0.2 ps at TT and -4.3 ps at FF at one endpoint (`scan_in[1]` to its chain's first flop; -5.7 ps in `make flat-timing`); 11,417 hold buffers and 406 delay cells after the tree, 1,262 after global routing, 702 and 97 in the two ECO passes | top_route_11 |
 | Order interval | 7 cycles or less | 5.000 cycles | bench, every run |
 | Inbound interval, rx clocks 8% fast | 7 cycles or less | 6.999 cycles | bench `capacity` |
 | Close latency | 10 cycles or less | 6 cycles | bench, every run |
 | Lane skew tolerance at LANE_DEPTH 14 | (14 - 4) x 5.12 ns = 51.2 ns | locks and merges 20 us at 51.2 ns with lanes at four ppm offsets | `make short-marker-test` |
-| rx_clk in the lane | 350 ps insertion, 80 ps skew | 245.5 ps, 24.4 ps at SS from the top's pin, each of the four lanes (`make clock-report`) | top_route_08 |
-| core_clk, flat over top and lanes | 595 ps insertion, 100 ps skew | 533.1 ps, 87.1 ps at SS; 362.7 ps, 67.4 ps at FF (`make clock-report`), with two clock gates delayed by about 41 ps at SS for setup (top_route_09); 578.7 ps, 99.8 ps at SS and 407.7 ps, 85.8 ps at FF before any ECO (top_route_10) | top_route_09, top_route_10 |
-| SRAM clock pins | within 20 ps of the registers that drive their inputs | 47.8 ps early to 52.8 ps late at SS (reported by `make clock-report`, not judged) | top_route_10 |
-| Gray buses | 200 ps spread, 700 ps delay at SS and FF | all eight buses pass, worst spread 149.8 ps, worst delay 150.8 ps (`make gray-bus-report`, `doc/gray_bus.rst`) | top_route_10 |
-| Port buffers | every top port that switches | every port buffered; sign-off's `port_buffers` item passes (536 ports unbuffered in top_route_09) | top_route_10 |
-| Lane cells | about 10,500 (sign-off limit 21,000) | 10,508 synthesized, 9,797 logic cells (LANE_DEPTH 14); sign-off's size check passes | top_route_10 (lane signed off) |
-| Top's own cells | about 55,000 (sign-off limit 110,000) | 55,039 synthesized; sign-off's size check passes | top_route_10 |
-| Lane outline | 50.6 x 84.5 um fixed (4,300 um2 at most), 1:1.7, 58% utilization | 50.596 x 84.501 um die, 4,275.4 um2, 60.9% routed (`make lane-layout-check`, 15 of 15 items pass) | top_route_10 |
-| Top outline | 270 x 296 um fixed (79,920 um2 at most); lanes side by side on the south edge, channels 12 um or less | 270 x 296 um die, lanes at y 4.32 um on a band of four port buffer rows, channels 10.75 to 10.80 um; `make top-layout-check` passes 27 of 28 items and fails `port_buffers` (rsd_tready's buffer 10.94 um from its pin, against 10 um) | top_route_10 |
-| SLVT share | 32% or less | lane 0.3%; top 2.5%, whole design 1.6% (2,036 of 127,889 cells) after two ECO passes (top_route_09); placed, before any ECO: top 0.6%, whole design 0.4% (top_route_10) | top_route_09, top_route_10 |
-| IR drop | 0.5% for the lane, 2.5% for the top (their shares of 3% a rail) | lane 0.18%; top 1.22% on VDD (8.54 mV, worst at replay bank 7's supply pin, 258.4 236.3 um), 0.79% on VSS, with an M5 pair beside each macro side (top_route_09: 2.0079% on VDD in the channel between replay banks 0 and 1) | top_route_10 |
-| DRC, LVS | no marker beyond a stock block's | lane and top: sign-off's routing, drc and lvs checks pass | top_route_10 |
-| Clock slew | 60 ps at TT | lane and top: sign-off's clock slew items pass (top: 45.3 ps at worst, top_route_09); before the ECO's clock leaf splits 194.1 ps on 47 pins (top_route_07) and 191.34 ps on 53 pins (top_route_10) | top_route_09, top_route_10 |
+| rx_clk in the lane | 350 ps insertion, 80 ps skew | 246.6 ps, 24.4 ps at SS from the top's pin, each of the four lanes; 152.7 ps, 17.6 ps at FF (`make clock-report`) | top_route_11 |
+| core_clk, flat over top and lanes | 595 ps insertion, 100 ps skew | 526.8 ps, 104.3 ps at SS (fails the skew); 354.1 ps, 74.6 ps at FF (`make clock-report`); top_route_10 read 578.7 ps and 99.8 ps at SS before any ECO | top_route_11 |
+| SRAM clock pins | within 20 ps of the registers that drive their inputs | 39.5 ps early to 34.2 ps late at SS (reported by `make clock-report`, not judged) | top_route_11 |
+| Gray buses | 200 ps spread, 700 ps delay at SS and FF | all eight buses pass, worst spread 143.3 ps, worst delay 150.8 ps (`make gray-bus-report`, `doc/gray_bus.rst`) | top_route_11 |
+| Port buffers | every top port that switches | every port buffered; sign-off's `port_buffers` item passes; the four inputs away from the lanes within 2.25 um of their pins (536 ports unbuffered in top_route_09) | top_route_11 |
+| Lane cells | about 10,500 (sign-off limit 21,000) | 10,508 synthesized, 9,797 logic cells (LANE_DEPTH 14); sign-off's size check passes | top_route_11 (lane signed off) |
+| Top's own cells | about 55,000 (sign-off limit 110,000) | 55,039 synthesized, 73,987 placed after the ECO; sign-off's size check passes | top_route_11 |
+| Lane outline | 50.6 x 84.5 um fixed (4,300 um2 at most), 1:1.7, 58% utilization | 50.596 x 84.501 um die, 4,275.4 um2, 60.9% routed (`make lane-layout-check`, 15 of 15 items pass) | top_route_11 |
+| Top outline | 270 x 296 um fixed (79,920 um2 at most); lanes side by side on the south edge, channels 12 um or less | 270 x 296 um die, lanes at y 4.32 um on a band of four port buffer rows, channels 10.75 to 10.80 um; `make top-layout-check` passes 28 of 28 items | top_route_11 |
+| SLVT share | 32% or less | lane 0.3%; top 2.6%, whole design 1.6% (2,081 of 128,263 cells) after two ECO passes | top_route_11 |
+| IR drop | 0.5% for the lane, 2.5% for the top (their shares of 3% a rail) | lane 0.18%; top 1.22% (8.54 mV), with an M5 pair beside each macro side (top_route_09: 2.0079% on VDD in the channel between replay banks 0 and 1) | top_route_11 |
+| DRC, LVS | no marker beyond a stock block's | lane and top: sign-off's routing, drc and lvs checks pass | top_route_11 |
+| Clock slew | 60 ps at TT | lane and top: sign-off's clock slew items pass (top: 47.84 ps at worst after the ECO's leaf splits; 191.34 ps on 53 pins before any ECO in top_route_10) | top_route_11 |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 93% and 80%, lane 93% and 90%; every survivor fails a unit check or is proven equivalent (`make lane-mutants`, `order-mutants`, `lane-guard-proof`) | sign-off runs |
 | Coverage | 90% of lines and branches | top 99.4% and 98.9%, lane 98.5% and 98.6% | sign-off runs |
 
@@ -69,54 +70,56 @@ The RTL of both levels is complete at full size and frozen at commit d35e685
 report, a review case or a failing test.
 
 The lane is signed off: `SIGNOFF PASS sgr_lane` with every check (28 passed),
-on lane_route_07 and again on the lane that top_route_10 built anew, with the
+on lane_route_07 and again on the lane that top_route_11 built anew, with the
 same figures. The top is not signed off.
 
-top_route_10 built both levels from an empty build folder with the port
-buffer band under the lanes, the top's M5 straps cut over it and an M5 pair
-beside each macro side, and `signoff run signoff/sgr_top.toml` judged the
-routed top before any ECO pass. Every top port now has a buffer (sign-off's
-`port_buffers` item passes), the static drop on VDD fell from 2.0079% to
-1.22%, and routing, drc, lvs and gatesim (12 of 12, with the power-up that
-asserts the resets within the first nanosecond) are among the 24 checks that
-pass. The run ended `SIGNOFF FAIL sgr_top: 24 passed; failed: ir, clocks,
-levels, record; open: slack, electrical`: `ir` failed on a pending row left
-from top_route_09's drop, which is removed; `clocks` had no pending row,
-which is added; `levels` because the lane's GDS had been merged anew after
-its sign-off (signed off again on that GDS, the lane passes and the top's
-`--only levels` run passes); `record` against top_route_09's figures. The
-top's two ECO passes were not run: on this session's machine the detailed
-route took 2 h 35 min, and a pass that routes every net again would not have
-ended, with its sign-off, within the session. Setup (-50.5 ps), hold (-15.0
-ps), 119 slew pins and the clock slew (191.34 ps) are therefore the figures
-before the ECO, which mended the same classes in top_route_09. `make signoff`
-from a clean clone has not been run since top_route_09, and release 1.0 has
-not been made (`doc/release.rst`).
+top_route_11 took the top through two ECO passes that route only the nets
+that they touched, in route sessions of their own (60 min for both passes,
+where one pass that routed every net again took as long as the route stage,
+2 h 35 min in top_route_10). `signoff run signoff/sgr_top.toml` on it ended
+`SIGNOFF FAIL sgr_top (not signed off): 27 passed; failed: clocks; open:
+slack, electrical`. Setup is met at every corner (+10.4 ps at SS), func hold
+at every corner (+8.6 ps at FF), clock slew (47.84 ps), the static drop
+(1.22%), routing, drc, lvs, gatesim, rtl, levels and the record against
+top_route_09 pass. `clocks` failed only on the pending row for top_route_10's
+clock slew, which this layout meets; the row is removed. Open: one shift
+hold endpoint (-4.3 ps at FF, `scan_in[1]`), 8 pins over the slew limit at
+SS (worst 0.339 ns) and one output over its load limit (23.31 fF against
+23.04). `make top-layout-check` passes 28 of 28 items, `rsd_tready`'s pin now
+facing the channel between the east SRAMs. `make signoff` from a clean clone
+has not been run since top_route_09, and release 1.0 has not been made
+(`doc/release.rst`).
 
-Open items (each in `signoff/pending` with its figure):
+Open items (each in `signoff/pending` with its figure, runs/top_route_11.rst):
 
-- Setup, hold, slew and clock slew at the top before any ECO pass
-  (top_route_10); after two ECO passes in top_route_09, setup missed by 2.7
-  ps at one endpoint. The ECO now keeps 10 ps of setup margin and runs its
-  second pass only when the first leaves a miss; neither has run yet.
-- Each ECO pass routes every net again. A route of only the touched nets,
-  with each cell whose pin lost its access point (DRT-1231) routed again,
-  was tried on top_route_10 and stopped by hand after its pin access (22.7
-  min at 4 threads) to free memory for sign-off; it is not in the flow.
-- `make top-layout-check` fails `port_buffers`: `rsd_tready` faces replay
-  bank 7 on the east edge, and its buffer stands 10.94 um from the pin. The
-  pin should face the channel between the SRAM rows.
-- The SRAM clock pins are up to 52.8 ps from the registers that drive their
-  inputs, against the plan's 20 ps (reported, not judged).
-- `make signoff`'s `record` check compares with top_route_09's figures,
-  which a layout before its ECO does not meet; the record was not renewed
-  from top_route_10.
+- Shift hold at the top: -4.3 ps at FF and -0.2 ps at TT from `scan_in[1]`
+  to its chain's first flop (-5.7 ps in `make flat-timing`), which the flow
+  and the ECO read as met. The flow's constraints now start the top's own
+  scan inputs 15 ps early (`constraints/sgr_top.flow.sdc`); not yet run.
+- Electrical at the top: 8 slew pins (worst 0.339 ns against 0.32) and one
+  output at 23.31 fF against 23.04 fF, met on the ECO's own extraction. The
+  ECO's design repair now keeps 10% slew and 5% load margin; not yet run.
+- `make clock-report` fails: core_clk's flat skew is 104.3 ps at SS against
+  100 ps (99.8 ps in top_route_10 before any ECO). The ECO delays two clock
+  gates for setup and splits leaves; the cause of the wider spread was not
+  traced.
+- After the tree, the flow's repair inserted 11,417 hold buffers (445 in
+  top_route_10 from a netlist of the same size); not traced, since
+  top_route_10's logs were lost with its machine.
+- The SRAM clock pins are 39.5 ps early to 34.2 ps late at SS against the
+  registers that drive their inputs, against the plan's 20 ps (reported,
+  not judged).
+- No route has yet stopped on a pin without access point under the ECO's
+  restart (DRT-1231); the restart's reading of a listed pin was tried on the
+  lane (runs/lane_eco_02.rst), the loop end to end was not.
 - Walking the lane's stages again (as `make top-signed` does) merges the
-  lane's GDS anew, which the top's `levels` check then sees as a GDS that no
-  lane run has judged, until the lane is signed off again. `make signoff`
-  signs off the lane before the top.
+  lane's GDS anew, since the flow's merge target depends on a target that
+  is always remade (`check-klayout`); the top's `levels` check then sees a
+  GDS that no lane run has judged, until the lane is signed off again.
+  `make signoff` signs off the lane after every level is built.
 - CI took 41 min on a clean clone with an empty HOME at commit 776f101 (2
-  flow and 2 sign-off threads, `test: 6 passed, 0 failed`).
+  flow and 2 sign-off threads, `test: 6 passed, 0 failed`); the last stop's
+  CI took 1,830 s.
 
 ## Using the repository
 
@@ -135,8 +138,8 @@ Open items (each in `signoff/pending` with its figure):
 | `make lane-place-views`, `make top-abstract-bad` | the placed lane's views, from which the top can be placed while the lane routes; the check that the routed lane's obstructions cover those the top was placed with, seen to fail on `tests/cases/flow/lane_abstract_narrow.lef` |
 | `make scan-shift`, `make flat-timing`, `make clock-report`, `make gray-bus-report` | the project's own checks on the final netlists (`doc/verification.rst`) |
 | `make lane-layout-check`, `make top-layout-check` | the routed levels against the floorplan targets |
-| `make lane-eco`, `make top-eco` | one timing ECO pass on the level's routed database (`flow/scripts/eco.tcl`): parasitics from a session of their own (`flow/scripts/eco_extract.tcl`) or sign-off's (`ECO_SPEF_DIR=build/signoff/NAME/parasitics`), clock leaves over the slew limit split or moved with `ECO_CLOCK_SLEW` (`flow/scripts/eco_clock_split.tcl`), clock gates delayed by `SGR_ECO_SKEW_PINS`, repair with the flow's barred cells (HB delay cells for hold only), route, then finish and GDS; `ECO_IN` and `ECO_OUT` name its databases; `SGR_ECO_DRY_RUN=1 make top-eco-pass` stops after the repair with a report (runs/lane_eco_01.rst, runs/top_route_08.rst, runs/top_route_09.rst) |
-| `make top-signed` | the top to GDS, then its two ECO passes, each routing every net again (runs/top_route_08.rst, runs/top_route_09.rst) |
+| `make lane-eco`, `make top-eco` | one timing ECO pass on the level's routed database (`flow/scripts/eco.tcl`): parasitics from a session of their own (`flow/scripts/eco_extract.tcl`) or sign-off's (`ECO_SPEF_DIR=build/signoff/NAME/parasitics`), clock leaves over the slew limit split or moved with `ECO_CLOCK_SLEW` (`flow/scripts/eco_clock_split.tcl`), clock gates delayed by `SGR_ECO_SKEW_PINS`, repair with the flow's barred cells (HB delay cells for hold only), a route of the touched nets (`ECO_REROUTE_ALL=1` routes every net again), then finish and GDS; `ECO_IN` and `ECO_OUT` name its databases; `SGR_ECO_DRY_RUN=1 make top-eco-pass` stops after the repair with a report (runs/lane_eco_01.rst, runs/top_route_08.rst, runs/top_route_09.rst) |
+| `make top-signed` | the top to GDS, then its ECO: a first pass, and a second only when the first leaves a setup or hold miss; each pass routes only the nets that it touched, in route sessions of their own (`flow/scripts/eco_route.tcl`) that start again with a pin's net unrouted when the router stops on a pin without access point (DRT-1231; runs/lane_eco_02.rst, runs/top_route_11.rst) |
 | `make lane-mutants`, `make order-mutants`, `make lane-guard-proof` | each surviving mutant applied to a copy of the RTL must fail its unit testbench; the proof that one lane survivor is equivalent |
 | `make signoff` | every level to GDS, then `signoff` and the project's own scripts |
 | `make handoff`, `make handoff-bad` | the hand-off views of both levels from a signed build into `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes) with a generated manifest, read back in OpenROAD and klayout; the check seen to fail on six bad folders (`doc/integration.rst`) |
