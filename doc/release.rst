@@ -29,8 +29,8 @@ Signed off
 ``sgr_lane``: ``SIGNOFF PASS sgr_lane`` with every check (lane_route_07, and
 again on the lane built anew in top_route_10 and in top_route_11 with the
 same figures), and with the release bars: ``signoff run
-signoff/sgr_lane.toml --release`` on top_route_10's lane ended ``SIGNOFF PASS
-sgr_lane: 28 passed``. LANE_RELEASE
+signoff/sgr_lane.toml --release`` ended ``SIGNOFF PASS sgr_lane: 28
+passed`` on top_route_10's lane and again on top_route_11's.
 
 Open
 ----
@@ -41,8 +41,9 @@ top_route_11 after its two ECO passes: shift hold -4.3 ps at FF at one
 endpoint (``scan_in[1]``), 8 pins over the 0.32 ns slew limit at SS (worst
 0.339 ns) and one output 1.2% over its load limit; and, in the project's
 clock report, core_clk's flat skew of 104.3 ps at SS against 100 ps.
-``signoff run signoff/sgr_top.toml --release`` has not been run on it; with
-these items open it cannot pass.
+Sign-off on it ends ``SIGNOFF OPEN sgr_top (not signed off): 28 passed;
+open: slack, electrical``. ``signoff run signoff/sgr_top.toml --release`` has
+not been run on it; with these items open it cannot pass.
 
 Release run
 -----------

@@ -149,7 +149,17 @@ drc 1,768 s)::
 The other 23 checks passed, among them routing, drc, lvs, gatesim (12 of
 12), mutants, coverage and power. ``clocks`` failed only on the pending row
 written for top_route_10's clock slew, which this layout meets (47.84 ps at
-worst against 60 ps); the row is removed. The figures of ``report.json``:
+worst against 60 ps); the row is removed. Run again on the same build with
+the pending rows of this record (``signoff run signoff/sgr_top.toml -j 10
+--out build/signoff/sgr_top_rerun``, 40 min), sign-off ended::
+
+    SIGNOFF OPEN sgr_top (not signed off): 28 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+with the same items open. ``record`` passes against top_route_09's figures
+(within 2%), so ``runs/signoff.csv`` was not renewed. ``signoff run
+signoff/sgr_lane.toml --release`` on this run's lane ended ``SIGNOFF PASS
+sgr_lane: 28 passed``; the top's release run was not made. The figures of
+``report.json``:
 func setup +10.4 ps at SS (``u_merge.prev_blocks[338]`` to
 ``u_fields.msg_valid``, the endpoint that top_route_09 missed by 2.7 ps),
 +142.2 ps at TT, +190.3 ps at FF; func hold +20.9, +15.1 and +8.6 ps at SS,
@@ -234,3 +244,21 @@ Before and after
    * - ECO time
      - not run
      - 60 min for two passes
+
+Hand-off views
+--------------
+
+``make handoff`` on this run's databases wrote 22 views into
+``build/handoff/`` (GDS, LEF abstract, Liberty at SS, TT and FF, netlist,
+SPEF of each corner and the SDC of both modes, for each level), read each
+back in OpenROAD and OpenSTA (``Readback of the sgr_top views passed``,
+``Readback of the sgr_top netlist, parasitics and constraints passed``, and
+the same for the lane) and wrote its manifest. The manifest names commit
+f9aa690, the checkout when the views were written; the databases were built
+with the flow inputs of 06c6f73, and the commit between them changes flow
+inputs that this run did not use (the scan inputs' early start and the ECO's
+slew and load margins). The views come from a top that is not signed off.
+The first attempt stopped at the top's parasitics, since it ran while
+sign-off's report was not yet written (``report.json is missing, so the
+database that sign-off read cannot be determined``); run again after
+sign-off, it passed.

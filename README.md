@@ -82,7 +82,9 @@ slack, electrical`. Setup is met at every corner (+10.4 ps at SS), func hold
 at every corner (+8.6 ps at FF), clock slew (47.84 ps), the static drop
 (1.22%), routing, drc, lvs, gatesim, rtl, levels and the record against
 top_route_09 pass. `clocks` failed only on the pending row for top_route_10's
-clock slew, which this layout meets; the row is removed. Open: one shift
+clock slew, which this layout meets; with the row removed, sign-off run
+again on the same build ended `SIGNOFF OPEN sgr_top (not signed off): 28
+passed; open: slack, electrical`. Open: one shift
 hold endpoint (-4.3 ps at FF, `scan_in[1]`), 8 pins over the slew limit at
 SS (worst 0.339 ns) and one output over its load limit (23.31 fF against
 23.04). `make top-layout-check` passes 28 of 28 items, `rsd_tready`'s pin now
