@@ -121,7 +121,9 @@ Open items (each in `signoff/pending` with its figure, runs/top_route_11.rst):
   `make signoff` signs off the lane after every level is built.
 - CI took 41 min on a clean clone with an empty HOME at commit 776f101 (2
   flow and 2 sign-off threads, `test: 6 passed, 0 failed`); the last stop's
-  CI took 1,830 s.
+  CI took 1,830 s. `make test` in a clean clone of commit 3c019ff with an
+  empty HOME, on this machine without `.ci/run`'s package step, ended `test:
+  6 passed, 0 failed` in 28 min.
 
 ## Using the repository
 
