@@ -39,6 +39,9 @@
 # SGR_ECO_DELAY_PINS: pairs of a load pin pattern and a delay cell, each put
 #   in front of the pins that match after the repair, for hold misses that
 #   only a sign-off mode shows.
+# SGR_ECO_CLOCK_WINDOW: a clock and a window in ps; its clock leaves that
+#   come more than the window before its latest register are slowed
+#   (flow/scripts/eco_clock_window.tcl), after the skew pins below.
 # SGR_ECO_SKEW_PINS: pairs of a clock pin pattern and a buffer, each put in
 #   front of the pins that match before the repair, to give a clock branch
 #   a later arrival where its setup paths lack the time and its outgoing
@@ -109,6 +112,10 @@ if {[env_var_exists_and_non_empty SGR_ECO_CLOCK_SLEW]} {
 }
 # Delay the listed clock pins before the repair, which then sees the skew
 eco_insert_delays SGR_ECO_SKEW_PINS eco_skew_
+# Then slow the clock leaves that come too early (flow/scripts/eco_clock_window.tcl)
+if {[env_var_exists_and_non_empty SGR_ECO_CLOCK_WINDOW]} {
+    source $::env(SGR_ROOT)/flow/scripts/eco_clock_window.tcl
+}
 if {[env_var_equals SGR_ECO_REPAIR_DESIGN 1]} {
     foreach name {SLEW_MARGIN CAP_MARGIN} {
         if {[env_var_exists_and_non_empty SGR_ECO_$name]} {

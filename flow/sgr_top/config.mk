@@ -167,6 +167,14 @@ export SGR_ECO_SETUP_MARGIN = 10
 # +158.1 ps on the paths out of those 175 registers. A chain of two BUFx24,
 # about 45 ps at SS, goes in front of each gate's clock pin, and the same
 # pass repairs the hold that this costs at FF (+11.9 and +19.1 ps before).
+# core_clk's registers within 93 ps of the latest at SS, against the
+# specification's 100 ps of skew (flow/scripts/eco_clock_window.tcl).
+# top_route_11's clock report read 104.3 ps, from the configuration
+# snapshot's earliest leaves (388.1 ps) to the header gate's registers
+# (492.4 ps), both of the tree builder's own balance. On that database the
+# step took the spread on the flow's extraction from 105.2 to 93.0 ps, with
+# 10 leaves resized and 25 behind a BUFx4 of their own, in four rounds.
+export SGR_ECO_CLOCK_WINDOW = core_clk 93
 SKEW_CHAIN = BUFx24_ASAP7_75t_L
 export SGR_ECO_SKEW_PINS = \
 	u_order.u_inflight.u_result_gate.u_icg/CLK $(SKEW_CHAIN) \
