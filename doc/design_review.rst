@@ -7,7 +7,9 @@ to 17. Cases 18 to 21 held for the RTL and were found at the first full
 sign-off of the top (top_route_04) and in the crossings it listed. Cases 22
 to 25 came with the outlines and IR shares fixed at RTL freeze and the top's
 misses in top_route_09, and were removed by changes to the floorplan, the
-grid and the layout checks. Each finding
+grid and the layout checks. Cases 26 to 28 came from the top's later runs
+(top_route_10 to 12) and were removed by changes to the pins and the timing
+ECO. Each finding
 below was removed by a change to the plan, the specification, the RTL or the
 layout. The last column names the test or run that covers
 it. Bench runs are ``make bench`` runs (``+test=NAME``) of the sign-off
@@ -304,3 +306,17 @@ testbench, unit tests are ``make lane-test``, ``make order-test`` and
      - top_route_11: two passes, 1,468 and 201 nets, 23 and 22 min of
        route, no DRT-1231 stop; runs/lane_eco_02.rst for the restart's
        reading of a listed pin
+   * - 28
+     - A tree that meets its skew on the tree builder's estimates can miss
+       it on the routed wires, since the builder balances the branches
+       behind clock gates with delay buffers chosen on those estimates:
+       top_route_11's clock report read core_clk's flat skew at 104.3 ps at
+       SS against 100 ps, from the configuration snapshot gate's earliest
+       leaves (388.1 ps) to the ingest header gate's registers (492.4 ps).
+     - major
+     - The timing ECO slows each clock leaf whose earliest register comes
+       more than 93 ps before the latest one at SS, by a smaller buffer or a
+       buffer in front of it, on the routed wires and before its timing
+       repair, which then mends the hold that this costs
+       (``flow/scripts/eco_clock_window.tcl``).
+     - ``make clock-report`` on top_route_12

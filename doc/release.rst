@@ -48,4 +48,7 @@ not been run on it; with these items open it cannot pass.
 Release run
 -----------
 
-Not made. No commit is the release commit yet.
+Not made. top_route_12 (``make signoff`` from a clean clone of 4874d12)
+left the top's slew items open (20 pins at SS); the lane's release run on
+that build ended ``SIGNOFF PASS sgr_lane: 27 passed``. No commit is the
+release commit yet.

@@ -20,7 +20,7 @@ lane_route_07): rx side in blue, lane buffer entries in orange, the core-side
 band in green, other logic and the hold buffers in grey. The routed top, with
 its four lanes on the south edge and the twelve SRAMs in facing pairs stacked
 on them and the port buffer rows under the lanes, is `runs/sgr_top.png`
-(`make top-picture`, run top_route_11, after its two ECO passes).
+(`make top-picture`, run top_route_12, after its two ECO passes).
 
 ## Targets and measured results
 
@@ -73,57 +73,36 @@ The lane is signed off: `SIGNOFF PASS sgr_lane` with every check (28 passed),
 on lane_route_07 and again on the lane that top_route_11 built anew, with the
 same figures. The top is not signed off.
 
-top_route_11 took the top through two ECO passes that route only the nets
-that they touched, in route sessions of their own (60 min for both passes,
-where one pass that routed every net again took as long as the route stage,
-2 h 35 min in top_route_10). `signoff run signoff/sgr_top.toml` on it ended
-`SIGNOFF FAIL sgr_top (not signed off): 27 passed; failed: clocks; open:
-slack, electrical`. Setup is met at every corner (+10.4 ps at SS), func hold
-at every corner (+8.6 ps at FF), clock slew (47.84 ps), the static drop
-(1.22%), routing, drc, lvs, gatesim, rtl, levels and the record against
-top_route_09 pass. `clocks` failed only on the pending row for top_route_10's
-clock slew, which this layout meets; with the row removed, sign-off run
-again on the same build ended `SIGNOFF OPEN sgr_top (not signed off): 28
-passed; open: slack, electrical`. Open: one shift
-hold endpoint (-4.3 ps at FF, `scan_in[1]`), 8 pins over the slew limit at
-SS (worst 0.339 ns) and one output over its load limit (23.31 fF against
-23.04). `make top-layout-check` passes 28 of 28 items, `rsd_tready`'s pin now
-facing the channel between the east SRAMs. `make signoff` from a clean clone
-has not been run since top_route_09, and release 1.0 has not been made
-(`doc/release.rst`).
+The latest run is top_route_12 (runs/top_route_12.rst): `make signoff
+FLOW_THREADS=12 SIGNOFF_JOBS=14` from a clean clone of commit 4874d12 with an
+empty build folder. The lane: `SIGNOFF PASS sgr_lane: 27 passed` (`lock`
+not applicable outside the project's home), and again with `--release`. The
+top: `SIGNOFF FAIL sgr_top (not signed off): 27 passed; failed: slack; open:
+electrical`. Every slack item passes (setup +6.1 ps at SS, hold +9.7 ps at
+worst, both modes); `slack` failed only on its pending row, now removed.
+Every project script passes: scan shift, flat timing (func and shift at SS
+and FF), the clock report (core_clk 94.0 ps of skew and 519.9 ps of
+insertion at SS, after the ECO's clock window), the Gray-bus report, both
+layout checks and the SLVT share. The table above still gives
+top_route_11's figures where a row names that run.
 
-Open items (each in `signoff/pending` with its figure, runs/top_route_11.rst):
+Open items (in `signoff/pending`, runs/top_route_12.rst):
 
-- Shift hold at the top: -4.3 ps at FF and -0.2 ps at TT from `scan_in[1]`
-  to its chain's first flop (-5.7 ps in `make flat-timing`), which the flow
-  and the ECO read as met. The flow's constraints now start the top's own
-  scan inputs 15 ps early (`constraints/sgr_top.flow.sdc`); not yet run.
-- Electrical at the top: 8 slew pins (worst 0.339 ns against 0.32) and one
-  output at 23.31 fF against 23.04 fF, met on the ECO's own extraction. The
-  ECO's design repair now keeps 10% slew and 5% load margin; not yet run.
-- `make clock-report` fails: core_clk's flat skew is 104.3 ps at SS against
-  100 ps (99.8 ps in top_route_10 before any ECO). The ECO delays two clock
-  gates for setup and splits leaves; the cause of the wider spread was not
-  traced.
-- After the tree, the flow's repair inserted 11,417 hold buffers (445 in
-  top_route_10 from a netlist of the same size); not traced, since
-  top_route_10's logs were lost with its machine.
-- The SRAM clock pins are 39.5 ps early to 34.2 ps late at SS against the
-  registers that drive their inputs, against the plan's 20 ps (reported,
-  not judged).
-- No route has yet stopped on a pin without access point under the ECO's
-  restart (DRT-1231); the restart's reading of a listed pin was tried on the
-  lane (runs/lane_eco_02.rst), the loop end to end was not.
-- Walking the lane's stages again (as `make top-signed` does) merges the
-  lane's GDS anew, since the flow's merge target depends on a target that
-  is always remade (`check-klayout`); the top's `levels` check then sees a
-  GDS that no lane run has judged, until the lane is signed off again.
-  `make signoff` signs off the lane after every level is built.
-- CI took 41 min on a clean clone with an empty HOME at commit 776f101 (2
-  flow and 2 sign-off threads, `test: 6 passed, 0 failed`); the last stop's
-  CI took 1,830 s. `make test` in a clean clone of commit 3c019ff with an
-  empty HOME, on this machine without `.ci/run`'s package step, ended `test:
-  6 passed, 0 failed` in 28 min.
+- Electrical at the top: 20 pins over the 0.32 ns slew limit at SS (worst
+  0.3538 ns), in spite of the ECO's 10% slew margin; the design repair runs
+  before the hold repair, and the drivers were not read.
+- Sign-off was not run again on top_route_12 with the slack row removed,
+  `runs/signoff.csv` was not renewed (`record` passes against top_route_09),
+  `make handoff` was not run on this build, and the top's release run was
+  not made (`--release --record` in one run is refused by the command).
+  Release 1.0 is not made (`doc/release.rst`).
+- Each ECO pass's first route attempt stopped on a scan input without
+  access point (DRT-1231); the restart routed both, at about 50 min of cost.
+- After the tree, the flow's repair inserts 11,419 hold buffers, mostly
+  shift paths across the tree's branches (runs/top_route_11.rst).
+- The SRAM clock pins lie outside the plan's 20 ps of their launching
+  registers (reported, not judged).
+- CI: the last stop's CI passed in 1,208 s.
 
 ## Using the repository
 
@@ -142,7 +121,7 @@ Open items (each in `signoff/pending` with its figure, runs/top_route_11.rst):
 | `make lane-place-views`, `make top-abstract-bad` | the placed lane's views, from which the top can be placed while the lane routes; the check that the routed lane's obstructions cover those the top was placed with, seen to fail on `tests/cases/flow/lane_abstract_narrow.lef` |
 | `make scan-shift`, `make flat-timing`, `make clock-report`, `make gray-bus-report` | the project's own checks on the final netlists (`doc/verification.rst`) |
 | `make lane-layout-check`, `make top-layout-check` | the routed levels against the floorplan targets |
-| `make lane-eco`, `make top-eco` | one timing ECO pass on the level's routed database (`flow/scripts/eco.tcl`): parasitics from a session of their own (`flow/scripts/eco_extract.tcl`) or sign-off's (`ECO_SPEF_DIR=build/signoff/NAME/parasitics`), clock leaves over the slew limit split or moved with `ECO_CLOCK_SLEW` (`flow/scripts/eco_clock_split.tcl`), clock gates delayed by `SGR_ECO_SKEW_PINS`, repair with the flow's barred cells (HB delay cells for hold only), a route of the touched nets (`ECO_REROUTE_ALL=1` routes every net again), then finish and GDS; `ECO_IN` and `ECO_OUT` name its databases; `SGR_ECO_DRY_RUN=1 make top-eco-pass` stops after the repair with a report (runs/lane_eco_01.rst, runs/top_route_08.rst, runs/top_route_09.rst) |
+| `make lane-eco`, `make top-eco` | one timing ECO pass on the level's routed database (`flow/scripts/eco.tcl`): parasitics from a session of their own (`flow/scripts/eco_extract.tcl`) or sign-off's (`ECO_SPEF_DIR=build/signoff/NAME/parasitics`), clock leaves over the slew limit split or moved with `ECO_CLOCK_SLEW` (`flow/scripts/eco_clock_split.tcl`), clock gates delayed by `SGR_ECO_SKEW_PINS`, early clock leaves slowed to within `SGR_ECO_CLOCK_WINDOW` of the latest register (`flow/scripts/eco_clock_window.tcl`), repair with the flow's barred cells (HB delay cells for hold only), a route of the touched nets (`ECO_REROUTE_ALL=1` routes every net again), then finish and GDS; `ECO_IN` and `ECO_OUT` name its databases; `SGR_ECO_DRY_RUN=1 make top-eco-pass` stops after the repair with a report (runs/lane_eco_01.rst, runs/top_route_08.rst, runs/top_route_09.rst) |
 | `make top-signed` | the top to GDS, then its ECO: a first pass, and a second only when the first leaves a setup or hold miss; each pass routes only the nets that it touched, in route sessions of their own (`flow/scripts/eco_route.tcl`) that start again with a pin's net unrouted when the router stops on a pin without access point (DRT-1231; runs/lane_eco_02.rst, runs/top_route_11.rst) |
 | `make lane-mutants`, `make order-mutants`, `make lane-guard-proof` | each surviving mutant applied to a copy of the RTL must fail its unit testbench; the proof that one lane survivor is equivalent |
 | `make signoff` | every level to GDS, then `signoff` and the project's own scripts |
