@@ -55,9 +55,9 @@ reason = "byte enables on every stream are contiguous from byte 0, so ord_tkeep[
 # Handshake toggles and levels
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.apply_toggle", "u_ring_node.sweep_toggle", "u_ring_node.snapshot_toggle", "u_ring_reset.reset", "u_config.apply_ack", "u_config.sweep_ack", "u_config.snapshot_ack", "u_config.sweep_busy_q", "u_config.held_valid", "u_core_reset.unit_reset"]
+from = ["u_ring_node.apply_toggle", "u_ring_node.sweep_toggle", "u_ring_node.snapshot_toggle", "u_ring_node.pair_clear_done", "u_ring_reset.reset", "u_config.apply_ack", "u_config.sweep_ack", "u_config.snapshot_ack", "u_config.pair_clear", "u_config.sweep_busy_q", "u_config.held_valid"]
 to = ["u_config.u_sync.sync_meta", "u_ring_node.u_sync.sync_meta"]
-reason = "the ring node's request toggles, the acknowledgement toggles of u_config, the registered sweep busy flag, the held copy's valid mark and each side's reset level are flop outputs, each into its own bit of the other side's two-flop synchronizer (u_config.u_sync on core_clk, u_ring_node.u_sync on ring_clk)"
+reason = "the ring node's request toggles and joint-reset answer, the acknowledgement toggles and joint-reset clear request of u_config, the registered sweep busy flag, the held copy's valid mark and the ring's reset level are flop outputs, each into its own bit of the other side's two-flop synchronizer (u_config.u_sync on core_clk, u_ring_node.u_sync on ring_clk)"
 
 # Configuration shadows at apply
 [[crossing]]

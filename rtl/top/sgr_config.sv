@@ -13,6 +13,8 @@ module sgr_config (
     output logic                  apply_ack,
     output logic                  sweep_ack,
     output logic                  snapshot_ack,
+    output logic                  pair_clear,
+    input  logic                  pair_clear_done,
     input  logic [7:0][63:0]      shadow_keys,
     input  logic [63:0]           shadow_seed,
     input  logic [15:0]           shadow_trim,
@@ -62,12 +64,30 @@ module sgr_config (
     logic sweep_sync;
     logic snapshot_sync;
     logic ring_reset_sync;
+    logic pair_clear_done_sync;
 
-    sgr_sync #(.WIDTH(4)) u_sync (
+    sgr_sync #(.WIDTH(5)) u_sync (
         .clk(core_clk),
-        .d  ({apply_toggle, sweep_toggle, snapshot_toggle, ring_reset}),
-        .q  ({apply_sync, sweep_sync, snapshot_sync, ring_reset_sync})
+        .d  ({apply_toggle, sweep_toggle, snapshot_toggle, ring_reset, pair_clear_done}),
+        .q  ({apply_sync, sweep_sync, snapshot_sync, ring_reset_sync, pair_clear_done_sync})
     );
+
+    // Decide here, once, that both domains are in reset
+    // The decision clears the acknowledgements of all three pairs at once
+    // and asks the ring node, through pair_clear, to clear its request
+    // toggles. The request stays up until the node's answer has come in,
+    // and no request fires until the answer has gone again, by which time
+    // every toggle reads as cleared here. The node makes no decision of its
+    // own, so the two sides of a pair always clear together or not at all.
+    logic joint_reset;
+    logic pair_clearing;
+
+    assign joint_reset = core_reset & ring_reset_sync;
+    assign pair_clearing = joint_reset | pair_clear | pair_clear_done_sync;
+
+    always_ff @(posedge core_clk) begin
+        pair_clear <= joint_reset | (pair_clear & !pair_clear_done_sync);
+    end
 
     logic apply_fire;
     logic snapshot_fire;
@@ -75,14 +95,14 @@ module sgr_config (
     logic sweep_pending;
     logic [1:0] sweep_wait;
 
-    assign apply_fire = !core_reset & (apply_sync != apply_ack);
-    assign snapshot_fire = !core_reset & (snapshot_sync != snapshot_ack);
-    assign sweep_fire = !core_reset & (sweep_sync != sweep_ack) & !sweep_pending & !sweep_busy;
+    assign apply_fire = !core_reset & !pair_clearing & (apply_sync != apply_ack);
+    assign snapshot_fire = !core_reset & !pair_clearing & (snapshot_sync != snapshot_ack);
+    assign sweep_fire = !core_reset & !pair_clearing & (sweep_sync != sweep_ack) & !sweep_pending & !sweep_busy;
 
     // Answer the toggles
-    // An acknowledgement toggle clears only while both domains are in reset.
+    // An acknowledgement toggle clears only on the joint reset above.
     always_ff @(posedge core_clk) begin
-        if (core_reset & ring_reset_sync) begin
+        if (pair_clearing) begin
             apply_ack <= 1'b0;
             sweep_ack <= 1'b0;
             snapshot_ack <= 1'b0;

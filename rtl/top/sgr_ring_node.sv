@@ -24,7 +24,8 @@ module sgr_ring_node (
     input  logic                  sweep_ack,
     input  logic                  snapshot_ack,
     input  logic                  core_sweep_busy,
-    input  logic                  core_reset,
+    input  logic                  pair_clear,
+    output logic                  pair_clear_done,
 
     // Snapshot copy, held in the core
     input  logic [43:0][15:0]     held_count,
@@ -42,14 +43,21 @@ module sgr_ring_node (
     logic sweep_ack_sync;
     logic snapshot_ack_sync;
     logic sweep_busy_sync;
-    logic core_reset_sync;
+    logic pair_clear_sync;
     logic held_valid_sync;
 
     sgr_sync #(.WIDTH(6)) u_sync (
         .clk(ring_clk),
-        .d  ({apply_ack, sweep_ack, snapshot_ack, core_sweep_busy, core_reset, held_valid}),
-        .q  ({apply_ack_sync, sweep_ack_sync, snapshot_ack_sync, sweep_busy_sync, core_reset_sync, held_valid_sync})
+        .d  ({apply_ack, sweep_ack, snapshot_ack, core_sweep_busy, pair_clear, held_valid}),
+        .q  ({apply_ack_sync, sweep_ack_sync, snapshot_ack_sync, sweep_busy_sync, pair_clear_sync, held_valid_sync})
     );
+
+    // Answer the core's joint-reset clear
+    // The answer rises on the edge that clears the toggles and falls once
+    // the request has gone.
+    always_ff @(posedge ring_clk) begin
+        pair_clear_done <= pair_clear_sync;
+    end
 
     logic apply_busy;
     logic sweep_busy;
@@ -65,8 +73,9 @@ module sgr_ring_node (
 
     // Register the ring input
     // The two port stages run on through a ring reset alone and clear only
-    // at power-up. A packet sent in the first cycle after ring_rst_n rises
-    // then reaches the node just as its reset synchronizer lets go.
+    // when the core's joint-reset clear meets the ring reset, as at power-up.
+    // A packet sent in the first cycle after ring_rst_n rises then reaches
+    // the node just as its reset synchronizer lets go.
     logic [15:0] port_data;
     logic        port_valid;
     logic [15:0] early_data;
@@ -75,7 +84,7 @@ module sgr_ring_node (
     logic        in_valid;
 
     always_ff @(posedge ring_clk) begin
-        if (ring_reset & core_reset_sync) begin
+        if (ring_reset & pair_clear_sync) begin
             port_data <= '0;
             port_valid <= 1'b0;
             early_data <= '0;
@@ -338,10 +347,11 @@ module sgr_ring_node (
     end
 
     // Flip the request toggles
-    // A toggle clears only while both domains are in reset, so a reset of
-    // one side alone never looks like a request or an acknowledgement.
+    // A toggle clears only on the core's joint-reset clear, together with
+    // its acknowledgement, so a reset of one side alone never looks like a
+    // request or an acknowledgement.
     always_ff @(posedge ring_clk) begin
-        if (ring_reset & core_reset_sync) begin
+        if (pair_clear_sync) begin
             apply_toggle <= 1'b0;
             sweep_toggle <= 1'b0;
             snapshot_toggle <= 1'b0;

@@ -97,6 +97,26 @@ module sgr_seqcheck #(
         end
     end
 
+    // Mark the queued messages of a session whose key changes
+    // A message in the queue, or written to it in the cycle of the key
+    // change, was matched with the old key, so its check must not write the
+    // session state. Its mark is set by the key change and cleared when the
+    // entry is written again.
+    logic [MESSAGE_ENTRIES-1:0] message_cancel;
+    logic                       message_first_cancel;
+
+    always_ff @(posedge core_clk) begin
+        for (int i = 0; i < MESSAGE_ENTRIES; i++) begin
+            if (msg_valid & message_write_select[i]) begin
+                message_cancel[i] <= key_clear[msg_session];
+            end else if (key_clear[message_entry[i].session]) begin
+                message_cancel[i] <= 1'b1;
+            end
+        end
+    end
+
+    assign message_first_cancel = |(message_cancel & message_read_select);
+
     always_ff @(posedge core_clk) begin
         if (core_reset) begin
             message_write_select <= MESSAGE_ENTRIES'(1);
@@ -405,7 +425,7 @@ module sgr_seqcheck #(
             case (check_state)
                 CHECK_IDLE: begin
                     if (message_pop) begin
-                        check_cancel <= key_clear[message_first.session];
+                        check_cancel <= message_first_cancel | key_clear[message_first.session];
                         if (head_good) begin
                             check_state <= CHECK_READ;
                         end else begin

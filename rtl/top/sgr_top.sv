@@ -463,6 +463,8 @@ module sgr_top #(
     logic [4:0]        held_status;
     logic              held_valid;
     logic              sweep_busy_ring;
+    logic              pair_clear;
+    logic              pair_clear_done;
 
     sgr_ring_node u_ring_node (
         .ring_clk       (ring_clk),
@@ -483,7 +485,8 @@ module sgr_top #(
         .sweep_ack      (sweep_ack),
         .snapshot_ack   (snapshot_ack),
         .core_sweep_busy(sweep_busy_ring),
-        .core_reset     (unit_reset[UNIT_CONFIG]),
+        .pair_clear     (pair_clear),
+        .pair_clear_done(pair_clear_done),
         .held_count     (held_count),
         .held_base      (held_base),
         .held_status    (held_status),
@@ -501,6 +504,8 @@ module sgr_top #(
         .apply_ack        (apply_ack),
         .sweep_ack        (sweep_ack),
         .snapshot_ack     (snapshot_ack),
+        .pair_clear       (pair_clear),
+        .pair_clear_done  (pair_clear_done),
         .shadow_keys      (shadow_keys),
         .shadow_seed      (shadow_seed),
         .shadow_trim      (shadow_trim),
