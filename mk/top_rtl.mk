@@ -2,7 +2,7 @@
 
 TOP_RTL_BUILD := $(BUILD)/top_rtl
 TOP_RTL_SOURCES := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildcard rtl/order/*.sv)) $(sort $(wildcard rtl/top/*.sv))
-TOP_RTL_TESTS := inbound seqcheck ring host
+TOP_RTL_TESTS := inbound seqcheck ring host resetpair
 
 .PHONY: top-rtl-test top-rtl-lint top-rtl-unit top-rtl-unit-fault
 
@@ -16,7 +16,7 @@ top-rtl-lint: $(TOP_RTL_BUILD)/models/fakeram_256x128.v
 $(TOP_RTL_BUILD)/models/fakeram_256x128.v: scripts/fakeram_model.sh
 	scripts/fakeram_model.sh $(TOP_RTL_BUILD)/models
 
-# Unit tests of the inbound path, sequence check, ring and host output
+# Unit tests of the inbound path, sequence check, ring, host output and joint reset
 top-rtl-unit:
 	tests/top/run_tests.sh $(TOP_RTL_BUILD)/unit $(TOP_RTL_TESTS)
 

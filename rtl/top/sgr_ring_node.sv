@@ -72,10 +72,11 @@ module sgr_ring_node (
     assign snapshot_busy = snapshot_toggle != snapshot_ack_sync;
 
     // Register the ring input
-    // The two port stages run on through a ring reset alone and clear only
-    // when the core's joint-reset clear meets the ring reset, as at power-up.
-    // A packet sent in the first cycle after ring_rst_n rises then reaches
-    // the node just as its reset synchronizer lets go.
+    // The two port stages have no reset and run on through a ring reset, so
+    // that a packet sent in the first cycle after ring_rst_n rises reaches
+    // the node just as its reset synchronizer lets go. The reset holds
+    // in_valid at 0 for at least two edges, by which time the stages carry
+    // the input's own words.
     logic [15:0] port_data;
     logic        port_valid;
     logic [15:0] early_data;
@@ -84,17 +85,10 @@ module sgr_ring_node (
     logic        in_valid;
 
     always_ff @(posedge ring_clk) begin
-        if (ring_reset & pair_clear_sync) begin
-            port_data <= '0;
-            port_valid <= 1'b0;
-            early_data <= '0;
-            early_valid <= 1'b0;
-        end else begin
-            port_data <= ring_in_data;
-            port_valid <= ring_in_valid;
-            early_data <= port_data;
-            early_valid <= port_valid;
-        end
+        port_data <= ring_in_data;
+        port_valid <= ring_in_valid;
+        early_data <= port_data;
+        early_valid <= port_valid;
     end
 
     always_ff @(posedge ring_clk) begin

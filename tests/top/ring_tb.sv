@@ -46,6 +46,8 @@ module ring_tb;
     logic              apply_ack;
     logic              sweep_ack;
     logic              snapshot_ack;
+    logic              pair_clear;
+    logic              pair_clear_done;
     logic [43:0][15:0] held_count;
     logic [7:0][31:0]  held_base;
     logic [4:0]        held_status;
@@ -73,7 +75,8 @@ module ring_tb;
         .sweep_ack      (sweep_ack),
         .snapshot_ack   (snapshot_ack),
         .core_sweep_busy(sweep_busy_ring),
-        .core_reset     (core_reset),
+        .pair_clear     (pair_clear),
+        .pair_clear_done(pair_clear_done),
         .held_count     (held_count),
         .held_base      (held_base),
         .held_status    (held_status),
@@ -106,6 +109,8 @@ module ring_tb;
         .apply_ack        (apply_ack),
         .sweep_ack        (sweep_ack),
         .snapshot_ack     (snapshot_ack),
+        .pair_clear       (pair_clear),
+        .pair_clear_done  (pair_clear_done),
         .shadow_keys      (shadow_keys),
         .shadow_seed      (shadow_seed),
         .shadow_trim      (shadow_trim),

@@ -12,7 +12,7 @@ shift
 root=$(cd "$(dirname "$0")/../.." && pwd)
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-    tests=(inbound seqcheck ring host)
+    tests=(inbound seqcheck ring host resetpair)
 fi
 
 mkdir -p "$build_dir"
@@ -22,6 +22,11 @@ units[inbound]="sgr_merge sgr_frame_align sgr_fcs sgr_fields"
 units[seqcheck]="sgr_seqcheck"
 units[ring]="sgr_ring_node sgr_config"
 units[host]="sgr_host_out"
+units[resetpair]="sgr_ring_node sgr_config sgr_core_reset"
+
+# Sources beyond the top's own units
+declare -A extra_sources
+extra_sources[resetpair]="rtl/common/sgr_reset_sync.sv"
 
 # Turn one expected value wrong when asked, to see each test fail
 plusargs=()
@@ -36,6 +41,9 @@ for test in "${tests[@]}"; do
     sources=("$root/rtl/common/sgr_sync.sv" "$root/rtl/common/sgr_icg.sv" "$root/tests/models/ICGx1_ASAP7_75t_L.v")
     for unit in ${units[$test]}; do
         sources+=("$root/rtl/top/$unit.sv")
+    done
+    for extra in ${extra_sources[$test]:-}; do
+        sources+=("$root/$extra")
     done
     sources+=("$root/tests/top/${test}_tb.sv")
     obj="$build_dir/obj_$test"

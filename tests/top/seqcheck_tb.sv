@@ -178,6 +178,197 @@ module seqcheck_tb;
         requests.delete();
     endtask
 
+
+    // Drive an in-order stream of one session
+    // A message goes out every 7 cycles and its good verdict follows delay
+    // cycles later, so messages wait in the queue for their verdicts. A key
+    // change pulses in cycle clear_cycle (none when negative). The venue's
+    // old messages no longer match the session after that cycle, so none is
+    // sent, but their frames still bring verdicts.
+    task automatic stream(input int session, input int first, input int count, input int delay, input int clear_cycle,
+                          output int sent, output int waiting);
+        int length;
+        int index;
+        length = 7 * (count - 1) + delay + 8;
+        sent = 0;
+        waiting = 0;
+        for (int cycle = 0; cycle < length; cycle++) begin
+            @(negedge clk);
+            msg_valid <= 1'b0;
+            verdict_valid <= 1'b0;
+            key_clear <= '0;
+
+            // Send the message of this cycle
+            index = cycle / 7;
+            if (cycle % 7 == 0 && index < count && (clear_cycle < 0 || cycle <= clear_cycle)) begin
+                msg_valid <= 1'b1;
+                msg_session <= 3'(session);
+                msg_seq <= 32'(first + index);
+                msg_replay <= 1'b0;
+                msg_tag <= 16'(tag + index);
+                sent++;
+                if (clear_cycle >= 0 && clear_cycle <= cycle + delay) begin
+                    waiting++;
+                end
+            end
+
+            // Send the verdict of an earlier frame
+            index = (cycle - delay) / 7;
+            if (cycle >= delay && (cycle - delay) % 7 == 0 && index < count) begin
+                verdict_valid <= 1'b1;
+                verdict_good <= 1'b1;
+                verdict_tag <= 16'(tag + index);
+            end
+
+            if (cycle == clear_cycle) begin
+                key_clear <= 8'(1 << session);
+            end
+        end
+        @(negedge clk);
+        msg_valid <= 1'b0;
+        verdict_valid <= 1'b0;
+        key_clear <= '0;
+        tag += count;
+    endtask
+
+    // Change the key of a busy session and start a new venue
+    // The core is reset first, then the session is brought to base
+    // old_first with the old key. Each failed step sets one bit of faults.
+    task automatic key_change_trial(input int session, input int old_first, input int count, input int delay,
+                                    input int clear_cycle, output int waiting, output bit [6:0] faults,
+                                    output string detail);
+        int unused;
+        int sent;
+        int old_takes;
+        int new_takes;
+        faults = '0;
+        detail = "";
+
+        // Reset the core
+        @(negedge clk);
+        reset <= 1'b1;
+        repeat (3) @(negedge clk);
+        reset <= 1'b0;
+        repeat (2) @(negedge clk);
+        takes.delete();
+        requests.delete();
+        duplicates = 0;
+
+        // Bring the session to its starting base
+        stream(session, 1, old_first - 1, delay, -1, unused, unused);
+        repeat (8) @(negedge clk);
+        if (base_of(session) != old_first || requests.size() != 0) begin
+            faults[0] = 1'b1;
+            detail = {detail, $sformatf(" start base %0d with %0d request words;", base_of(session), requests.size())};
+        end
+        takes.delete();
+        beyonds = 0;
+
+        // Run the old key's burst across the key change
+        stream(session, old_first, count, delay, clear_cycle, sent, waiting);
+        repeat (8) @(negedge clk);
+
+        // Expect every old message to keep a verdict
+        // Old numbers from 1 to 32 are accepted also against the cleared
+        // session, and higher ones are beyond its window.
+        old_takes = 0;
+        foreach (takes[i]) begin
+            old_takes += int'(takes[i]);
+        end
+        if (takes.size() != sent || duplicates != 0 || old_takes + beyonds != sent
+                || (old_first + count - 1 <= 32 && beyonds != 0)) begin
+            faults[6] = 1'b1;
+            detail = {detail, $sformatf(" %0d verdicts for %0d old messages, %0d taken, %0d beyond, %0d duplicates;",
+                                        takes.size(), sent, old_takes, beyonds, duplicates)};
+        end
+        if (base_of(session) != 1) begin
+            faults[1] = 1'b1;
+            detail = {detail, $sformatf(" base %0d after the key change;", base_of(session))};
+        end
+
+        // Wait past the resend timeout
+        repeat (256 + 300) @(negedge clk);
+        if (requests.size() != 0) begin
+            faults[2] = 1'b1;
+            detail = {detail, $sformatf(" request %0d to %0d after the key change;", requests[1], requests[2])};
+        end
+        requests.delete();
+
+        // Send the new venue's first 40
+        takes.delete();
+        duplicates = 0;
+        stream(session, 1, 40, delay, -1, unused, unused);
+        repeat (8) @(negedge clk);
+        new_takes = 0;
+        foreach (takes[i]) begin
+            new_takes += int'(takes[i]);
+        end
+        if (takes.size() != 40 || new_takes != 40) begin
+            faults[3] = 1'b1;
+            detail = {detail, $sformatf(" %0d of %0d new messages taken;", new_takes, takes.size())};
+        end
+        if (duplicates != 0) begin
+            faults[4] = 1'b1;
+            detail = {detail, $sformatf(" %0d duplicates among the new messages;", duplicates)};
+        end
+        if (base_of(session) != 41) begin
+            faults[5] = 1'b1;
+            detail = {detail, $sformatf(" base %0d after the new messages;", base_of(session))};
+        end
+
+        // Expect no gap after the new messages
+        repeat (256 + 300) @(negedge clk);
+        if (requests.size() != 0) begin
+            faults[2] = 1'b1;
+            detail = {detail, $sformatf(" request %0d to %0d after the new messages;", requests[1], requests[2])};
+        end
+        requests.delete();
+        takes.delete();
+    endtask
+
+    // Sweep the key change across a burst of one number range
+    task automatic key_change_sweep(input int session, input int old_first, input int count, input int delay,
+                                    input string range);
+        int length;
+        int waiting;
+        int trials_waiting;
+        int fault_count [7];
+        int shown;
+        bit [6:0] faults;
+        string detail;
+        string names [7];
+        names = '{"start at the old base", "base 1 after the key change", "no resend request",
+                  "every new message taken", "no duplicate", "base 41 after the new messages",
+                  "old messages keep their verdicts"};
+        length = 7 * (count - 1) + delay + 8;
+        trials_waiting = 0;
+        shown = 0;
+        foreach (fault_count[i]) begin
+            fault_count[i] = 0;
+        end
+        $display("seqcheck: key change across a burst of %0d to %0d, %0d positions", old_first, old_first + count - 1, length);
+        for (int clear_cycle = 0; clear_cycle < length; clear_cycle++) begin
+            key_change_trial(session, old_first, count, delay, clear_cycle, waiting, faults, detail);
+            if (waiting > 0) begin
+                trials_waiting++;
+            end
+            for (int i = 0; i < 7; i++) begin
+                fault_count[i] += int'(faults[i]);
+            end
+            if (faults != '0 && shown < 6) begin
+                shown++;
+                $display("seqcheck: key change in cycle %0d with %0d messages waiting:%s", clear_cycle, waiting, detail);
+            end
+        end
+
+        // Report each check over the whole sweep
+        for (int i = 0; i < 7; i++) begin
+            check(fault_count[i] == 0, $sformatf("%s, numbers %s (%0d of %0d positions fail)", names[i], range,
+                                                 fault_count[i], length));
+        end
+        check(trials_waiting > 0, $sformatf("some key changes find messages waiting, numbers %s (%0d)", range, trials_waiting));
+    endtask
+
     initial begin
         if ($test$plusargs("inject_fault")) begin
             inject_fault = 1'b1;
@@ -328,6 +519,11 @@ module seqcheck_tb;
         expect_no_request();
         check(base_of(7) == 6, "base 6 after the gap closed");
         ready_percent = 75;
+
+        // Change the key while old messages wait for their verdicts
+        // Old numbers past the fresh window, then old numbers inside it.
+        key_change_sweep(3, 41, 28, 16, "41 to 68");
+        key_change_sweep(3, 3, 25, 11, "3 to 27");
 
         $display("seqcheck: %0d passed, %0d failed", passed, failed);
         $finish;
