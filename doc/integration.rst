@@ -211,9 +211,13 @@ that the lanes need. Both overlaps matter:
   that value is 1 neither lane buffer pointer is reset. A lane's ``rx_clk``
   may start later than the resets are released: its read side stays in reset
   until the clock starts and resets the write pointer.
-- The handshake toggles between the ring and the core clear only while both
-  ``ring_rst_n`` and ``core_rst_n`` are asserted, so that a reset of one side
-  alone never looks like an apply, sweep or snapshot request.
+- The handshake toggles between the ring and the core clear only on a joint
+  reset, which the core decides: ``core_reset`` while the ring's reset, which
+  ends on the second ``ring_clk`` edge after ``ring_rst_n`` rises, is still
+  in force. The core clears its acknowledgements and has the ring node clear
+  its requests, and takes no request until both have cleared. A reset of one
+  side alone therefore never looks like an apply, sweep or snapshot request,
+  and the two sides of a handshake never clear apart.
 
 The resets may then be released in any order. After ``core_rst_n`` rises,
 the in-flight table is swept for 256 cycles and ``ord_tready`` stays 0 until

@@ -270,7 +270,8 @@ Trailer beat (``tkeep`` all ones, ``tlast`` 1):
      - arrival time: the time counter at the pop of the group that holds the
        frame's byte 0
    * - 79:64
-     - frame length in bytes, FCS included, as received
+     - frame length in bytes, FCS included, as received, saturating at
+       65535
    * - 80
      - FCS good
    * - 81
@@ -310,7 +311,8 @@ Register ring
 
 The ring carries ``ring_in_data[15:0]`` with ``ring_in_valid``. A packet is five
 consecutive valid words: a header, then the 64-bit register value from bits
-63:48 down to 15:0. Words between packets have ``valid`` 0.
+63:48 down to 15:0. Words between packets have ``valid`` 0, and packets may
+also follow each other with no word between them.
 
 .. list-table::
    :header-rows: 1
@@ -332,8 +334,9 @@ port register. A
 packet with ``done`` 0 and hop count 0 is for this node: a write loads the
 register, a read replaces the four data words with the register's value, and
 the node sets ``done``. A packet with ``done`` 0 and a hop count above 0 leaves
-with the hop count one less. A packet with ``done`` 1 passes unchanged. During
-ring reset ``ring_out_valid`` is 0.
+with the hop count one less. A packet with ``done`` 1 passes unchanged.
+``ring_out_valid`` is 0 from the first ``ring_clk`` edge after ``ring_rst_n``
+falls until the reset ends.
 
 Register map
 ~~~~~~~~~~~~
@@ -362,7 +365,8 @@ Unlisted addresses read 0 and ignore writes.
      - ``TIME_TRIM``
      - RW
      - 0
-     - bits 15:0, signed, added once at each apply
+     - bits 15:0, signed, added once at each apply. Bits 63:16 are not
+       stored and read 0.
    * - 0x0A
      - ``CONTROL``
      - W
@@ -386,7 +390,8 @@ Unlisted addresses read 0 and ignore writes.
      - R
      - 0
      - ``[15:0]`` inserts refused, ``[31:16]`` miss records, ``[47:32]``
-       untracked orders, ``[63:48]`` restores
+       untracked orders, ``[63:48]`` restores (restore writes, so a held
+       entry that passes to a later close is not counted)
    * - 0x15
      - ``STREAM_COUNT``
      - R
@@ -545,7 +550,10 @@ Replay and ``rsd_``
    * - a new gap range for a session whose request still waits
      - The waiting request is replaced with the new range. If ``rsd_`` takes
        the old request in that cycle, the new range follows as a request of
-       its own. A waiting request is withdrawn if the gap closes.
+       its own. A waiting request is withdrawn if the gap closes. Requests
+       already taken into the ``rsd_`` output slice leave in the order raised
+       and are sent even if their gap has closed or moved since. Withdrawal
+       and replacement apply only to the request still held.
      - ``sgr_seqcheck``
 
 Host output
@@ -596,15 +604,22 @@ Ring and configuration
      - That bit is ignored, and the other bits of the same write act. A sweep
        is busy also during the sweep after core reset.
      - ``sgr_ring_node``
-   * - apply or snapshot during core reset
+   * - apply, sweep or snapshot during core reset
      - It waits until core reset ends, and ``STATUS`` shows it busy until
-       then.
+       then. A sweep written then runs after the sweep that follows the
+       reset.
      - ``sgr_config``
    * - key change against the sequence check of its session
-     - A message of that session that is being checked keeps its verdict,
-       but its write to the session state is dropped. The session starts
-       again at base 1 with an empty bitmap and no gap, and a resend request
-       of that session that still waits is withdrawn.
+     - A message of that session whose fields were taken before the apply
+       cycle was matched with the old key. Whether it still waits for its FCS
+       verdict or is under check, it is checked as usual and keeps its
+       verdict, but its write to the session state is dropped. A message
+       whose check reads the session after the change is checked against the
+       cleared session: it is accepted if its number is 1 to 32, and
+       otherwise counted in the session's duplicates (number 0, or more than
+       2^31) or messages beyond the window. The session starts again at base
+       1 with an empty bitmap and no gap, and a resend request of that session
+       that still waits is withdrawn.
      - ``sgr_seqcheck``
    * - counter event in the cycle of a snapshot
      - The held copy has the count before that event. The next snapshot

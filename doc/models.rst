@@ -289,10 +289,17 @@ These rules were open in the specification and are settled in the models.
        held entry before the sweep keeps the outcome that the earlier verdict
        gives it.
    * - Closes and inserts during a sweep
-     - The sweep starts once no lookup or write is in flight and no accepted
-       insert remains (an insert that waits for a held way delays it until the
-       verdict). ``ord_tready`` is 0 from the request. A close that would look
-       up during the sweep is answered as a miss without a lookup.
+     - In the model no insert is offered from the request on, and the sweep
+       starts once no lookup or write is in flight and no accepted insert
+       remains (an insert that waits for a held way delays it until the
+       verdict). A close that would look up during the sweep is answered as a
+       miss without a lookup. The RTL keeps the last rule and differs in the
+       others, because the model has no ingest: ``ord_tready`` falls two
+       cycles after the request reaches the table, inserts still queued when
+       the sweep starts are dropped, and the order frame in progress is
+       counted as untracked (:doc:`spec`, Table details). A dropped insert
+       acts in the model as one that was never offered, which the model also
+       explores. The model was not run with the RTL's rule.
    * - An insert that waits for a held way
      - It looks up again after a verdict or a restore write releases a way.
    * - A ``Q`` that finds the replay queue full

@@ -5,7 +5,9 @@ The RTL of both levels is frozen at commit d35e685. From that commit on, the
 files in ``rtl/`` and the file lists in ``designs/`` change only for a reason
 that a report, a review case or a failing test gives, and the commit message
 names that reason. The lane's RTL last changed at commit 50f02b0, the order
-path's at c7c219e, and the top's own RTL at d35e685.
+path's at c7c219e, and the top's own RTL at e7b4633, for the key change under
+traffic and for ring and core resets close together, which the unit tests
+``seqcheck`` and ``resetpair`` show.
 
 Basis
 -----

@@ -317,13 +317,14 @@ Marker lock
     On a mismatch a marker in that word becomes the new candidate, otherwise
     the search starts again. While locked, the block at each expected
     position is taken as a marker even if its pattern is damaged, and four
-    damaged markers in a row clear the lock. Losing block lock clears marker
+    damaged markers in a row clear the lock. A block with an invalid sync
+    header at that position counts as a damaged marker. Losing block lock clears marker
     lock. ``AM_INTERVAL`` must be even and at least 4.
 
 Logical lane
     The lane number is taken from the candidate marker, so it is steady for at
     least half a marker period before marker lock, and it keeps its value after
-    the lock is lost.
+    the lock is lost. An rx reset clears it to 0.
 
 BIP
     The parity restarts at every expected marker position and at every
@@ -415,7 +416,8 @@ Deskew and merge
     Deskew is dropped on any lane's buffer event, reset event, loss of marker
     lock, a marker missing where expected, or a lane pop that finds no marker
     while deskewing past ``LANE_DEPTH`` words. A frame that is open then is
-    discarded and receives a bad FCS verdict. Deskew starts again from the
+    discarded and receives a bad FCS verdict. Its received part goes to
+    ``host_`` with FCS bad. Deskew starts again from the
     next markers. A lane that is not popped while deskew is lost overruns and
     counts a buffer event each time, so the buffer event counters also count
     while deskew is lost.
@@ -728,7 +730,8 @@ Each session keeps ``base``, the lowest sequence number not yet received, and a
 - otherwise accepted: its bit is set, then ``base`` advances past every set
   bit at the bottom of the window.
 
-Comparisons are modulo 2^32, with the window relative to ``base``.
+Comparisons are modulo 2^32, with the window relative to ``base``. A number s
+is below ``base`` when (s - ``base``) mod 2^32 is 2^31 or more.
 
 A session has a gap while some message above ``base`` has been received, or
 while its overflow mark is at or above ``base``. The mark is cleared once
@@ -745,7 +748,9 @@ Replay
 ~~~~~~
 
 Each session has one replay bank of 256 beats, 32 slots of 8 beats. An order
-with sequence number q is written to slot ``q mod 32``, beat by beat. Its frame
+with sequence number q is written to slot ``q mod 32``, beat by beat. An order
+whose IPv4 total length is outside 50 to 114 is not written, and its slot keeps
+what it held. Its frame
 length comes back from the stored IPv4 total length. Beats are written before
 the frame's length is known. If the frame turns out untracked, beat 2 of the
 slot is written again with a sequence number whose low five bits are the slot
@@ -758,7 +763,8 @@ the slot, or held it open between a frame's first and last beat, at any time
 from the first read to the last, or the stored sequence number is not r, or the
 stored total length is outside 50 to 114, the order is no longer available: a
 one-beat notice is sent instead and counted. Otherwise the buffered frame is
-sent. Requests wait in a queue of four. A request that finds
+sent. Requests wait in a queue of four besides the one that the engine
+serves. A request that finds
 the queue full is dropped and counted.
 
 Outbound streams
@@ -774,7 +780,8 @@ notice, so notices and replays leave in the order of their requests.
 a packet boundary, ahead of the next frame. Every frame and record waits in its
 own queue after the table: the frame queue holds 16 beats and the record queue
 8 records. When a queue is full the new frame or record is dropped and
-counted, and the receive path never stalls. A frame is admitted at its first
+counted, and the receive path never stalls. A frame of no bytes makes no host
+packet. It counts as an FCS error and not as a dropped frame. A frame is admitted at its first
 beat only if at least 6 entries are free, which is room for a minimum frame
 and its trailer, and fewer than 8 frames hold a trailer entry. An admitted frame always keeps one entry for its trailer.
 Data beats that find no other entry free are dropped, and the trailer then
@@ -804,7 +811,8 @@ seen.
 
 A ring reset waits for an apply in flight to complete before it clears the
 shadows and the written-key flags, also when the reset ends first, so that
-the core never copies a shadow that is being cleared. A write that lands in
+the core never copies a shadow that is being cleared. A reset of ring and core
+together loses an apply that waits for the end of the core reset. A write that lands in
 the cycle of that clear is lost, as is one written while an apply is busy. A
 key write that lands in the cycle in which an apply completes marks its
 session for the next apply.
@@ -819,7 +827,8 @@ Resets
      - Effect of this reset alone
    * - ``core_rst_n``
      - Deskew, frame, FCS, field and sequence state, queues, output slices and
-       counters clear. The working configuration returns to its defaults. The
+       counters clear. Every session's sequence state clears to base 1 with an
+       empty bitmap and no gap, as after a key write. The working configuration returns to its defaults. The
        table sweep writes every entry of every way invalid (256 cycles) and
        loads the active seed, and ``ord_tready`` is 0 until it ends. Each lane
        flushes its read side.
