@@ -69,9 +69,10 @@ Own tests
      - In Icarus, no control output is unknown after its domain's reset.
    * - ``make lane-test``, ``make order-test``, ``make top-rtl-test``
      - Each RTL area's own unit tests, lint and elaboration.
-   * - ``make lane-mutants``, ``make order-mutants``
-     - Each named mutant of the lane and of the order path, applied to a copy
-       of the RTL, fails its unit testbench. CI runs both.
+   * - ``make lane-mutants``, ``make order-mutants``, ``make top-mutants``
+     - Each named mutant of the lane, the order path and the ring node,
+       applied to a copy of the RTL, fails its unit testbench. CI runs all
+       three.
    * - ``make own-tests-fault``, ``make bench-fault``
      - Each test fails on its deliberate bad input.
 
@@ -146,8 +147,11 @@ Mutants
 The mutant check of each level draws 30 mutants over all modules and 20 more
 in control logic, and the runs of the testbench must catch 85% and 70% of
 them. CI runs it at both levels, with the directed runs of the coverage
-section as extra benches. On the RTL with the assertion enables (CI's run
-folders ``ci_top_function`` and ``ci_lane_function``):
+section as extra benches. The top's figures are from ``signoff run
+signoff/sgr_top.toml --only mutants`` at commit e7b4633, whose draw holds the
+ring node's packet count (survivor 23 below), with one mutant of all modules
+and two of control logic proved equivalent. The lane's are from CI's run
+folder ``ci_lane_function``, on the RTL with the assertion enables:
 
 .. list-table::
    :header-rows: 1
@@ -156,7 +160,7 @@ folders ``ci_top_function`` and ``ci_lane_function``):
      - All modules
      - Control logic
    * - ``sgr_top``
-     - 28 of 30 (93%)
+     - 27 of 30 (90%)
      - 16 of 20 (80%)
    * - ``sgr_lane``
      - 28 of 30 (93%)
@@ -172,13 +176,14 @@ without an rx reset and a frame beside the locking marker in block 0, and the
 The survivors of ``signoff run signoff/sgr_top.toml --only mutants`` and of
 ``signoff run signoff/sgr_lane.toml --only mutants`` change nothing that the
 top-level testbench judges. Every one of them but an equivalent mutant of the
-lane fails a unit check. To see this, run ``make lane-mutants`` and
-``make order-mutants``. Each target applies every mutant by its rule name to a
-copy of the RTL (``tests/lane/mutate.sh``, ``tests/order/mutate.sh``), runs the
-unit testbench on it and prints the checks that fail. The same testbenches pass
-on the RTL in ``make lane-test`` and ``make order-test``.
+lane fails a unit check. To see this, run ``make lane-mutants``,
+``make order-mutants`` and ``make top-mutants``. Each target applies every
+mutant by its rule name to a copy of the RTL (``tests/lane/mutate.sh``,
+``tests/order/mutate.sh``, ``tests/top/mutate.sh``), runs the unit testbench on
+it and prints the checks that fail. The same testbenches pass on the RTL in
+``make lane-test``, ``make order-test`` and ``make top-rtl-test``.
 
-These are the six survivors at ``sgr_top``:
+These are the seven survivors at ``sgr_top``:
 
 .. list-table::
    :header-rows: 1
@@ -187,7 +192,7 @@ These are the six survivors at ``sgr_top``:
      - Rule
      - Why the top's runs miss it
      - Unit check that fails
-   * - 14: ``&header_valid`` stuck at 1 while ``sgr_lane_block_lock`` hunts
+   * - 13: ``&header_valid`` stuck at 1 while ``sgr_lane_block_lock`` hunts
      - ``hunt``
      - The lane locks after 32 cycles at whatever offset it holds, loses the
        lock after 16 invalid headers and slips one bit, about 50 rx cycles for
@@ -197,13 +202,24 @@ These are the six survivors at ``sgr_top``:
      - ``no block lock while every header is invalid``, with the line held at
        zero for about 300 rx cycles. The lock checks of the earlier phases
        fail too.
-   * - 17: ``writing`` stuck at 1 in ``sgr_lane_write``
+   * - 16: ``writing`` stuck at 1 in ``sgr_lane_write``
      - ``write``
      - A writer that keeps writing after an rx reset writes words that are
        never markers, and the merge discards them while it seeks markers.
      - ``no word offered while rx reset is held``. With ``rx_rst_n`` held for
        about 20 rx cycles, ``lane_valid`` must stay 0 once the read side has
        flushed.
+   * - 23: ``word_index == 3'd4`` stuck at 0 in the word count of
+       ``sgr_ring_node``
+     - ``header``
+     - The node then finds a header only after an idle word, and the header
+       of a packet that follows another directly passes as a data word. The
+       top's runs always leave an idle word between ring packets.
+     - ``write 0x08 served back to back`` and the other checks of the ring
+       unit test's back-to-back run. Two writes and a read of each register
+       go as twenty consecutive valid words, and each packet must come back
+       on ``ring_out_`` served, with the written value or the register's
+       value.
    * - 93: ``expected`` stuck at 1 in ``take_candidate`` of
        ``sgr_lane_marker_lock``
      - ``candidate``
@@ -230,7 +246,7 @@ These are the six survivors at ``sgr_top``:
        words are discarded and the buffer-event counts are masked.
      - ``overrun raises the buffer event``, and the ``guard_check`` assertion
        of ``sgr_lane_read``.
-   * - 110: the wait term of ``lookup_delay`` stuck at 1 in ``sgr_inflight``
+   * - 109: the wait term of ``lookup_delay`` stuck at 1 in ``sgr_inflight``
      - ``wait``
      - A close that waits one cycle for the port behind an insert's write
        reports a close count of 7 instead of 6. The top's testbench holds the

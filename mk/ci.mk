@@ -10,7 +10,7 @@ test: unit-tests function-lane function-top own-tests ci-flow ci-top-early
 	@echo "test: 6 passed, 0 failed"
 
 # Each unit's own tests
-unit-tests: lane-test order-test top-rtl-test bench-selftest bench-window lane-mutants order-mutants lane-guard-proof
+unit-tests: lane-test order-test top-rtl-test bench-selftest bench-window lane-mutants order-mutants top-mutants lane-guard-proof
 
 # Design, bench, coverage and mutants of each level
 function-lane:

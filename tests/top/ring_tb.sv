@@ -226,6 +226,65 @@ module ring_tb;
     localparam logic [63:0] KEY3 = 64'h0A00_0003_0FA3_1393;
     localparam logic [63:0] KEY6 = 64'h0A00_0006_0FA6_1396;
 
+    localparam logic [63:0] KEY1 = 64'h0D00_0001_0FA1_1391;
+    localparam logic [63:0] TRAIN_SEED = 64'h2468_ACE0_1357_9BDF;
+    localparam logic [63:0] READ_FILL = 64'hDEAD_BEEF_0BAD_F00D;
+
+    // Write two registers and read both back, with no word between packets
+    task automatic back_to_back();
+        logic [15:0] headers [4];
+        logic [63:0] values [4];
+        logic [63:0] expected [4];
+        logic [15:0] header;
+        logic [63:0] data;
+        string       what;
+        headers[0] = {1'b1, 1'b0, 6'd0, 8'h01};
+        headers[1] = {1'b1, 1'b0, 6'd0, 8'h08};
+        headers[2] = {1'b0, 1'b0, 6'd0, 8'h01};
+        headers[3] = {1'b0, 1'b0, 6'd0, 8'h08};
+        values = '{KEY1, TRAIN_SEED, READ_FILL, READ_FILL};
+        expected = '{KEY1, TRAIN_SEED, KEY1, TRAIN_SEED};
+        $display("ring: packets back to back");
+
+        // Wait for the last apply, which would refuse the writes
+        repeat (20) @(posedge ring_clk);
+
+        // Send the four packets as one run of twenty valid words
+        returned.delete();
+        @(posedge ring_clk);
+        for (int p = 0; p < 4; p++) begin
+            ring_in_valid <= 1'b1;
+            ring_in_data <= headers[p];
+            for (int i = 3; i >= 0; i--) begin
+                @(posedge ring_clk);
+                ring_in_data <= values[p][16*i +: 16];
+            end
+            @(posedge ring_clk);
+        end
+        ring_in_valid <= 1'b0;
+        ring_in_data <= '0;
+        repeat (4) @(posedge ring_clk);
+        check(returned.size() == 20, $sformatf("back-to-back packets return twenty words (%0d)", returned.size()));
+
+        // Check each packet on ring_out
+        for (int p = 0; p < 4; p++) begin
+            if (returned.size() < 5 * p + 5) begin
+                break;
+            end
+            header = returned[5 * p];
+            data = {returned[5 * p + 1], returned[5 * p + 2], returned[5 * p + 3], returned[5 * p + 4]};
+            if (headers[p][15]) begin
+                what = $sformatf("write 0x%02x", headers[p][7:0]);
+            end else begin
+                what = $sformatf("read 0x%02x", headers[p][7:0]);
+            end
+            check(header == (headers[p] | 16'h4000), $sformatf("%s served back to back (%h)", what, header));
+            check(data == expected[p], $sformatf("%s back to back returns %h (%h)", what, expected[p], data));
+        end
+        check(shadow_keys[1] == KEY1, "key 1 written back to back");
+        check(shadow_seed == TRAIN_SEED, "seed written back to back");
+    endtask
+
     // Reset the ring while an apply of key 2, a seed and a trim is busy
     task automatic ring_reset_during_apply(input bit past_apply, input logic [63:0] key, input logic [63:0] seed,
                                            input logic [15:0] trim);
@@ -601,6 +660,9 @@ module ring_tb;
             check(second_clears[5] == (second_key != first_key), $sformatf("next apply clears session 5 exactly when key 5 changes (resume %0d)", resume));
         end
         check(next_changed > 0 && next_unchanged > 0, $sformatf("key write positions straddle the apply's completion (%0d and %0d)", next_changed, next_unchanged));
+
+        // Send packets with no word between them
+        back_to_back();
 
         $display("ring: %0d passed, %0d failed", passed, failed);
         $finish;

@@ -17,6 +17,9 @@ fi
 
 mkdir -p "$build_dir"
 
+# Take the top's RTL from another folder when asked, such as a mutated copy
+rtl_dir=${SGR_TOP_RTL_DIR:-$root/rtl/top}
+
 declare -A units
 units[inbound]="sgr_merge sgr_frame_align sgr_fcs sgr_fields"
 units[seqcheck]="sgr_seqcheck"
@@ -40,7 +43,7 @@ for test in "${tests[@]}"; do
     echo "top unit: building $test"
     sources=("$root/rtl/common/sgr_sync.sv" "$root/rtl/common/sgr_icg.sv" "$root/tests/models/ICGx1_ASAP7_75t_L.v")
     for unit in ${units[$test]}; do
-        sources+=("$root/rtl/top/$unit.sv")
+        sources+=("$rtl_dir/$unit.sv")
     done
     for extra in ${extra_sources[$test]:-}; do
         sources+=("$root/$extra")

@@ -60,7 +60,7 @@ so.
 | IR drop | 0.5% for the lane, 2.5% for the top (their shares of 3% a rail) | lane 0.18%; top 1.22% (8.54 mV), with an M5 pair beside each macro side (top_route_09: 2.0079% on VDD in the channel between replay banks 0 and 1) | top_route_11 |
 | DRC, LVS | no marker beyond a stock block's | lane and top: sign-off's routing, drc and lvs checks pass | top_route_11 |
 | Clock slew | 60 ps at TT | lane and top: sign-off's clock slew items pass (top: 47.84 ps at worst after the ECO's leaf splits; 191.34 ps on 53 pins before any ECO in top_route_10) | top_route_11 |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 93% and 80%, lane 93% and 90%; every survivor fails a unit check or is proven equivalent (`make lane-mutants`, `order-mutants`, `lane-guard-proof`) | sign-off runs |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 90% and 80% (`signoff run --only mutants`, commit e7b4633), lane 93% and 90%; every survivor fails a unit check or is proven equivalent (`make lane-mutants`, `order-mutants`, `top-mutants`, `lane-guard-proof`) | sign-off runs |
 | Coverage | 90% of lines and branches | top 99.4% and 98.9%, lane 98.5% and 98.6% | sign-off runs |
 
 ## Status
@@ -123,7 +123,7 @@ Open items (in `signoff/pending`, runs/top_route_12.rst):
 | `make lane-layout-check`, `make top-layout-check` | the routed levels against the floorplan targets |
 | `make lane-eco`, `make top-eco` | one timing ECO pass on the level's routed database (`flow/scripts/eco.tcl`): parasitics from a session of their own (`flow/scripts/eco_extract.tcl`) or sign-off's (`ECO_SPEF_DIR=build/signoff/NAME/parasitics`), clock leaves over the slew limit split or moved with `ECO_CLOCK_SLEW` (`flow/scripts/eco_clock_split.tcl`), clock gates delayed by `SGR_ECO_SKEW_PINS`, early clock leaves slowed to within `SGR_ECO_CLOCK_WINDOW` of the latest register (`flow/scripts/eco_clock_window.tcl`), repair with the flow's barred cells (HB delay cells for hold only), a route of the touched nets (`ECO_REROUTE_ALL=1` routes every net again), then finish and GDS; `ECO_IN` and `ECO_OUT` name its databases; `SGR_ECO_DRY_RUN=1 make top-eco-pass` stops after the repair with a report (runs/lane_eco_01.rst, runs/top_route_08.rst, runs/top_route_09.rst) |
 | `make top-signed` | the top to GDS, then its ECO: a first pass, and a second only when the first leaves a setup or hold miss; each pass routes only the nets that it touched, in route sessions of their own (`flow/scripts/eco_route.tcl`) that start again with a pin's net unrouted when the router stops on a pin without access point (DRT-1231; runs/lane_eco_02.rst, runs/top_route_11.rst) |
-| `make lane-mutants`, `make order-mutants`, `make lane-guard-proof` | each surviving mutant applied to a copy of the RTL must fail its unit testbench; the proof that one lane survivor is equivalent |
+| `make lane-mutants`, `make order-mutants`, `make top-mutants`, `make lane-guard-proof` | each surviving mutant applied to a copy of the RTL must fail its unit testbench; the proof that one lane survivor is equivalent |
 | `make signoff` | every level to GDS, then `signoff` and the project's own scripts |
 | `make handoff`, `make handoff-bad` | the hand-off views of both levels from a signed build into `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes) with a generated manifest, read back in OpenROAD and klayout; the check seen to fail on six bad folders (`doc/integration.rst`) |
 | `make gray-bus-doc GRAY_BUS_RUN=RUN`, `make gray-bus-doc-bad` | `doc/gray_bus.rst` from the last Gray-bus report; the generator seen to refuse a missing and a cut report |
