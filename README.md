@@ -20,89 +20,96 @@ lane_route_07): rx side in blue, lane buffer entries in orange, the core-side
 band in green, other logic and the hold buffers in grey. The routed top, with
 its four lanes on the south edge and the twelve SRAMs in facing pairs stacked
 on them and the port buffer rows under the lanes, is `runs/sgr_top.png`
-(`make top-picture`, run top_route_12, after its two ECO passes).
+(`make top-picture`, run top_route_13, after its two ECO passes).
 
 ## Targets and measured results
 
 SS is 0.63 V and 100 C; FF is the fast corner. Lane figures are from
 `signoff run signoff/sgr_lane.toml --record` on the routed lane (run
 lane_route_07, commits 59a6706 and be35bb4, `SIGNOFF PASS`, the same figures
-again when built anew at commit 01c8b63). Top figures are from `make signoff` (`signoff run
-signoff/sgr_top.toml` and the project's own scripts) on run top_route_11:
-both levels built from an empty build folder with the flow inputs of commit
-06c6f73 (RTL of commit d35e685), the top through two ECO passes that route
-only the nets that they touched, then `signoff run` at both levels and the
-project's scripts, each started by hand in the working tree
-(runs/top_route_11.rst). It was not a `make signoff` from a clean clone; the
-last one was top_route_09 (commit 776f101). Rows that name another run say
-so.
+again when built anew at commit 01c8b63 and in top_route_13). Rows that name
+top_route_13 are from `make signoff FLOW_THREADS=12 SIGNOFF_JOBS=14` in the
+project's checkout at commit e7b4633 with an empty build folder
+(runs/top_route_13.rst), the run of the RTL as it stands. Rows that name an
+earlier run give that run's figures, on the RTL before commit 029610b.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | core_clk period, lane | 0.889 ns | setup +0.081 ns at SS (recovery of core_reset), +0.202 ns at FF (sign-off, extracted) | lane_route_07, be35bb4 |
 | Hold, lane | 0 ns, every corner and mode | +5.1 ps at FF, +20.0 ps at SS; 2,512 hold buffers | lane_route_07, be35bb4 |
-| core_clk period, top | 0.889 ns | +10.4 ps at SS (`u_fields.msg_valid`, sign-off), +142.2 ps at TT, +190.3 ps at FF; `make flat-timing` passes func at SS and FF; before any ECO -24.8 ps on the flow's extraction (top_route_11), -50.5 ps by sign-off (top_route_10) | top_route_11 |
-| Hold, top | 0 ns, every corner and mode | func +8.6 ps at FF, +20.9 ps at SS; shift +6.4 ps at SS, but -0.2 ps at TT and -4.3 ps at FF at one endpoint (`scan_in[1]` to its chain's first flop; -5.7 ps in `make flat-timing`); 11,417 hold buffers and 406 delay cells after the tree, 1,262 after global routing, 702 and 97 in the two ECO passes | top_route_11 |
+| core_clk period, top | 0.889 ns | -29.6 ps at SS in func, 7 endpoints (`u_merge.group_blocks[66]` to `u_fields.msg_valid`, sign-off), +113.3 ps at TT, +172.1 ps at FF; shift +51.0 ps at SS; before any ECO -35.5 ps after global route on the flow's extraction | top_route_13, e7b4633 |
+| Hold, top | 0 ns, every corner and mode | +6.0 ps at FF, +11.8 ps at TT, +15.8 ps at SS, func and shift (sign-off) | top_route_13, e7b4633 |
 | Order interval | 7 cycles or less | 5.000 cycles | bench, every run |
 | Inbound interval, rx clocks 8% fast | 7 cycles or less | 6.999 cycles | bench `capacity` |
 | Close latency | 10 cycles or less | 6 cycles | bench, every run |
 | Lane skew tolerance at LANE_DEPTH 14 | (14 - 4) x 5.12 ns = 51.2 ns | locks and merges 20 us at 51.2 ns with lanes at four ppm offsets | `make short-marker-test` |
-| rx_clk in the lane | 350 ps insertion, 80 ps skew | 246.6 ps, 24.4 ps at SS from the top's pin, each of the four lanes; 152.7 ps, 17.6 ps at FF (`make clock-report`) | top_route_11 |
-| core_clk, flat over top and lanes | 595 ps insertion, 100 ps skew | 526.8 ps, 104.3 ps at SS (fails the skew); 354.1 ps, 74.6 ps at FF (`make clock-report`); top_route_10 read 578.7 ps and 99.8 ps at SS before any ECO | top_route_11 |
-| SRAM clock pins | within 20 ps of the registers that drive their inputs | 39.5 ps early to 34.2 ps late at SS (reported by `make clock-report`, not judged) | top_route_11 |
-| Gray buses | 200 ps spread, 700 ps delay at SS and FF | all eight buses pass, worst spread 143.3 ps, worst delay 150.8 ps (`make gray-bus-report`, `doc/gray_bus.rst`) | top_route_11 |
-| Port buffers | every top port that switches | every port buffered; sign-off's `port_buffers` item passes; the four inputs away from the lanes within 2.25 um of their pins (536 ports unbuffered in top_route_09) | top_route_11 |
+| rx_clk in the lane | 350 ps insertion, 80 ps skew | 246.6 ps, 24.4 ps at SS from the top's pin, each of the four lanes; 152.7 ps, 17.6 ps at FF (`make clock-report`) | top_route_13, e7b4633 |
+| core_clk, flat over top and lanes | 595 ps insertion, 100 ps skew | 551.9 ps, 114.2 ps at SS (fails the skew); 381.8 ps, 83.4 ps at FF (`make clock-report`); top_route_12 read 519.9 ps and 94.0 ps at SS | top_route_13, e7b4633 |
+| SRAM clock pins | within 20 ps of the registers that drive their inputs | 50.9 ps early to 75.3 ps late at SS (reported by `make clock-report`, not judged) | top_route_13, e7b4633 |
+| Gray buses | 200 ps spread, 700 ps delay at SS and FF | all eight buses pass, worst spread 143.1 ps, worst delay 150.8 ps (`make gray-bus-report`, `doc/gray_bus.rst`) | top_route_13, e7b4633 |
+| Port buffers | every top port that switches | sign-off's `port_buffers` item passes; `make top-layout-check` finds `rsd_tready` driving an ECO hold buffer with no port buffer; the other 531 rx ports within 0.45 um of their band and 3 of 4 other inputs within 1.70 um | top_route_13, e7b4633 |
 | Lane cells | about 10,500 (sign-off limit 21,000) | 10,508 synthesized, 9,797 logic cells (LANE_DEPTH 14); sign-off's size check passes | top_route_11 (lane signed off) |
-| Top's own cells | about 55,000 (sign-off limit 110,000) | 55,039 synthesized, 73,987 placed after the ECO; sign-off's size check passes | top_route_11 |
+| Top's own cells | about 55,000 (sign-off limit 110,000) | 55,418 synthesized by sign-off's count, 77,542 placed after the ECO; sign-off's size check passes | top_route_13, e7b4633 |
 | Lane outline | 50.6 x 84.5 um fixed (4,300 um2 at most), 1:1.7, 58% utilization | 50.596 x 84.501 um die, 4,275.4 um2, 60.9% routed (`make lane-layout-check`, 15 of 15 items pass) | top_route_11 |
-| Top outline | 270 x 296 um fixed (79,920 um2 at most); lanes side by side on the south edge, channels 12 um or less | 270 x 296 um die, lanes at y 4.32 um on a band of four port buffer rows, channels 10.75 to 10.80 um; `make top-layout-check` passes 28 of 28 items | top_route_11 |
-| SLVT share | 32% or less | lane 0.3%; top 2.6%, whole design 1.6% (2,081 of 128,263 cells) after two ECO passes | top_route_11 |
-| IR drop | 0.5% for the lane, 2.5% for the top (their shares of 3% a rail) | lane 0.18%; top 1.22% (8.54 mV), with an M5 pair beside each macro side (top_route_09: 2.0079% on VDD in the channel between replay banks 0 and 1) | top_route_11 |
-| DRC, LVS | no marker beyond a stock block's | lane and top: sign-off's routing, drc and lvs checks pass | top_route_11 |
-| Clock slew | 60 ps at TT | lane and top: sign-off's clock slew items pass (top: 47.84 ps at worst after the ECO's leaf splits; 191.34 ps on 53 pins before any ECO in top_route_10) | top_route_11 |
+| Top outline | 270 x 296 um fixed (79,920 um2 at most); lanes side by side on the south edge, channels 12 um or less | 270 x 296 um die, lanes at y 4.32 um on a band of four port buffer rows, channels 10.75 to 10.80 um (top_route_11); `make top-layout-check` passes 27 of 28 items on top_route_13, all but the port buffer at `rsd_tready` | top_route_11, top_route_13 |
+| SLVT share | 32% or less | lane 0.3%; top 2.5%, whole design 1.6% (2,087 of 131,818 cells) after two ECO passes | top_route_13, e7b4633 |
+| IR drop | 0.5% for the lane, 2.5% for the top (their shares of 3% a rail) | lane 0.18%; top 1.22% (8.56 mV), with an M5 pair beside each macro side | top_route_13, e7b4633 |
+| DRC, LVS | no marker beyond a stock block's | lane and top: sign-off's routing, drc and lvs checks pass | top_route_13, e7b4633 |
+| Clock slew | 60 ps at TT | lane and top: sign-off's clock slew items pass (top: 50.5 ps at worst) | top_route_13, e7b4633 |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 90% and 80% (`signoff run --only mutants`, commit e7b4633), lane 93% and 90%; every survivor fails a unit check or is proven equivalent (`make lane-mutants`, `order-mutants`, `top-mutants`, `lane-guard-proof`) | sign-off runs |
-| Coverage | 90% of lines and branches | top 99.4% and 98.9%, lane 98.5% and 98.6% | sign-off runs |
+| Coverage | 90% of lines and branches | top 99.4% and 98.8%, lane 98.5% and 98.6% | top_route_13, e7b4633 |
 
 ## Status
 
-The RTL of both levels is complete at full size and frozen at commit d35e685
-(`doc/rtl_freeze.rst`). After the freeze, an RTL change needs a reason from a
-report, a review case or a failing test.
+The RTL of both levels is complete at full size and frozen (`doc/rtl_freeze.rst`).
+The top's own RTL last changed at commit e7b4633, for a key change under
+traffic (`sgr_seqcheck`) and for ring and core resets close together
+(`sgr_config`, `sgr_ring_node`); the unit tests `seqcheck` and `resetpair`
+fail on the RTL before it and pass on it.
 
-The lane is signed off: `SIGNOFF PASS sgr_lane` with every check (28 passed),
-on lane_route_07 and again on the lane that top_route_11 built anew, with the
-same figures. The top is not signed off.
+The lane is signed off: `SIGNOFF PASS sgr_lane: 28 passed` in top_route_13,
+as on lane_route_07. The top is not signed off.
 
-The latest run is top_route_12 (runs/top_route_12.rst): `make signoff
-FLOW_THREADS=12 SIGNOFF_JOBS=14` from a clean clone of commit 4874d12 with an
-empty build folder. The lane: `SIGNOFF PASS sgr_lane: 27 passed` (`lock`
-not applicable outside the project's home), and again with `--release`. The
-top: `SIGNOFF FAIL sgr_top (not signed off): 27 passed; failed: slack; open:
-electrical`. Every slack item passes (setup +6.1 ps at SS, hold +9.7 ps at
-worst, both modes); `slack` failed only on its pending row, now removed.
-Every project script passes: scan shift, flat timing (func and shift at SS
-and FF), the clock report (core_clk 94.0 ps of skew and 519.9 ps of
-insertion at SS, after the ECO's clock window), the Gray-bus report, both
-layout checks and the SLVT share. The table above still gives
-top_route_11's figures where a row names that run.
+The latest run is top_route_13 (runs/top_route_13.rst): `make signoff
+FLOW_THREADS=12 SIGNOFF_JOBS=14` in the project's checkout at commit
+e7b4633 with an empty build folder, the lane and the top built from RTL, the
+top through two ECO passes. The top ended `SIGNOFF FAIL sgr_top (not signed
+off): 26 passed; failed: slack, clocks, record; open: electrical`. Every
+function, logic, layout and deck check passes on the mended RTL, hold passes
+in every mode and corner, and the misses are physical. Of the project's scripts, scan shift
+(17 chains at the top), the Gray-bus report and the lane's layout check
+pass; flat timing fails func at SS with sign-off's setup miss, the clock
+report fails core_clk's flat skew at SS (114.2 ps), and the top's layout
+check fails its port buffer item at `rsd_tready`.
 
-Open items (in `signoff/pending`, runs/top_route_12.rst):
+Open items (in `signoff/pending`, written after the run, and
+runs/top_route_13.rst):
 
-- Electrical at the top: 20 pins over the 0.32 ns slew limit at SS (worst
-  0.3538 ns), in spite of the ECO's 10% slew margin; the design repair runs
-  before the hold repair, and the drivers were not read.
-- Sign-off was not run again on top_route_12 with the slack row removed,
-  `runs/signoff.csv` was not renewed (`record` passes against top_route_09),
-  `make handoff` was not run on this build, and the top's release run was
-  not made (`--release --record` in one run is refused by the command).
-  Release 1.0 is not made (`doc/release.rst`).
-- Each ECO pass's first route attempt stopped on a scan input without
-  access point (DRT-1231); the restart routed both, at about 50 min of cost.
-- After the tree, the flow's repair inserts 11,419 hold buffers, mostly
-  shift paths across the tree's branches (runs/top_route_11.rst).
+- Setup at SS: -29.6 ps at 7 endpoints, from the merge's group registers to
+  `u_fields.msg_valid`. The ECO's clock window slowed the launching leaf by
+  two BUFx4s in series (52.0 and 26.9 ps), since its registers were among the
+  earliest; the window does not weigh the setup slack of the paths that a
+  leaf launches. top_route_12 met setup by 6.1 ps on the RTL before the
+  mends.
+- Port skew of core_clk: 57.9 ps at SS against 44.4 ps, 38 of 440 port
+  registers, the ingest's port registers the latest at 497.1 ps against a
+  mean of 439.1 ps. The tree put them late, and the window slows early
+  leaves only.
+- Slew: 11 pins over 0.32 ns at SS (worst 0.3803 ns), one of the two worst
+  a hold buffer's output; the ECO's design repair runs before its hold
+  repair.
+- The project's scripts: flat timing (the same setup miss), the clock
+  report (core_clk 114.2 ps of flat skew at SS) and the top's layout check
+  (`rsd_tready` drives an ECO hold buffer with no port buffer).
+- `record` fails, since `runs/signoff.csv` holds earlier figures and was not
+  written from a run that is not signed off.
+- The first ECO pass's route stopped twice on scan inputs without access
+  point (DRT-1231) and routed at its third attempt, 1 h 31 min for the
+  three.
+- `make handoff` and the release runs were not made on this build, and
+  release 1.0 is not made (`doc/release.rst`).
 - The SRAM clock pins lie outside the plan's 20 ps of their launching
   registers (reported, not judged).
-- CI: the last stop's CI passed in 1,208 s.
 
 ## Using the repository
 
