@@ -14,7 +14,15 @@
 # stage reads SGR_ECO_OUT_before.spef, which flow/scripts/eco_extract.tcl
 # writes in a session of its own. No extraction runs in this session before
 # the database is written: extraction orders the routed wires again and
-# drops the router's patches (see eco_extract.tcl).
+# drops the router's patches (see eco_extract.tcl). The clock steps and the
+# port buffers edit the database directly; once they are done, the nets
+# that they made or changed are estimated from placement and every other
+# net keeps the extraction (eco_estimate_edited in eco_procs.tcl), and the
+# repairs estimate each net that they make or change.
+#
+# Order: clock splits, port buffers, late clock leaves, the listed clock
+# delays, SRAM clock buffers, the clock window; then design repair, setup
+# repair, hold repair, and rounds of design and hold repair.
 #
 # SGR_ECO_REROUTE_ALL = 1: take the wires off every signal net and keep the
 #   global route's guides. The detailed route then takes about as long as
@@ -39,9 +47,26 @@
 # SGR_ECO_DELAY_PINS: pairs of a load pin pattern and a delay cell, each put
 #   in front of the pins that match after the repair, for hold misses that
 #   only a sign-off mode shows.
+# SGR_ECO_CLOCK_LATE: a clock and a distance in ps; its clock leaves whose
+#   latest register comes more than that after its median register are
+#   brought in (flow/scripts/eco_clock_late.tcl), before the skew pins and
+#   the clock window.
 # SGR_ECO_CLOCK_WINDOW: a clock and a window in ps; its clock leaves that
-#   come more than the window before its latest register are slowed
+#   come more than the window before its latest register are slowed, as far
+#   as the setup slack of the paths that they launch allows
 #   (flow/scripts/eco_clock_window.tcl), after the skew pins below.
+# SGR_ECO_SRAM_CLOCKS = 1: give each SRAM's clock buffer the place in the
+#   register tree, and a delay buffer or none, that brings its clock nearest
+#   the middle of the registers that launch its inputs
+#   (flow/scripts/eco_sram_clocks.tcl), before the clock window.
+# SGR_ECO_CLOCK_WINDOW_SRAM_LATE: the clock window's floor for the registers
+#   that launch an SRAM's inputs, in ps before the SRAM's clock.
+# SGR_ECO_HOLD_ROUNDS: rounds of design repair and hold repair after the
+#   first hold repair (2 by default), so that slew and load are judged after
+#   the cells that hold repair inserts.
+#
+# Every port's buffer stands at its pin before the repairs, and the ports'
+# own nets are dont_touch for them (flow/scripts/eco_port_buffers.tcl).
 # SGR_ECO_SKEW_PINS: pairs of a clock pin pattern and a buffer, each put in
 #   front of the pins that match before the repair, to give a clock branch
 #   a later arrival where its setup paths lack the time and its outgoing
@@ -56,6 +81,7 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 source $::env(SGR_ROOT)/flow/scripts/eco_procs.tcl
+source $::env(SGR_ROOT)/flow/scripts/eco_port_buffers.tcl
 
 # Put a cell of the given kind in front of each pin that a pattern of the
 # variable names (pairs of a load pin pattern and a cell), at the pin, and
@@ -98,24 +124,44 @@ foreach inst [$block getInsts] {
 
 # Repair design rules and setup, then hold; the delay cells that the
 # platform bars are allowed for hold, as in the flow's hold repair after the
-# tree
-source $::env(SGR_ROOT)/flow/scripts/grt_layers.tcl
-global_route -start_incremental
+# tree. The incremental global route opens only after the repairs: open
+# during them, with the estimator's source set, repair_timing stopped on
+# GRT-0703 (a pin without a segment of its net's route).
 
-# Split the clock leaves over the slew limit (flow/scripts/eco_clock_split.tcl);
-# after the start of the incremental global route, which then routes the
-# nets that the split changes
+# Split the clock leaves over the slew limit (flow/scripts/eco_clock_split.tcl)
 set ::sgr_split_nets {}
 set ::sgr_moved_insts {}
 if {[env_var_exists_and_non_empty SGR_ECO_CLOCK_SLEW]} {
     source $::env(SGR_ROOT)/flow/scripts/eco_clock_split.tcl
 }
+# Port buffers back at their pins, and the port nets out of the repairs' reach
+eco_port_buffers "before the repair"
+eco_port_nets_dont_touch
+# Bring in the clock leaves that come too late (flow/scripts/eco_clock_late.tcl)
+if {[env_var_exists_and_non_empty SGR_ECO_CLOCK_LATE]} {
+    source $::env(SGR_ROOT)/flow/scripts/eco_clock_late.tcl
+}
+# The steps above edit the database directly; their nets are estimated
+# before the first repair command
+eco_estimate_edited
+if {[env_var_exists_and_non_empty SGR_ECO_CLOCK_LATE]} {
+    late_report
+}
 # Delay the listed clock pins before the repair, which then sees the skew
 eco_insert_delays SGR_ECO_SKEW_PINS eco_skew_
+# Then the SRAM clock buffers up the tree where their SRAMs come late
+# (flow/scripts/eco_sram_clocks.tcl)
+if {[env_var_equals SGR_ECO_SRAM_CLOCKS 1]} {
+    source $::env(SGR_ROOT)/flow/scripts/eco_sram_clocks.tcl
+}
 # Then slow the clock leaves that come too early (flow/scripts/eco_clock_window.tcl)
 if {[env_var_exists_and_non_empty SGR_ECO_CLOCK_WINDOW]} {
     source $::env(SGR_ROOT)/flow/scripts/eco_clock_window.tcl
 }
+# Both steps edit the database directly; the nets that they made are
+# estimated before the repairs
+eco_estimate_edited
+eco_sram_report "clock steps"
 if {[env_var_equals SGR_ECO_REPAIR_DESIGN 1]} {
     foreach name {SLEW_MARGIN CAP_MARGIN} {
         if {[env_var_exists_and_non_empty SGR_ECO_$name]} {
@@ -123,6 +169,23 @@ if {[env_var_equals SGR_ECO_REPAIR_DESIGN 1]} {
         }
     }
     repair_design_helper
+}
+# Cells of the design, to find what each later repair adds or resizes
+proc eco_cell_state {} {
+    set state [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set state [$inst getName] [[$inst getMaster] getName]
+    }
+    return $state
+}
+proc eco_cell_changes {before} {
+    set changed {}
+    dict for {name master} [eco_cell_state] {
+        if {![dict exists $before $name] || [dict get $before $name] ne $master} {
+            lappend changed $name
+        }
+    }
+    return $changed
 }
 if {[env_var_exists_and_non_empty SGR_ECO_TNS_END_PERCENT]} {
     set ::env(TNS_END_PERCENT) $::env(SGR_ECO_TNS_END_PERCENT)
@@ -143,7 +206,33 @@ if {[env_var_exists_and_non_empty SGR_ECO_HOLD_MARGIN]} {
 if {[env_var_exists_and_non_empty SGR_ECO_HOLD_SETUP_MARGIN]} {
     set ::env(SETUP_SLACK_MARGIN) $::env(SGR_ECO_HOLD_SETUP_MARGIN)
 }
+set state [eco_cell_state]
 repair_timing_helper -hold
+set hold_changes [eco_cell_changes $state]
+# Slew and load after the hold cells: design repair judges the cells that
+# hold repair added or resized, on their nets' placement estimates, then
+# hold repair mends what that costs, until a round of hold repair adds
+# nothing. The HB cells are barred again for design repair. In
+# top_route_13 design repair ran only before hold repair, on hold cells whose
+# nets had no parasitics, and sign-off read a hold buffer's output among the
+# two worst of 11 slew pins (runs/top_route_13.rst).
+set hold_rounds 2
+if {[env_var_exists_and_non_empty SGR_ECO_HOLD_ROUNDS]} {
+    set hold_rounds $::env(SGR_ECO_HOLD_ROUNDS)
+}
+if {[env_var_equals SGR_ECO_REPAIR_DESIGN 1]} {
+    for {set round 1} {$round <= $hold_rounds && [llength $hold_changes]} {incr round} {
+        set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+        set state [eco_cell_state]
+        repair_design_helper
+        set design_changes [eco_cell_changes $state]
+        unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+        set state [eco_cell_state]
+        repair_timing_helper -hold
+        set hold_changes [eco_cell_changes $state]
+        puts "ECO: round $round after hold repair, design repair added or resized [llength $design_changes] cells, hold repair [llength $hold_changes]"
+    }
+}
 set hb_outside 0
 foreach inst [$block getInsts] {
     if {[string match HB* [[$inst getMaster] getName]] && ![regexp {^(hold|eco_delay_)} [$inst getName]]} {
@@ -156,12 +245,22 @@ puts "ECO: $hb_outside HB delay cells outside hold repair"
 # names, after the repair
 set delay_count [eco_insert_delays SGR_ECO_DELAY_PINS eco_delay_]
 
+# No repair may have put a cell between a port and its buffer
+if {[eco_port_buffers "after the repair"]} {
+    utl::error FLW 949 "ECO: a repair put a cell on a port's own net, which is dont_touch"
+}
+
 # A dry run stops here, to judge a change to the repair before any routing
 if {[env_var_equals SGR_ECO_DRY_RUN 1]} {
     eco_report repaired
     puts "ECO: dry run, stopped before legalizing and routing"
     exit
 }
+
+# The incremental global route follows the legalizing and the nets marked
+# below
+source $::env(SGR_ROOT)/flow/scripts/grt_layers.tcl
+global_route -start_incremental
 
 # Legalize the new and resized cells around the others, which are locked so
 # that detailed_placement leaves them where they are routed
@@ -219,7 +318,15 @@ if {[env_var_equals SGR_ECO_REROUTE_ALL 1]} {
 foreach net $::sgr_split_nets {
     dict set nets [$net getName] $net
 }
+# Each such net is marked for the incremental global route, which opened
+# after the repairs, by taking one of its pins off and on again
 foreach net [dict values $nets] {
+    set iterms [$net getITerms]
+    if {[llength $iterms]} {
+        set iterm [lindex $iterms 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire

@@ -175,6 +175,23 @@ export SGR_ECO_SETUP_MARGIN = 10
 # step took the spread on the flow's extraction from 105.2 to 93.0 ps, with
 # 10 leaves resized and 25 behind a BUFx4 of their own, in four rounds.
 export SGR_ECO_CLOCK_WINDOW = core_clk 93
+# Leaves of core_clk whose registers come more than 40 ps after the median
+# register at SS, behind a long wire from their parent, get a copy of the
+# parent among them (flow/scripts/eco_clock_late.tcl). On top_route_13's
+# routed top the median register came at 430 ps, 99% of them by 470 ps, and
+# the latest leaves, the ingest's port registers among them, at 499 to
+# 526 ps, 50 to 82 um from their parents.
+export SGR_ECO_CLOCK_LATE = core_clk 40
+# SRAM clock pins near the middle of the registers that launch their inputs
+# at SS: each SRAM's clock buffer stays or moves one or two levels up the
+# register tree, alone or behind a BUFx2 or BUFx4, whichever brings the
+# SRAM's clock nearest that middle (flow/scripts/eco_sram_clocks.tcl), and
+# the clock window raises the launching registers' leaves to 32 ps before it
+# (flow/scripts/eco_clock_window.tcl). On top_route_13's routed top the replay
+# banks 4 to 7 came 489 to 511 ps at SS, up to 99.5 ps after their launching
+# registers; top_route_12's clock report read 39.5 ps early to 34.2 ps late.
+export SGR_ECO_SRAM_CLOCKS = 1
+export SGR_ECO_CLOCK_WINDOW_SRAM_LATE = 32
 SKEW_CHAIN = BUFx24_ASAP7_75t_L
 export SGR_ECO_SKEW_PINS = \
 	u_order.u_inflight.u_result_gate.u_icg/CLK $(SKEW_CHAIN) \
