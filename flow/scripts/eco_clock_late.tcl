@@ -153,12 +153,12 @@ dict for {parent_name group} $groups {
     # The group's centre, by its leaves' input pins
     set sum_x 0
     set sum_y 0
-    set before {}
+    set late_before {}
     foreach name $group {
         lassign [late_center [$block findInst $name]] x y
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
-        lappend before [format %.1f [lindex [late_span [dict get $leaves $name]] 1]]
+        lappend late_before [format %.1f [lindex [late_span [dict get $leaves $name]] 1]]
     }
     set count [llength $group]
     set x [expr {round($sum_x / $count - [[$parent getMaster] getWidth] / 2)}]
@@ -172,7 +172,7 @@ dict for {parent_name group} $groups {
         lappend ::sgr_split_nets $net $feed
         incr moves
         puts [format "Late leaves: %s moved %.1f um to the centre of its %d late leaves %s (latest registers %s ps)" \
-            $parent_name $distance $count [join $group ,] [join $before ,]]
+            $parent_name $distance $count [join $group ,] [join $late_before ,]]
         continue
     }
     set suffix _late
@@ -200,7 +200,7 @@ dict for {parent_name group} $groups {
     lappend ::late_copy_nets [$copy_net getName]
     incr copies
     puts [format "Late leaves: %d of the %d sinks of %s, %.1f um away, to its copy %s among them: %s (latest registers %s ps)" \
-        $count $sinks $parent_name $distance [$copy getName] [join $group ,] [join $before ,]]
+        $count $sinks $parent_name $distance [$copy getName] [join $group ,] [join $late_before ,]]
 }
 global_connect
 
