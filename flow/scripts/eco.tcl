@@ -245,10 +245,12 @@ puts "ECO: $hb_outside HB delay cells outside hold repair"
 # names, after the repair
 set delay_count [eco_insert_delays SGR_ECO_DELAY_PINS eco_delay_]
 
-# No repair may have put a cell between a port and its buffer
+# No repair may have put a cell between a port and its buffer; the port
+# nets are then free again
 if {[eco_port_buffers "after the repair"]} {
     utl::error FLW 949 "ECO: a repair put a cell on a port's own net, which is dont_touch"
 }
+eco_port_nets_release
 
 # A dry run stops here, to judge a change to the repair before any routing
 if {[env_var_equals SGR_ECO_DRY_RUN 1]} {
@@ -319,13 +321,21 @@ foreach net $::sgr_split_nets {
     dict set nets [$net getName] $net
 }
 # Each such net is marked for the incremental global route, which opened
-# after the repairs, by taking one of its pins off and on again
+# after the repairs, by taking one of its pins off and on again, with the
+# net's and the instance's dont_touch lifted for the moment
 foreach net [dict values $nets] {
     set iterms [$net getITerms]
     if {[llength $iterms]} {
         set iterm [lindex $iterms 0]
+        set inst [$iterm getInst]
+        set net_kept [$net isDoNotTouch]
+        set inst_kept [$inst isDoNotTouch]
+        $net setDoNotTouch 0
+        $inst setDoNotTouch 0
         $iterm disconnect
         $iterm connect $net
+        $net setDoNotTouch $net_kept
+        $inst setDoNotTouch $inst_kept
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {

@@ -16,7 +16,8 @@
 # eco_port_buffers returns the number of ports mended; it appends the cells
 # to ::sgr_moved_insts, for the caller to legalize, and the chain's nets to
 # ::sgr_split_nets, to route again. eco_port_nets_dont_touch then marks each
-# port's own net dont_touch, so that no later repair puts a cell on it.
+# port's own net dont_touch, so that no later repair puts a cell on it, and
+# eco_port_nets_release frees them after the repairs.
 
 proc eco_port_chain_next {net direction} {
     # The one cell that follows the net away from the pin, or ""
@@ -149,4 +150,13 @@ proc eco_port_nets_dont_touch {} {
         incr count
     }
     puts "Port buffers: $count port nets dont_touch for the repairs"
+}
+
+proc eco_port_nets_release {} {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            unset_dont_touch [get_nets -quiet [$net getName]]
+        }
+    }
 }
