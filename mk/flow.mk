@@ -138,9 +138,14 @@ ECO_RUN = run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=$(ECO_
 # fails the pass. The log of the attempt that routed is copied to
 # STEM_route.log, which holds the pass's report after its route.
 ECO_ROUTE_TRIES ?= 4
+# A file of pins whose nets every attempt routes again from the start: the
+# scan inputs on which the router stopped with DRT-1231 in earlier ECO
+# routes of the top, each stop costing an attempt of about 20 minutes
+ECO_ACCESS_PINS ?=
 ECO_ROUTE = run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl $(ECO_VARS)
 # $(1): the level's flow command, $(2): its results, $(3): its logs
 eco_route = rm -f $(2)/$(ECO_OUT)_access.txt $(3)/$(ECO_OUT)_route.log; \
+	$(if $(ECO_ACCESS_PINS),cp $(ECO_ACCESS_PINS) $(2)/$(ECO_OUT)_access.txt;) \
 	for try in $$(seq 1 $(ECO_ROUTE_TRIES)); do \
 		if $(1) DONT_USE_CELLS="$(DONT_USE_BASE)" $(ECO_ROUTE) RUN_LOG_NAME_STEM=$(ECO_OUT)_route_$$try; then \
 			cp $(3)/$(ECO_OUT)_route_$$try.log $(3)/$(ECO_OUT)_route.log; \
@@ -194,7 +199,7 @@ TOP_LOGS = $(TOP_WORK)/logs/asap7/sgr_top/base
 
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb
 	$(MAKE) --no-print-directory top-eco-pass ECO_IN=5_3_fillcell ECO_OUT=5_4_eco \
-		ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW)
+		ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_ACCESS_PINS=$(TOP_ECO_ACCESS_PINS)
 
 # The second pass runs only when the first, on the extraction after its
 # route, leaves a setup or hold miss ("worst slack max" or "min" below 0 after
@@ -209,13 +214,16 @@ $(TOP_ECO_ODB): $(TOP_RESULTS)/5_4_eco.odb
 		$(MAKE) --no-print-directory top-eco-finish ECO_OUT=5_4_eco && cp $(TOP_RESULTS)/5_4_eco.odb $@; \
 	else \
 		$(MAKE) --no-print-directory top-eco ECO_IN=5_4_eco ECO_OUT=5_5_eco \
-			ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_NO_DELAY_PINS=1; \
+			ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_NO_DELAY_PINS=1 ECO_ACCESS_PINS=$(TOP_ECO_ACCESS_PINS); \
 	fi
 
 # Clock leaves whose clock pins read more than this slew in ps at SS are
 # split; sign-off's limit is 60 ps at TT, and the top's clock slews at SS and
 # TT differed by at most 3 ps in top_route_07
 TOP_ECO_CLOCK_SLEW = 55
+# The two scan inputs whose lack of an access point stopped the ECO routes of
+# top_route_13 and 14 (flow/sgr_top/eco_access_pins.txt)
+TOP_ECO_ACCESS_PINS = $(CURDIR)/flow/sgr_top/eco_access_pins.txt
 
 top-signed: top-final
 	$(MAKE) --no-print-directory $(TOP_ECO_ODB)

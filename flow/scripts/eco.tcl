@@ -118,8 +118,15 @@ eco_report before
 # Each cell's master and place before the repair
 remove_fillers
 set before [dict create]
+set before_nets [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            dict set before_nets [$inst getName]/[[$iterm getMTerm] getName] [$net getName]
+        }
+    }
 }
 
 # Repair design rules and setup, then hold; the delay cells that the
@@ -316,6 +323,33 @@ if {[env_var_equals SGR_ECO_REROUTE_ALL 1]} {
             }
         }
     }
+    # Every net that gained or lost a pin, and not only through a changed or
+    # moved cell: a buffer that setup repair removes leaves its loads on its
+    # driver's net, whose cells all stay as they were. top_route_14's first
+    # route stopped on two such nets (DRT-0206, a pin not reached).
+    set merged 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            set key [$inst getName]/[[$iterm getMTerm] getName]
+            set old ""
+            if {[dict exists $before_nets $key]} {
+                set old [dict get $before_nets $key]
+            }
+            set new [expr {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} ? "" : [$net getName]}]
+            if {$old eq $new} {
+                continue
+            }
+            foreach name [list $old $new] {
+                set other [expr {$name eq "" ? "NULL" : [$block findNet $name]}]
+                if {$other ne "NULL" && ![dict exists $nets $name]} {
+                    dict set nets $name $other
+                    incr merged
+                }
+            }
+        }
+    }
+    puts "ECO: $merged more nets whose pins changed without a changed or moved cell"
 }
 foreach net $::sgr_split_nets {
     dict set nets [$net getName] $net
