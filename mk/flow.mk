@@ -126,7 +126,8 @@ ECO_OUT ?= 5_4_eco
 ECO_CLOCK_SLEW ?=
 ECO_VARS = SGR_ECO_IN=$(ECO_IN) SGR_ECO_OUT=$(ECO_OUT) SGR_ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
 	SGR_ECO_REROUTE_ALL=$(ECO_REROUTE_ALL) SGR_ECO_END_ITER=$(ECO_END_ITER) \
-	SGR_ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) $(if $(ECO_NO_DELAY_PINS),SGR_ECO_DELAY_PINS= SGR_ECO_SKEW_PINS=)
+	SGR_ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) $(if $(ECO_NO_DELAY_PINS),SGR_ECO_DELAY_PINS= SGR_ECO_SKEW_PINS=) \
+	$(if $(ECO_NO_CLOCK_STEPS),SGR_ECO_CLOCK_LATE= SGR_ECO_CLOCK_WINDOW= SGR_ECO_SRAM_CLOCKS=)
 ECO_EXTRACT = $(if $(ECO_SPEF_DIR),,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl \
 	RUN_LOG_NAME_STEM=$(ECO_OUT)_extract $(ECO_VARS))
 ECO_RUN = run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=$(ECO_OUT) $(ECO_VARS)
@@ -202,7 +203,12 @@ $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb
 		ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_ACCESS_PINS=$(TOP_ECO_ACCESS_PINS)
 
 # The second pass runs only when the first, on the extraction after its
-# route, leaves a setup or hold miss ("worst slack max" or "min" below 0 after
+# route, leaves a setup or hold miss. It repairs on the first pass's routed
+# wires and keeps the clock as the first pass left it (ECO_NO_CLOCK_STEPS):
+# in top_route_14 a second pass with the late leaves, the SRAM clocks and the
+# clock window judged the tree on estimates of the nets that they made, put
+# 516 leaves behind a buffer of their own, and its route stopped on three
+# SRAM delay buffers' pins that no guide reached (DRT-0222) ("worst slack max" or "min" below 0 after
 # "ECO after:" in its log); otherwise the first pass's database is finished
 # and signed off as it is. A log without both lines counts as a miss.
 eco_met = awk '/^ECO after:/ {after = 1; next} after && /^worst slack (max|min) / {count++; if ($$4 + 0 < 0) miss = 1} \
@@ -214,7 +220,8 @@ $(TOP_ECO_ODB): $(TOP_RESULTS)/5_4_eco.odb
 		$(MAKE) --no-print-directory top-eco-finish ECO_OUT=5_4_eco && cp $(TOP_RESULTS)/5_4_eco.odb $@; \
 	else \
 		$(MAKE) --no-print-directory top-eco ECO_IN=5_4_eco ECO_OUT=5_5_eco \
-			ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_NO_DELAY_PINS=1 ECO_ACCESS_PINS=$(TOP_ECO_ACCESS_PINS); \
+			ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_NO_DELAY_PINS=1 ECO_NO_CLOCK_STEPS=1 \
+			ECO_ACCESS_PINS=$(TOP_ECO_ACCESS_PINS); \
 	fi
 
 # Clock leaves whose clock pins read more than this slew in ps at SS are
