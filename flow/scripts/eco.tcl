@@ -131,7 +131,7 @@ foreach inst [$block getInsts] {
 
 # Repair design rules and setup, then hold; the delay cells that the
 # platform bars are allowed for hold, as in the flow's hold repair after the
-# tree. The incremental global route opens only after the repairs: open
+# tree. No incremental global route is open during the repairs: open
 # during them, with the estimator's source set, repair_timing stopped on
 # GRT-0703 (a pin without a segment of its net's route).
 
@@ -266,11 +266,6 @@ if {[env_var_equals SGR_ECO_DRY_RUN 1]} {
     exit
 }
 
-# The incremental global route follows the legalizing and the nets marked
-# below
-source $::env(SGR_ROOT)/flow/scripts/grt_layers.tcl
-global_route -start_incremental
-
 # Legalize the new and resized cells around the others, which are locked so
 # that detailed_placement leaves them where they are routed
 set changed {}
@@ -354,23 +349,7 @@ if {[env_var_equals SGR_ECO_REROUTE_ALL 1]} {
 foreach net $::sgr_split_nets {
     dict set nets [$net getName] $net
 }
-# Each such net is marked for the incremental global route, which opened
-# after the repairs, by taking one of its pins off and on again, with the
-# net's and the instance's dont_touch lifted for the moment
 foreach net [dict values $nets] {
-    set iterms [$net getITerms]
-    if {[llength $iterms]} {
-        set iterm [lindex $iterms 0]
-        set inst [$iterm getInst]
-        set net_kept [$net isDoNotTouch]
-        set inst_kept [$inst isDoNotTouch]
-        $net setDoNotTouch 0
-        $inst setDoNotTouch 0
-        $iterm disconnect
-        $iterm connect $net
-        $net setDoNotTouch $net_kept
-        $inst setDoNotTouch $inst_kept
-    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -399,6 +378,22 @@ puts "ECO: non-default rule taken off $ndr_cleared nets whose wires stay"
 # and connects the supplies. The detailed route runs in sessions of its own
 # so that a route that stops on a pin without access point (DRT-1231) can
 # start again from this database with that pin's net unrouted too.
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# A full global route gives every net a guide; the detailed route keeps the
+# wires that stand and routes the nets without. An incremental global route
+# opened after the repairs routed none of the nets made before it: in
+# top_route_14, 420 nets (hold buffers' nets, the late copies' nets, the
+# SRAM delay buffers' nets) kept no guide and no wire, and sign-off read
+# them open.
+source $::env(SGR_ROOT)/flow/scripts/grt_layers.tcl
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set unguided 0
+foreach net [dict values $nets] {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+        incr unguided
+    }
+}
+if {$unguided} {
+    utl::error FLW 955 "ECO: $unguided nets to route again have no global route guide"
+}
 orfs_write_db $::env(RESULTS_DIR)/$::env(SGR_ECO_OUT)_grt.odb
 puts "ECO: repaired and routed globally, $::env(SGR_ECO_OUT)_grt.odb written"
