@@ -9,7 +9,9 @@ to 25 came with the outlines and IR shares fixed at RTL freeze and the top's
 misses in top_route_09, and were removed by changes to the floorplan, the
 grid and the layout checks. Cases 26 to 28 came from the top's later runs
 (top_route_10 to 12) and were removed by changes to the pins and the timing
-ECO. Each finding
+ECO. Cases 29 to 32 came from top_route_13 and 14 and were met by changes to
+the timing ECO; the last column says what the latest run shows of each, and
+what it leaves open. Each other finding
 below was removed by a change to the plan, the specification, the RTL or the
 layout. The last column names the test or run that covers
 it. Bench runs are ``make bench`` runs (``+test=NAME``) of the sign-off
@@ -320,3 +322,43 @@ testbench, unit tests are ``make lane-test``, ``make order-test`` and
        repair, which then mends the hold that this costs
        (``flow/scripts/eco_clock_window.tcl``).
      - ``make clock-report`` on top_route_12
+   * - 29
+     - A fourth-level buffer of core_clk's register tree can stand far from
+       some of its leaves: on top_route_13's routed tree one drove 13 sinks
+       on a 53 fF net from x 192 um, and the ingest's port leaves 50 to 70 um
+       east took 56 to 61 ps of wire, so their registers were the latest of
+       core_clk and broke the port skew limit. A window that only slows
+       early leaves cannot mend a late one.
+     - major
+     - The timing ECO moves such late leaves to a copy of their parent fed
+       from the parent's input net and placed among them
+       (``flow/scripts/eco_clock_late.tcl``).
+     - top_route_15: sign-off's port skew items pass in every corner; core_clk's flat skew still fails (124.8 ps, ``make clock-report``), an open item
+   * - 30
+     - The clock window slowed a leaf without regard to the paths that its
+       registers launch: top_route_13's setup miss (-29.6 ps) ran from a
+       leaf put behind two BUFx4.
+     - major
+     - The window slows a leaf only as far as its launched setup slack less
+       20 ps allows, and only leaves that drive registers alone
+       (``flow/scripts/eco_clock_window.tcl``).
+     - top_route_15: the ``u_fields.msg_valid`` miss of top_route_13 is gone; setup misses by 5.5 ps elsewhere, an open item
+   * - 31
+     - Hold repair after the tree put delay cells on ports' own nets, ahead
+       of their buffers: 174 ports of top_route_13's route database, among
+       them ``rsd_tready``.
+     - minor
+     - The ECO puts each port's buffer back at its pin and keeps the port
+       nets out of its repairs (``flow/scripts/eco_port_buffers.tcl``).
+     - ``make top-layout-check`` item ``port_buffers`` on top_route_15 (28 of 28 items pass); the ECO found no port net changed after its repairs
+   * - 32
+     - The ECO's new nets had no parasitics in its session, so its design
+       repair, run before hold repair, judged no hold buffer's slew; an
+       incremental global route opened after the repairs routed none of the
+       nets made before it (top_route_14: 420 nets open).
+     - major
+     - The ECO estimates the nets that it edits from placement, runs design
+       and hold repair again after the first hold repair, and routes every
+       net globally after the repairs, stopping when a net to route again
+       has no guide (``flow/scripts/eco.tcl``).
+     - top_route_15: sign-off's parasitics, routing, lvs and electrical checks pass; hold misses of 3.2 ps (func) and 5.6 ps (shift) at FF are open items

@@ -90,17 +90,17 @@ Clocks
 
 ``core_clk`` enters on the west edge and reaches every ``core_clk`` register,
 top and lanes together, within 595 ps of the pin with no more than 100 ps of
-skew. ``make clock-report`` measured 533.1 ps of insertion and 87.1 ps of
-skew at SS, and 362.7 ps and 67.4 ps at FF, on the flat top_route_09. The
+skew. ``make clock-report`` measured 542.8 ps of insertion and 124.8 ps of
+skew at SS on the flat top_route_15, which misses the skew (see below). The
 top's tree delivers ``core_clk`` to each lane's pin early by the lane's own
 insertion, about 150 ps at SS, which the lane's timing model carries as clock
 tree path arcs. A lane's registers therefore land with the top's. When you
 balance the chip's clocks, treat ``core_clk`` as arriving at the block's
-registers about 533 ps (SS) after its pin.
+registers about 543 ps (SS) after its pin.
 
 Each ``rx_clkN`` goes straight from its south pin to lane N, where it reaches
-the lane's registers within 350 ps of the lane pin and 80 ps of skew (245.5 ps
-and 24.4 ps at SS in each lane, top_route_09). ``ring_clk`` enters on the
+the lane's registers within 350 ps of the lane pin and 80 ps of skew (246.6 ps
+and 24.4 ps at SS in each lane, top_route_15). ``ring_clk`` enters on the
 west edge. All clocks are asynchronous to each other. In scan shift every
 clock runs at 100 MHz from its own pin with ``scan_en`` at 1.
 
@@ -276,7 +276,7 @@ sign-off counts each SRAM at 2.5 mW. These figures rest on that model and are es
   includes the in-flight table's read, compare and write-back, the close
   latency path and the replay banks' read and write data;
 - the SRAM clock pins against the registers around them in
-  ``make clock-report`` (56.9 ps early to 44.8 ps late at SS, top_route_09);
+  ``make clock-report`` (40.1 ps early to 39.7 ps late at SS, top_route_15);
 - the top's power and its static drop.
 
 DRC and LVS take each SRAM as its LEF pins and check nothing inside it.
@@ -284,40 +284,45 @@ DRC and LVS take each SRAM as its LEF pins and check nothing inside it.
 What is not signed off
 ----------------------
 
-The lane is signed off (``SIGNOFF PASS sgr_lane``, lane_route_07 and again
-on the lane built anew in top_route_11). The top is not. Each open item
-stands in ``signoff/pending`` with its figure. top_route_11, the latest
-top, was judged after its two ECO passes:
+The lane is signed off (``SIGNOFF PASS sgr_lane``, lane_route_07, and again
+on the lane of top_route_13 and 14). The top is not. Each open item stands
+in ``signoff/pending`` with its figure. top_route_15, the latest top, was
+judged after one ECO pass:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
-   * - hold in shift mode
-     - -4.3 ps at FF and -0.2 ps at TT at one endpoint, ``scan_in[1]`` to
-       its chain's first flop (-5.7 ps in ``make flat-timing``); func hold
-       and every setup item pass (+10.4 ps at SS)
-   * - slew and load
-     - 8 pins over 0.32 ns at SS (worst 0.339 ns); one output at 23.31 fF
-       against 23.04 fF
+   * - setup
+     - -5.5 ps at SS at 2 endpoints, into replay bank 2's write data; -9.9 ps
+       flat over top and lanes (``make flat-timing``)
+   * - hold
+     - -3.2 ps at FF in func at 11 endpoints (``u_merge.carry_blocks[65]``'s
+       scan input); -5.6 ps at FF in shift, ``scan_in[12]`` into
+       ``u_lane2``
+   * - clock slew
+     - 86.0 ps at TT against 60 ps at one register clock pin of the frame
+       aligner
    * - core_clk flat skew
-     - 104.3 ps at SS against 100 ps (``make clock-report``)
+     - 124.8 ps at SS against 100 ps (``make clock-report``)
 
-Every top port has a buffer, clock slew is 47.84 ps at worst, and the static
-drop is 1.22% against the top's 2.5% (top_route_11). The shift-mode miss
-bears on scan shift at the fast corner only, on the first hop of one chain.
-The clock report also shows the SRAM clock pins outside the 20 ps of the
-plan, which it reports and does not judge. The README lists the open items
-with their runs.
+Every top port that switches has its buffer at its pin, no pin is over the
+slew or load limits, core_clk's port registers lie within the port skew
+limit, and the static drop is 1.22% against the top's 2.5%. The clock report
+also shows the SRAM clock pins outside the 20 ps of the plan (40.1 ps early
+to 39.7 ps late at SS), which it reports and does not judge. The README
+lists the open items with their runs.
 
 Hand-off views
 --------------
 
 ``make handoff`` collects the views of both levels into ``build/handoff/``
-with a manifest of the files. The top is not signed off, so its views come
-from the best routed database at hand: in top_route_11, the routed top
-after its two ECO passes (runs/top_route_11.rst). The views are:
+with a manifest of the files, from the routed databases of the build at
+hand: for the top, the database after its ECO passes. The top is not signed
+off (see above), so views written now carry its open items. ``make
+handoff`` was last run on top_route_11's build; it was not run on
+top_route_14's. The views are:
 
 - GDS of the lane and of the top;
 - the LEF abstracts;

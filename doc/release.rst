@@ -11,8 +11,8 @@ run when it is made.
 Contents
 --------
 
-- RTL of ``sgr_lane`` and ``sgr_top``, frozen at commit d35e685
-  (:doc:`rtl_freeze`), with the specification (:doc:`spec`), ports and
+- RTL of ``sgr_lane`` and ``sgr_top``, frozen at commit d35e685, the top's
+  own RTL last changed at commit e7b4633 (:doc:`rtl_freeze`), with the specification (:doc:`spec`), ports and
   registers (:doc:`interface`), sizes (:doc:`sizing`) and the design review
   (:doc:`design_review`).
 - The sign-off testbench, its Python reference model and the project's own
@@ -27,28 +27,25 @@ Signed off
 ----------
 
 ``sgr_lane``: ``SIGNOFF PASS sgr_lane`` with every check (lane_route_07, and
-again on the lane built anew in top_route_10 and in top_route_11 with the
-same figures), and with the release bars: ``signoff run
+again on the lane built anew in top_route_10, 11 and 13, and in top_route_14's
+``make signoff``), and with the release bars: ``signoff run
 signoff/sgr_lane.toml --release`` ended ``SIGNOFF PASS sgr_lane: 28
-passed`` on top_route_10's lane and again on top_route_11's.
+passed`` on top_route_10's lane and again on top_route_11's. The release run
+has not been made on the lane of the current build.
 
 Open
 ----
 
 ``sgr_top`` is not signed off. Each item stands in ``signoff/pending`` with
 its figure and reason, and the README lists them. In short, from
-top_route_11 after its two ECO passes: shift hold -4.3 ps at FF at one
-endpoint (``scan_in[1]``), 8 pins over the 0.32 ns slew limit at SS (worst
-0.339 ns) and one output 1.2% over its load limit; and, in the project's
-clock report, core_clk's flat skew of 104.3 ps at SS against 100 ps.
-Sign-off on it ends ``SIGNOFF OPEN sgr_top (not signed off): 28 passed;
-open: slack, electrical``. ``signoff run signoff/sgr_top.toml --release`` has
-not been run on it; with these items open it cannot pass.
+top_route_15 after one ECO pass: setup -5.5 ps at SS at 2 endpoints, hold
+-3.2 ps at FF in func and -5.6 ps in shift, one register clock pin at
+86.0 ps of slew at TT against 60 ps, and, in the project's clock report,
+core_clk's flat skew of 124.8 ps at SS against 100 ps. ``signoff run
+signoff/sgr_top.toml --release`` has not been run on it; with these items
+open it cannot pass.
 
 Release run
 -----------
 
-Not made. top_route_12 (``make signoff`` from a clean clone of 4874d12)
-left the top's slew items open (20 pins at SS); the lane's release run on
-that build ended ``SIGNOFF PASS sgr_lane: 27 passed``. No commit is the
-release commit yet.
+Not made. No commit is the release commit yet.

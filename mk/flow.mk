@@ -140,8 +140,8 @@ ECO_RUN = run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=$(ECO_
 # STEM_route.log, which holds the pass's report after its route.
 ECO_ROUTE_TRIES ?= 4
 # A file of pins whose nets every attempt routes again from the start: the
-# scan inputs on which the router stopped with DRT-1231 in earlier ECO
-# routes of the top, each stop costing an attempt of about 20 minutes
+# scan pins on which the router stopped with DRT-1231 in earlier ECO routes
+# of the top, each stop costing an attempt of about 20 minutes
 ECO_ACCESS_PINS ?=
 ECO_ROUTE = run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl $(ECO_VARS)
 # $(1): the level's flow command, $(2): its results, $(3): its logs
@@ -228,8 +228,8 @@ $(TOP_ECO_ODB): $(TOP_RESULTS)/5_4_eco.odb
 # split; sign-off's limit is 60 ps at TT, and the top's clock slews at SS and
 # TT differed by at most 3 ps in top_route_07
 TOP_ECO_CLOCK_SLEW = 55
-# The two scan inputs whose lack of an access point stopped the ECO routes of
-# top_route_13 and 14 (flow/sgr_top/eco_access_pins.txt)
+# The scan pins whose lack of an access point stopped the ECO routes of
+# top_route_13 to 15 (flow/sgr_top/eco_access_pins.txt)
 TOP_ECO_ACCESS_PINS = $(CURDIR)/flow/sgr_top/eco_access_pins.txt
 
 top-signed: top-final

@@ -30,3 +30,5 @@ top_route_11,sgr_top,GDS and sign-off after two ECO passes routing only the touc
 lane_eco_02,sgr_lane,ECO pass with its route in sessions of its own (not signed off),0.080,0,0.007,0,0 violations,not measured
 top_route_12,sgr_top,make signoff from a clean clone after two ECO passes with the clock window,0.006,0,0.010,0,0 judged markers,12617
 top_route_13,sgr_top,make signoff after two ECO passes on the key change and joint reset mends,-0.030,-0.076,0.006,0,0 judged markers,12772
+top_route_14,sgr_top,mended ECO on top_route_13's route database; 420 nets left without guide or wire,0.011,0,-0.012,0,0 judged markers; 420 opens,12738
+top_route_15,sgr_top,mended ECO with a full global route; first pass only,-0.006,-0.006,-0.006,0,0 judged markers,12720

@@ -20,44 +20,47 @@ lane_route_07): rx side in blue, lane buffer entries in orange, the core-side
 band in green, other logic and the hold buffers in grey. The routed top, with
 its four lanes on the south edge and the twelve SRAMs in facing pairs stacked
 on them and the port buffer rows under the lanes, is `runs/sgr_top.png`
-(`make top-picture`, run top_route_13, after its two ECO passes).
+(`make top-picture`, run top_route_15, after its ECO pass).
 
 ## Targets and measured results
 
 SS is 0.63 V and 100 C; FF is the fast corner. Lane figures are from
 `signoff run signoff/sgr_lane.toml --record` on the routed lane (run
 lane_route_07, commits 59a6706 and be35bb4, `SIGNOFF PASS`, the same figures
-again when built anew at commit 01c8b63 and in top_route_13). Rows that name
-top_route_13 are from `make signoff FLOW_THREADS=12 SIGNOFF_JOBS=14` in the
-project's checkout at commit e7b4633 with an empty build folder
-(runs/top_route_13.rst), the run of the RTL as it stands. Rows that name an
-earlier run give that run's figures, on the RTL before commit 029610b.
+again when built anew at commit 01c8b63 and in top_route_13 and 14). Rows
+that name top_route_15 are from the timing ECO of commit 1d6072b on
+top_route_13's routed top (RTL of commit e7b4633, the RTL as it stands), one
+ECO pass, then `signoff run` and the project's scripts one by one
+(runs/top_route_15.rst). Rows that name top_route_13 are from `make signoff
+FLOW_THREADS=12 SIGNOFF_JOBS=14` at commit e7b4633 with an empty build
+folder (runs/top_route_13.rst). Rows that name an earlier run give that
+run's figures, on the RTL before commit 029610b.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | core_clk period, lane | 0.889 ns | setup +0.081 ns at SS (recovery of core_reset), +0.202 ns at FF (sign-off, extracted) | lane_route_07, be35bb4 |
 | Hold, lane | 0 ns, every corner and mode | +5.1 ps at FF, +20.0 ps at SS; 2,512 hold buffers | lane_route_07, be35bb4 |
-| core_clk period, top | 0.889 ns | -29.6 ps at SS in func, 7 endpoints (`u_merge.group_blocks[66]` to `u_fields.msg_valid`, sign-off), +113.3 ps at TT, +172.1 ps at FF; shift +51.0 ps at SS; before any ECO -35.5 ps after global route on the flow's extraction | top_route_13, e7b4633 |
-| Hold, top | 0 ns, every corner and mode | +6.0 ps at FF, +11.8 ps at TT, +15.8 ps at SS, func and shift (sign-off) | top_route_13, e7b4633 |
+| core_clk period, top | 0.889 ns | -5.5 ps at SS in func, 2 endpoints (`u_order.u_ingest.queue_head[1]` to replay bank 2's `wd_in[38]`, sign-off); -9.9 ps flat over top and lanes (`make flat-timing`); top_route_13 read -29.6 ps | top_route_15, e7b4633 |
+| Hold, top | 0 ns, every corner and mode | -3.2 ps at FF in func, 11 endpoints (`u_merge.carry_blocks[65]` SI); -5.6 ps at FF and -1.3 ps at TT in shift at `scan_in[12]` to `u_lane2` (sign-off); top_route_13 read +6.0 ps | top_route_15, e7b4633 |
 | Order interval | 7 cycles or less | 5.000 cycles | bench, every run |
 | Inbound interval, rx clocks 8% fast | 7 cycles or less | 6.999 cycles | bench `capacity` |
 | Close latency | 10 cycles or less | 6 cycles | bench, every run |
 | Lane skew tolerance at LANE_DEPTH 14 | (14 - 4) x 5.12 ns = 51.2 ns | locks and merges 20 us at 51.2 ns with lanes at four ppm offsets | `make short-marker-test` |
-| rx_clk in the lane | 350 ps insertion, 80 ps skew | 246.6 ps, 24.4 ps at SS from the top's pin, each of the four lanes; 152.7 ps, 17.6 ps at FF (`make clock-report`) | top_route_13, e7b4633 |
-| core_clk, flat over top and lanes | 595 ps insertion, 100 ps skew | 551.9 ps, 114.2 ps at SS (fails the skew); 381.8 ps, 83.4 ps at FF (`make clock-report`); top_route_12 read 519.9 ps and 94.0 ps at SS | top_route_13, e7b4633 |
-| SRAM clock pins | within 20 ps of the registers that drive their inputs | 50.9 ps early to 75.3 ps late at SS (reported by `make clock-report`, not judged) | top_route_13, e7b4633 |
-| Gray buses | 200 ps spread, 700 ps delay at SS and FF | all eight buses pass, worst spread 143.1 ps, worst delay 150.8 ps (`make gray-bus-report`, `doc/gray_bus.rst`) | top_route_13, e7b4633 |
-| Port buffers | every top port that switches | sign-off's `port_buffers` item passes; `make top-layout-check` finds `rsd_tready` driving an ECO hold buffer with no port buffer; the other 531 rx ports within 0.45 um of their band and 3 of 4 other inputs within 1.70 um | top_route_13, e7b4633 |
+| rx_clk in the lane | 350 ps insertion, 80 ps skew | 246.6 ps, 24.4 ps at SS from the top's pin, each of the four lanes (`make clock-report`) | top_route_15, e7b4633 |
+| core_clk, flat over top and lanes | 595 ps insertion, 100 ps skew | 542.8 ps, 124.8 ps at SS (fails the skew); FF passes (`make clock-report`); port skew passes at sign-off; top_route_13 read 114.2 ps and top_route_12 94.0 ps at SS | top_route_15, e7b4633 |
+| SRAM clock pins | within 20 ps of the registers that drive their inputs | 40.1 ps early to 39.7 ps late at SS (reported by `make clock-report`, not judged); top_route_13 read 50.9 early to 75.3 late, top_route_12 39.5 early to 34.2 late | top_route_15, e7b4633 |
+| Gray buses | 200 ps spread, 700 ps delay at SS and FF | all eight buses pass, worst spread 143.5 ps, worst delay 150.8 ps (`make gray-bus-report`, `doc/gray_bus.rst`) | top_route_15, e7b4633 |
+| Port buffers | every top port that switches | sign-off's `port_buffers` item passes; `make top-layout-check` passes: 532 rx ports within 0.45 um of their band, 4 other inputs within 3.74 um; the ECO put 174 ports' buffers back ahead of their hold cells | top_route_15, e7b4633 |
 | Lane cells | about 10,500 (sign-off limit 21,000) | 10,508 synthesized, 9,797 logic cells (LANE_DEPTH 14); sign-off's size check passes | top_route_11 (lane signed off) |
-| Top's own cells | about 55,000 (sign-off limit 110,000) | 55,418 synthesized by sign-off's count, 77,542 placed after the ECO; sign-off's size check passes | top_route_13, e7b4633 |
+| Top's own cells | about 55,000 (sign-off limit 110,000) | 55,418 synthesized by sign-off's count, 76,078 placed after the ECO; sign-off's size check passes | top_route_15, e7b4633 |
 | Lane outline | 50.6 x 84.5 um fixed (4,300 um2 at most), 1:1.7, 58% utilization | 50.596 x 84.501 um die, 4,275.4 um2, 60.9% routed (`make lane-layout-check`, 15 of 15 items pass) | top_route_11 |
-| Top outline | 270 x 296 um fixed (79,920 um2 at most); lanes side by side on the south edge, channels 12 um or less | 270 x 296 um die, lanes at y 4.32 um on a band of four port buffer rows, channels 10.75 to 10.80 um (top_route_11); `make top-layout-check` passes 27 of 28 items on top_route_13, all but the port buffer at `rsd_tready` | top_route_11, top_route_13 |
-| SLVT share | 32% or less | lane 0.3%; top 2.5%, whole design 1.6% (2,087 of 131,818 cells) after two ECO passes | top_route_13, e7b4633 |
-| IR drop | 0.5% for the lane, 2.5% for the top (their shares of 3% a rail) | lane 0.18%; top 1.22% (8.56 mV), with an M5 pair beside each macro side | top_route_13, e7b4633 |
-| DRC, LVS | no marker beyond a stock block's | lane and top: sign-off's routing, drc and lvs checks pass | top_route_13, e7b4633 |
-| Clock slew | 60 ps at TT | lane and top: sign-off's clock slew items pass (top: 50.5 ps at worst) | top_route_13, e7b4633 |
+| Top outline | 270 x 296 um fixed (79,920 um2 at most); lanes side by side on the south edge, channels 12 um or less | 270 x 296 um die, lanes at y 4.32 um on a band of four port buffer rows, channels 10.75 to 10.80 um; `make top-layout-check` passes 28 of 28 items | top_route_15 |
+| SLVT share | 32% or less | lane 0.3%; top 2.3%, whole design 1.5% (1,963 of 130,354 cells) after the ECO | top_route_15, e7b4633 |
+| IR drop | 0.5% for the lane, 2.5% for the top (their shares of 3% a rail) | lane 0.18%; top 1.22% (8.55 mV), with an M5 pair beside each macro side | top_route_15, e7b4633 |
+| DRC, LVS | no marker beyond a stock block's | lane and top: sign-off's routing, drc and lvs checks pass | top_route_15, e7b4633 |
+| Clock slew | 60 ps at TT | lane passes; top 86.0 ps at TT at one pin, `u_frame_align.seg_data[52]` (fails; every other pin within 60 ps) | top_route_15, e7b4633 |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 90% and 80% (`signoff run --only mutants`, commit e7b4633), lane 93% and 90%; every survivor fails a unit check or is proven equivalent (`make lane-mutants`, `order-mutants`, `top-mutants`, `lane-guard-proof`) | sign-off runs |
-| Coverage | 90% of lines and branches | top 99.4% and 98.8%, lane 98.5% and 98.6% | top_route_13, e7b4633 |
+| Coverage | 90% of lines and branches | top 99.4% and 98.8%, lane 98.5% and 98.6% | top_route_15, e7b4633 |
 
 ## Status
 
@@ -67,49 +70,53 @@ traffic (`sgr_seqcheck`) and for ring and core resets close together
 (`sgr_config`, `sgr_ring_node`); the unit tests `seqcheck` and `resetpair`
 fail on the RTL before it and pass on it.
 
-The lane is signed off: `SIGNOFF PASS sgr_lane: 28 passed` in top_route_13,
-as on lane_route_07. The top is not signed off.
+The lane is signed off: `SIGNOFF PASS sgr_lane: 28 passed` in top_route_13
+and again in top_route_14's `make signoff`, as on lane_route_07. The top is
+not signed off.
 
-The latest run is top_route_13 (runs/top_route_13.rst): `make signoff
-FLOW_THREADS=12 SIGNOFF_JOBS=14` in the project's checkout at commit
-e7b4633 with an empty build folder, the lane and the top built from RTL, the
-top through two ECO passes. The top ended `SIGNOFF FAIL sgr_top (not signed
-off): 26 passed; failed: slack, clocks, record; open: electrical`. Every
-function, logic, layout and deck check passes on the mended RTL, hold passes
-in every mode and corner, and the misses are physical. Of the project's scripts, scan shift
-(17 chains at the top), the Gray-bus report and the lane's layout check
-pass; flat timing fails func at SS with sign-off's setup miss, the clock
-report fails core_clk's flat skew at SS (114.2 ps), and the top's layout
-check fails its port buffer item at `rsd_tready`.
+The latest top is top_route_15 (runs/top_route_15.rst): the timing ECO of
+commit 1d6072b on top_route_13's routed top, one ECO pass, then `signoff
+run signoff/sgr_top.toml` and the project's scripts one by one. The ECO
+brings late clock leaves in (`flow/scripts/eco_clock_late.tcl`), slows
+early ones only as far as their launched setup slack allows
+(`flow/scripts/eco_clock_window.tcl`), places the SRAM clock buffers
+against their launching registers (`flow/scripts/eco_sram_clocks.tcl`),
+puts the port buffers back at their pins (`flow/scripts/eco_port_buffers.tcl`)
+and runs design repair again after hold repair. On top_route_15, against
+top_route_13: port skew, slew and load, the port buffers (`make
+top-layout-check`, 28 of 28 items), parasitics, routing, drc and lvs pass;
+setup went from -29.6 to -5.5 ps, and the SRAM clock pins from 50.9 early
+and 75.3 late to 40.1 and 39.7 ps. top_route_14, the run before it on the
+same database, left 420 nets open (runs/top_route_14.rst) and is not a
+result. Every function and logic check passes, as before.
 
 Open items (in `signoff/pending`, written after the run, and
-runs/top_route_13.rst):
+runs/top_route_15.rst):
 
-- Setup at SS: -29.6 ps at 7 endpoints, from the merge's group registers to
-  `u_fields.msg_valid`. The ECO's clock window slowed the launching leaf by
-  two BUFx4s in series (52.0 and 26.9 ps), since its registers were among the
-  earliest; the window does not weigh the setup slack of the paths that a
-  leaf launches. top_route_12 met setup by 6.1 ps on the RTL before the
-  mends.
-- Port skew of core_clk: 57.9 ps at SS against 44.4 ps, 38 of 440 port
-  registers, the ingest's port registers the latest at 497.1 ps against a
-  mean of 439.1 ps. The tree put them late, and the window slows early
-  leaves only.
-- Slew: 11 pins over 0.32 ns at SS (worst 0.3803 ns), one of the two worst
-  a hold buffer's output; the ECO's design repair runs before its hold
-  repair.
-- The project's scripts: flat timing (the same setup miss), the clock
-  report (core_clk 114.2 ps of flat skew at SS) and the top's layout check
-  (`rsd_tready` drives an ECO hold buffer with no port buffer).
+- Setup at SS: -5.5 ps at 2 endpoints, into replay bank 2's write data; -9.9
+  ps flat over top and lanes (`make flat-timing`), from `u_lane3` into the
+  merge's group registers.
+- Hold: -3.2 ps at FF in func (11 endpoints, `u_merge.carry_blocks[65]`'s
+  scan input), and -5.6 ps at FF in shift at `scan_in[12]` into `u_lane2`.
+  The ECO's first pass judged both met on its estimates; its second pass,
+  which repairs on the routed wires, was stopped unfinished for want of
+  session time.
+- Clock slew: 86.0 ps at TT against 60 ps at one register clock pin of the
+  frame aligner's segment clock.
+- core_clk's flat skew: 124.8 ps at SS against 100 ps (`make clock-report`),
+  the latest registers those behind the field gate's skew chain (506.7 ps),
+  the earliest at 382.0 ps.
+- SRAM clock pins 40.1 ps early to 39.7 ps late against their launching
+  registers, still beyond top_route_12's 39.5 and 34.2 ps (reported, not
+  judged).
 - `record` fails, since `runs/signoff.csv` holds earlier figures and was not
   written from a run that is not signed off.
-- The first ECO pass's route stopped twice on scan inputs without access
-  point (DRT-1231) and routed at its third attempt, 1 h 31 min for the
-  three.
 - `make handoff` and the release runs were not made on this build, and
   release 1.0 is not made (`doc/release.rst`).
-- The SRAM clock pins lie outside the plan's 20 ps of their launching
-  registers (reported, not judged).
+
+No ECO script or metal patch of an earlier layout was retired by this
+change: the scripts that the new layout does not need as before (the clock
+window's old rule) were changed in place, and the history is in the commits.
 
 ## Using the repository
 
