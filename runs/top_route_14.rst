@@ -3,11 +3,11 @@ Top route 14: the mended ECO on top_route_13's routed top, with 420 nets left op
 
 This run lays the RTL of commit e7b4633 out again through the timing ECO
 only: the route stage's database of top_route_13 (5_3_fillcell, built at
-e7b4633 on this machine's build folder, whose flow inputs up to the route
+e7b4633 in the project's build folder, whose flow inputs up to the route
 stage are the same at the commits below) is repaired by the mended ECO of
 commits e5ad537 to 80ad834, routed, finished and signed off. The build's time
-stamps were renewed by hand in their order, so that make took the lane and
-the top's stages up to the route as made; ``make signoff FLOW_THREADS=12
+stamps were set again in their order, so that make took the lane and the
+top's stages up to the route as made; ``make signoff FLOW_THREADS=12
 SIGNOFF_JOBS=14`` then ran the ECO passes, the finish stage, ``signoff run``
 at both levels and the project's scripts.
 

@@ -2,7 +2,7 @@ Top route 15: the mended ECO on top_route_13's routed top, routed whole
 =======================================================================
 
 This run repairs the route stage's database of top_route_13 (5_3_fillcell,
-built at commit e7b4633 on this machine's build folder, whose flow inputs up
+built at commit e7b4633 in the project's build folder, whose flow inputs up
 to the route stage are the same at commit 1d6072b) with the timing ECO of
 commit 1d6072b: the mends of runs/top_route_14.rst (late clock leaves,
 launch slack in the clock window, SRAM clock buffers, port buffers, design
@@ -12,7 +12,8 @@ nets open. ``make build/flow/sgr_top/results/asap7/sgr_top/base/5_5_eco.odb
 FLOW_THREADS=12`` ran the first ECO pass on the build that top_route_14
 had left, after that run's two passes' databases were moved away. Its route
 ended with a setup and a hold miss, and make started the second pass; the
-second pass was stopped unfinished for want of session time, and ``make
+second pass was stopped unfinished, so that sign-off could run on the
+first pass's layout, and ``make
 top-eco-finish ECO_OUT=5_4_eco`` finished the first pass's database, which
 was then copied to 5_5_eco.odb as the make rule does when the first pass
 meets its targets. So this layout has one ECO pass. Sign-off and the

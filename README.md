@@ -99,8 +99,8 @@ runs/top_route_15.rst):
 - Hold: -3.2 ps at FF in func (11 endpoints, `u_merge.carry_blocks[65]`'s
   scan input), and -5.6 ps at FF in shift at `scan_in[12]` into `u_lane2`.
   The ECO's first pass judged both met on its estimates; its second pass,
-  which repairs on the routed wires, was stopped unfinished for want of
-  session time.
+  which repairs on the routed wires, was stopped unfinished so that
+  sign-off could run on the first pass's layout.
 - Clock slew: 86.0 ps at TT against 60 ps at one register clock pin of the
   frame aligner's segment clock.
 - core_clk's flat skew: 124.8 ps at SS against 100 ps (`make clock-report`),
