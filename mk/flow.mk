@@ -124,10 +124,16 @@ ECO_END_ITER ?=
 ECO_IN ?= 5_3_fillcell
 ECO_OUT ?= 5_4_eco
 ECO_CLOCK_SLEW ?=
+# The clock steps that a pass runs, of late (flow/scripts/eco_clock_late.tcl),
+# sram (eco_sram_clocks.tcl) and window (eco_clock_window.tcl), each as the
+# level's settings give it
+ECO_CLOCK_STEPS ?= late sram window
 ECO_VARS = SGR_ECO_IN=$(ECO_IN) SGR_ECO_OUT=$(ECO_OUT) SGR_ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
 	SGR_ECO_REROUTE_ALL=$(ECO_REROUTE_ALL) SGR_ECO_END_ITER=$(ECO_END_ITER) \
 	SGR_ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) $(if $(ECO_NO_DELAY_PINS),SGR_ECO_DELAY_PINS= SGR_ECO_SKEW_PINS=) \
-	$(if $(ECO_NO_CLOCK_STEPS),SGR_ECO_CLOCK_LATE= SGR_ECO_CLOCK_WINDOW= SGR_ECO_SRAM_CLOCKS=)
+	$(if $(filter late,$(ECO_CLOCK_STEPS)),,SGR_ECO_CLOCK_LATE=) \
+	$(if $(filter sram,$(ECO_CLOCK_STEPS)),,SGR_ECO_SRAM_CLOCKS=) \
+	$(if $(filter window,$(ECO_CLOCK_STEPS)),,SGR_ECO_CLOCK_WINDOW=)
 ECO_EXTRACT = $(if $(ECO_SPEF_DIR),,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl \
 	RUN_LOG_NAME_STEM=$(ECO_OUT)_extract $(ECO_VARS))
 ECO_RUN = run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=$(ECO_OUT) $(ECO_VARS)
@@ -195,34 +201,77 @@ top-eco-finish:
 # input without an access point (DRT-1231), and top_route_09 and 10 routed
 # every net again (ECO_REROUTE_ALL = 1), which took as long as the route
 # stage; the route's attempts (eco_route above) now meet that stop.
-TOP_ECO_ODB = $(TOP_RESULTS)/5_5_eco.odb
+TOP_ECO_ODB = $(TOP_RESULTS)/5_6_eco.odb
 TOP_LOGS = $(TOP_WORK)/logs/asap7/sgr_top/base
 
+# Pass 1: every clock step, the skew and delay pins, and the repairs, on
+# the route stage's wires
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb
 	$(MAKE) --no-print-directory top-eco-pass ECO_IN=5_3_fillcell ECO_OUT=5_4_eco \
 		ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_ACCESS_PINS=$(TOP_ECO_ACCESS_PINS)
 
-# The second pass runs only when the first, on the extraction after its
-# route, leaves a setup or hold miss. It repairs on the first pass's routed
-# wires and keeps the clock as the first pass left it (ECO_NO_CLOCK_STEPS):
-# in top_route_14 a second pass with the late leaves, the SRAM clocks and the
-# clock window judged the tree on estimates of the nets that they made, put
-# 516 leaves behind a buffer of their own, and its route stopped on three
-# SRAM delay buffers' pins that no guide reached (DRT-0222) ("worst slack max" or "min" below 0 after
-# "ECO after:" in its log); otherwise the first pass's database is finished
-# and signed off as it is. A log without both lines counts as a miss.
+# Pass 2, on pass 1's routed wires and their extraction: one stage of the
+# field gate's skew chain taken out, the clock window, and the repairs. The
+# clock window of pass 1 judged the tree on estimates of the nets that the
+# steps before it had made; pass 2 judges it on the extraction, where the
+# field gate's registers set the latest arrival (runs/top_route_16.rst).
+$(TOP_RESULTS)/5_5_eco.odb: $(TOP_RESULTS)/5_4_eco.odb
+	$(MAKE) --no-print-directory top-eco-pass ECO_IN=5_4_eco ECO_OUT=5_5_eco \
+		ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_NO_DELAY_PINS=1 ECO_CLOCK_STEPS=window \
+		ECO_ACCESS_PINS=$(TOP_ECO_ACCESS_PINS) $(TOP_ECO_PASS2)
+
+# Pass 3 runs only when pass 2, on the extraction after its route, leaves a
+# setup or hold miss ("worst slack max" or "min" below 0 after "ECO after:"
+# in its route log; a log without both lines counts as a miss). It repairs
+# on pass 2's routed wires and keeps the clock as pass 2 left it. Otherwise
+# pass 2's database is finished and signed off as it is.
 eco_met = awk '/^ECO after:/ {after = 1; next} after && /^worst slack (max|min) / {count++; if ($$4 + 0 < 0) miss = 1} \
 	END {exit !(count == 2 && !miss)}' $(1)
 
-$(TOP_ECO_ODB): $(TOP_RESULTS)/5_4_eco.odb
-	if $(call eco_met,$(TOP_LOGS)/5_4_eco_route.log); then \
-		echo "ECO: pass 1 meets setup and hold after its route; no second pass"; \
-		$(MAKE) --no-print-directory top-eco-finish ECO_OUT=5_4_eco && cp $(TOP_RESULTS)/5_4_eco.odb $@; \
+$(TOP_ECO_ODB): $(TOP_RESULTS)/5_5_eco.odb
+	if $(call eco_met,$(TOP_LOGS)/5_5_eco_route.log); then \
+		echo "ECO: pass 2 meets setup and hold after its route; no third pass"; \
+		$(MAKE) --no-print-directory top-eco-finish ECO_OUT=5_5_eco && cp $(TOP_RESULTS)/5_5_eco.odb $@; \
 	else \
-		$(MAKE) --no-print-directory top-eco ECO_IN=5_4_eco ECO_OUT=5_5_eco \
-			ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_NO_DELAY_PINS=1 ECO_NO_CLOCK_STEPS=1 \
+		$(MAKE) --no-print-directory top-eco ECO_IN=5_5_eco ECO_OUT=5_6_eco \
+			ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_NO_DELAY_PINS=1 ECO_CLOCK_STEPS= \
 			ECO_ACCESS_PINS=$(TOP_ECO_ACCESS_PINS); \
 	fi
+
+# Settings of pass 2. The field gate's chain of two BUFx24 (about 45 ps at
+# SS, SGR_ECO_SKEW_PINS in the configuration) put the field registers
+# latest: on top_route_15 they came at up to 514.9 ps at SS in the ECO's
+# measure, against the merge's earliest group registers at 391.3 ps. The
+# paths into them kept 21.5 ps of setup slack at least, and
+# u_fields.msg_valid, the end of the merge's tightest paths, is not behind
+# the gate, so one stage comes out (about 22 ps). The clock window then
+# keeps core_clk's registers within 90 ps of the latest at SS, against the
+# specification's 100 ps, with 10 ps of setup slack kept on the paths that
+# a slowed leaf launches, and a buffer of its own, after the leaf so that
+# the parent's net keeps its extraction, for a leaf with 15 ps of that slack
+# to give: a buffer after a leaf of the merge's group clock added 15 to
+# 18 ps, and the two earliest such leaves, 11 ps under the floor, had 18.6
+# and 19.x ps to give. Pass 1, whose earlier steps' nets were estimates,
+# keeps 20 and 60 ps there and puts the buffer in front of the leaf.
+TOP_ECO_PASS2 = SGR_ECO_SKEW_BYPASS=u_fields.u_fields_icg.u_icg/CLK 'SGR_ECO_CLOCK_WINDOW=core_clk 90' \
+	SGR_ECO_CLOCK_WINDOW_SETUP=10 SGR_ECO_CLOCK_WINDOW_ROOM=15 SGR_ECO_CLOCK_WINDOW_AFTER=1
+
+# The skew bypass's guards seen to stop the ECO on a bad input, on the
+# routed lane with its sign-off parasitics, as a dry run that writes no
+# database: a pin that matches nothing (FLW-0960) and a register's data pin,
+# which a logic gate drives (FLW-0961). Needs the routed lane and a lane
+# sign-off run (build/signoff/sgr_lane/parasitics).
+ECO_BAD_LOG = $(LANE_LOGS)/eco_bypass_bad.log
+eco-bypass-bad:
+	@for case in "no_such_cell/CLK:960" "u_block_lock.slip_wait*/D:961"; do \
+		pin=$${case%:*}; code=$${case##*:}; \
+		$(LANE_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
+			RUN_LOG_NAME_STEM=eco_bypass_bad SGR_ECO_IN=6_final SGR_ECO_OUT=eco_bypass_bad \
+			SGR_ECO_SPEF_DIR=$(CURDIR)/$(BUILD)/signoff/sgr_lane/parasitics SGR_ECO_DRY_RUN=1 \
+			"SGR_ECO_SKEW_BYPASS=$$pin" > /dev/null 2>&1 && { echo "eco-bypass-bad: $$pin was taken"; exit 1; }; \
+		grep -q "FLW-0$$code" $(ECO_BAD_LOG) || { echo "eco-bypass-bad: $$pin did not stop on FLW-0$$code"; exit 1; }; \
+		echo "eco-bypass-bad: $$pin stops the ECO with FLW-0$$code"; \
+	done
 
 # Clock leaves whose clock pins read more than this slew in ps at SS are
 # split; sign-off's limit is 60 ps at TT, and the top's clock slews at SS and
@@ -379,7 +428,7 @@ ci-flow: lane-place
 	$(MAKE) --no-print-directory lane-ci-checks lane-ci-checks-bad lane-early lane-check lane-check-bad layout-check-bad
 
 .PHONY: lane-synth lane-floorplan lane-gp lane-place lane-cts lane-route lane-final lane-abstract lane-place-views ci-top-early top-synth top-floorplan top-place top-cts top-route top-final
-.PHONY: top-signed lane-eco-pass top-eco-pass top-eco-finish top-grt-probe lane-do top-do lane-clean-floorplan top-clean-floorplan lane-report top-report
+.PHONY: eco-bypass-bad top-signed lane-eco-pass top-eco-pass top-eco-finish top-grt-probe lane-do top-do lane-clean-floorplan top-clean-floorplan lane-report top-report
 .PHONY: lane-ci-checks lane-ci-checks-bad lane-check top-check lane-check-bad lane-layout-check top-layout-check layout-check-bad
 .PHONY: lane-early top-early ci-flow
 

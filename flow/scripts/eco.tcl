@@ -20,9 +20,10 @@
 # net keeps the extraction (eco_estimate_edited in eco_procs.tcl), and the
 # repairs estimate each net that they make or change.
 #
-# Order: clock splits, port buffers, late clock leaves, the listed clock
-# delays, SRAM clock buffers, the clock window; then design repair, setup
-# repair, hold repair, and rounds of design and hold repair.
+# Order: clock splits, port buffers, the skew chain stages taken out, late
+# clock leaves, the listed clock delays, SRAM clock buffers, the clock
+# window; then design repair, setup repair, hold repair, and rounds of
+# design and hold repair.
 #
 # SGR_ECO_REROUTE_ALL = 1: take the wires off every signal net and keep the
 #   global route's guides. The detailed route then takes about as long as
@@ -71,6 +72,9 @@
 #   front of the pins that match before the repair, to give a clock branch
 #   a later arrival where its setup paths lack the time and its outgoing
 #   paths have it to spare. Two pairs on one pin make a chain of two.
+# SGR_ECO_SKEW_BYPASS: clock pins whose driving buffer, one stage of such a
+#   chain, is taken out before the clock window: the pin and the buffer's
+#   other loads go to the buffer's input net.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(SGR_ECO_IN).odb 5_route.sdc
@@ -144,6 +148,41 @@ if {[env_var_exists_and_non_empty SGR_ECO_CLOCK_SLEW]} {
 # Port buffers back at their pins, and the port nets out of the repairs' reach
 eco_port_buffers "before the repair"
 eco_port_nets_dont_touch
+# Take out the skew chain stages that SGR_ECO_SKEW_BYPASS names: the
+# buffer that drives each listed pin goes, and its loads join its input net.
+# The chain's buffers stand at the pin, so the joined net is as short as the
+# two that it replaces, and its estimate is near its route.
+proc eco_skew_bypass {} {
+    set block [ord::get_db_block]
+    foreach name $::env(SGR_ECO_SKEW_BYPASS) {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+            utl::error FLW 960 "ECO: skew bypass pin $name matches [llength $pin] pins"
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            utl::error FLW 961 "ECO: $name is not driven by a buffer, so no chain stage can be taken out"
+        }
+        set buffer [$driver getInst]
+        set feed [[$buffer findITerm A] getNet]
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                $iterm disconnect
+                $iterm connect $feed
+                incr loads
+            }
+        }
+        puts "ECO: skew chain stage [$buffer getName] ([[$buffer getMaster] getName]) taken out ahead of $name; $loads loads to [$feed getName]"
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        lappend ::sgr_split_nets $feed
+    }
+}
+if {[env_var_exists_and_non_empty SGR_ECO_SKEW_BYPASS]} {
+    eco_skew_bypass
+}
 # Bring in the clock leaves that come too late (flow/scripts/eco_clock_late.tcl)
 if {[env_var_exists_and_non_empty SGR_ECO_CLOCK_LATE]} {
     source $::env(SGR_ROOT)/flow/scripts/eco_clock_late.tcl

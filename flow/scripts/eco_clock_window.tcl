@@ -35,6 +35,14 @@
 # BUFx4 in series, 52.0 and 26.9 ps, and the field extraction's msg_valid
 # path from them missed setup by 29.6 ps at sign-off (runs/top_route_13.rst).
 #
+# A leaf's own buffer goes in front of it by default. With
+# SGR_ECO_CLOCK_WINDOW_AFTER = 1 it goes after it instead: the leaf then
+# drives the buffer alone and the buffer drives the registers. The parent's
+# net then keeps its pins and its extracted parasitics, where a buffer in
+# front of the leaf takes them away: in top_route_16's second pass the
+# estimate of a parent net that had lost them moved the leaves under it by up
+# to 25 ps from one round to the next, and the step did not settle.
+#
 # Arrivals are the slow corner's late arrivals scaled by 1 / 1.05, the
 # midpoint between early and late under the constraints' 5% derates, which
 # the flat clock report (scripts/clock_report.tcl) takes as each register's
@@ -63,6 +71,7 @@ set window_room 60
 if {[env_var_exists_and_non_empty SGR_ECO_CLOCK_WINDOW_ROOM]} {
     set window_room $::env(SGR_ECO_CLOCK_WINDOW_ROOM)
 }
+set window_after [env_var_equals SGR_ECO_CLOCK_WINDOW_AFTER 1]
 # Buffers from the strongest down, of the tree's own threshold voltage
 set window_sizes {BUFx24 BUFx16f BUFx12f BUFx12 BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2}
 
@@ -325,24 +334,39 @@ for {set round 1} {$round <= 6} {incr round} {
                 incr index
             }
             set buffer_name eco_window_$index
-            set feed [[$inst findITerm A] getNet]
             set added [odb::dbInst_create $block [[ord::get_db] findMaster $window_buffer] $buffer_name]
             set added_net [odb::dbNet_create $block ${buffer_name}_net]
             $added_net setSigType CLOCK
-            [$added findITerm A] connect $feed
-            [$added findITerm Y] connect $added_net
-            [$inst findITerm A] disconnect
-            [$inst findITerm A] connect $added_net
+            if {$window_after} {
+                # After the leaf: the leaf drives the buffer alone, and the
+                # buffer drives the leaf's registers on their own net
+                set out [[$inst findITerm Y] getNet]
+                [$inst findITerm Y] disconnect
+                [$inst findITerm Y] connect $added_net
+                [$added findITerm A] connect $added_net
+                [$added findITerm Y] connect $out
+                set estimated [list $out $added_net]
+            } else {
+                set feed [[$inst findITerm A] getNet]
+                [$added findITerm A] connect $feed
+                [$added findITerm Y] connect $added_net
+                [$inst findITerm A] disconnect
+                [$inst findITerm A] connect $added_net
+                set estimated [list $feed $added_net]
+            }
             $added setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
             $added setPlacementStatus PLACED
-            eco_estimate_nets $feed $added_net
-            lappend ::sgr_split_nets $added_net
+            eco_estimate_nets {*}$estimated
+            lappend ::sgr_split_nets {*}$estimated
             dict set window_behind $name [$added getName]
             incr window_inserted
             set inserted 1
             set added_master $window_buffer
             foreach size {BUFx6f BUFx8 BUFx12f BUFx16f BUFx24} {
-                if {[lindex [window_leaf $pins] 3] <= $allowed} {
+                lassign [window_leaf $pins] -> -> added_slew added_shift
+                # After the leaf, the buffer drives the registers, and takes
+                # a stronger size for their slew too
+                if {$added_shift <= $allowed && (!$window_after || $added_slew <= $window_slew)} {
                     break
                 }
                 regexp {^BUF[^_]+(_.*)$} $window_buffer -> suffix
