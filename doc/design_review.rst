@@ -333,7 +333,7 @@ testbench, unit tests are ``make lane-test``, ``make order-test`` and
      - The timing ECO moves such late leaves to a copy of their parent fed
        from the parent's input net and placed among them
        (``flow/scripts/eco_clock_late.tcl``).
-     - top_route_15: sign-off's port skew items pass in every corner; core_clk's flat skew still fails (124.8 ps, ``make clock-report``), an open item
+     - top_route_15 and 16: sign-off's port skew items pass in every corner (26.3 ps at SS on top_route_16); case 33 for the flat skew
    * - 30
      - The clock window slowed a leaf without regard to the paths that its
        registers launch: top_route_13's setup miss (-29.6 ps) ran from a
@@ -342,7 +342,7 @@ testbench, unit tests are ``make lane-test``, ``make order-test`` and
      - The window slows a leaf only as far as its launched setup slack less
        20 ps allows, and only leaves that drive registers alone
        (``flow/scripts/eco_clock_window.tcl``).
-     - top_route_15: the ``u_fields.msg_valid`` miss of top_route_13 is gone; setup misses by 5.5 ps elsewhere, an open item
+     - top_route_16: sign-off's setup +8.6 ps at SS; the ``u_fields.msg_valid`` miss of top_route_13 is gone
    * - 31
      - Hold repair after the tree put delay cells on ports' own nets, ahead
        of their buffers: 174 ports of top_route_13's route database, among
@@ -350,7 +350,7 @@ testbench, unit tests are ``make lane-test``, ``make order-test`` and
      - minor
      - The ECO puts each port's buffer back at its pin and keeps the port
        nets out of its repairs (``flow/scripts/eco_port_buffers.tcl``).
-     - ``make top-layout-check`` item ``port_buffers`` on top_route_15 (28 of 28 items pass); the ECO found no port net changed after its repairs
+     - ``make top-layout-check`` item ``port_buffers`` on top_route_16 (28 of 28 items pass); neither ECO pass found a port net changed after its repairs
    * - 32
      - The ECO's new nets had no parasitics in its session, so its design
        repair, run before hold repair, judged no hold buffer's slew; an
@@ -361,4 +361,20 @@ testbench, unit tests are ``make lane-test``, ``make order-test`` and
        and hold repair again after the first hold repair, and routes every
        net globally after the repairs, stopping when a net to route again
        has no guide (``flow/scripts/eco.tcl``).
-     - top_route_15: sign-off's parasitics, routing, lvs and electrical checks pass; hold misses of 3.2 ps (func) and 5.6 ps (shift) at FF are open items
+     - top_route_16: sign-off's parasitics, routing, lvs, electrical and slack checks pass (hold +0.35 ps at FF)
+   * - 33
+     - The ECO's clock steps judge the tree partly on estimates: a net that a
+       step edits loses its extraction. In top_route_15's first pass the
+       window's buffers in front of leaves lightened their parents' loads
+       and moved leaves that it had held for their launch slack from 405 to
+       368 ps on its estimates (391 ps once routed), and the field gate's chain of two BUFx24 set the latest
+       registers (up to 514.9 ps), so core_clk's flat skew read 124.8 ps at
+       SS against 100 ps.
+     - major
+     - A second ECO pass, on the first pass's routed wires and their
+       extraction, takes one stage of the field gate's chain out
+       (``SGR_ECO_SKEW_BYPASS``, ``flow/scripts/eco.tcl``) and runs the
+       clock window again with each added buffer after its leaf
+       (``SGR_ECO_CLOCK_WINDOW_AFTER``), so that the parent's net keeps its
+       extraction.
+     - ``make clock-report`` on top_route_16: 85.2 ps at SS

@@ -221,16 +221,23 @@ $(TOP_RESULTS)/5_5_eco.odb: $(TOP_RESULTS)/5_4_eco.odb
 		ECO_ACCESS_PINS=$(TOP_ECO_ACCESS_PINS) $(TOP_ECO_PASS2)
 
 # Pass 3 runs only when pass 2, on the extraction after its route, leaves a
-# setup or hold miss ("worst slack max" or "min" below 0 after "ECO after:"
-# in its route log; a log without both lines counts as a miss). It repairs
-# on pass 2's routed wires and keeps the clock as pass 2 left it. Otherwise
-# pass 2's database is finished and signed off as it is.
-eco_met = awk '/^ECO after:/ {after = 1; next} after && /^worst slack (max|min) / {count++; if ($$4 + 0 < 0) miss = 1} \
+# setup miss or less hold slack than TOP_ECO_HOLD_FLOOR ps ("worst slack
+# max" below 0 or "min" below the floor after "ECO after:" in its route log;
+# a log without both lines counts as a miss). It repairs on pass 2's routed
+# wires and keeps the clock as pass 2 left it. Otherwise pass 2's database
+# is finished and signed off as it is. Hold across a lane's edge reads worse
+# flat than against the lane's timing model: on top_route_16, pass 2 left
+# u_merge.status_q[23] from u_lane2 at +0.4 ps (+0.35 ps at sign-off) and
+# make flat-timing read -3.7 ps there.
+TOP_ECO_HOLD_FLOOR = 5
+eco_met = awk -v floor=$(TOP_ECO_HOLD_FLOOR) '/^ECO after:/ {after = 1; next} \
+	after && /^worst slack max / {count++; if ($$4 + 0 < 0) miss = 1} \
+	after && /^worst slack min / {count++; if ($$4 + 0 < floor) miss = 1} \
 	END {exit !(count == 2 && !miss)}' $(1)
 
 $(TOP_ECO_ODB): $(TOP_RESULTS)/5_5_eco.odb
 	if $(call eco_met,$(TOP_LOGS)/5_5_eco_route.log); then \
-		echo "ECO: pass 2 meets setup and hold after its route; no third pass"; \
+		echo "ECO: pass 2 meets setup and the hold floor after its route; no third pass"; \
 		$(MAKE) --no-print-directory top-eco-finish ECO_OUT=5_5_eco && cp $(TOP_RESULTS)/5_5_eco.odb $@; \
 	else \
 		$(MAKE) --no-print-directory top-eco ECO_IN=5_5_eco ECO_OUT=5_6_eco \
@@ -249,9 +256,10 @@ $(TOP_ECO_ODB): $(TOP_RESULTS)/5_5_eco.odb
 # specification's 100 ps, with 10 ps of setup slack kept on the paths that
 # a slowed leaf launches, and a buffer of its own, after the leaf so that
 # the parent's net keeps its extraction, for a leaf with 15 ps of that slack
-# to give: a buffer after a leaf of the merge's group clock added 15 to
-# 18 ps, and the two earliest such leaves, 11 ps under the floor, had 18.6
-# and 19.x ps to give. Pass 1, whose earlier steps' nets were estimates,
+# to give: a buffer after a leaf of the merge's group clock added 14 to
+# 18 ps, and the two earliest such leaves, 11 ps under the floor, had less
+# than 20 ps each to give (runs/top_route_16.rst). Pass 1, whose earlier
+# steps' nets were estimates,
 # keeps 20 and 60 ps there and puts the buffer in front of the leaf.
 TOP_ECO_PASS2 = SGR_ECO_SKEW_BYPASS=u_fields.u_fields_icg.u_icg/CLK 'SGR_ECO_CLOCK_WINDOW=core_clk 90' \
 	SGR_ECO_CLOCK_WINDOW_SETUP=10 SGR_ECO_CLOCK_WINDOW_ROOM=15 SGR_ECO_CLOCK_WINDOW_AFTER=1
