@@ -217,6 +217,31 @@ What is left
 ------------
 
 Flat hold at FF: -3.7 ps across lane 2's edge, the one item of ``make
-signoff`` that failed. The ECO's third pass, now run when the second leaves
-less than 5 ps of hold, repairs it on pass 2's routed wires
-(runs/top_route_17.rst).
+signoff`` that failed. Pass 2 split ``clknet_leaf_29_core_clk``, and its
+hold repair judged the path on that split net's estimate; routed, the net
+brought lanes 2 and 3 about 28 ps earlier, and the path kept +0.4 ps on the
+flow's extraction, under the flat margin that the lanes need (flat timing
+reads hold across a lane's edge a few ps worse than the lane's model).
+
+A third ECO pass with repairs only (``make top-eco ECO_IN=5_5_eco
+ECO_OUT=5_6_eco``, hold margin 10 ps) was run by hand on pass 2's database
+to mend it, and stopped in its repairs three times:
+
+- setup repair's buffer removal crashed (signal 11 in
+  ``grt::GlobalRouter::getPinGridPositions`` from
+  ``rsz::Resizer::makeBufferedNetGroute``) on its one endpoint under the
+  10 ps setup margin;
+- with ``SKIP_BUFFER_REMOVAL=1``, its sizing crashed (signal 11 in
+  ``grt::GlobalRouter::addDirtyNet`` from ``odb::dbInst::swapMaster``); a
+  trial that also set the estimator's source to placement before the
+  repairs crashed the same way;
+- with setup repair left nothing to do (margin 0), hold repair inserted 12
+  buffers on 17 endpoints, and the design repair after it stopped on
+  RSZ-0074 (no tree from the global routes for
+  ``u_order.u_inflight.latency_low[24]``).
+
+In each, the resizer worked from global routes. Passes 1 and 2, whose clock
+steps had edited nets before the repairs, ran the same repairs without such
+a stop. The cause was not found, and no third pass stands; the make rule runs one only on a setup or
+hold miss, as before. The database, sign-off and scripts above are pass
+2's.

@@ -92,6 +92,9 @@ Open items (in `signoff/pending` and runs/top_route_16.rst):
 - `make flat-timing` fails on hold at FF: -3.7 ps at `u_merge.status_q[23]`
   from `u_lane2`, a path that sign-off reads at +0.35 ps against the lane's
   timing model. `make signoff` therefore ended `not passed: flat-timing`.
+  A third ECO pass run by hand to mend it stopped in its repairs three
+  times, on the resizer working from global routes (signal 11 twice,
+  RSZ-0074 once), and was not pursued further.
 - The SRAM clock pins stand 33.2 ps early to 33.6 ps late against their
   launching registers at SS, where the plan asks for 20 ps (reported, not
   judged).
@@ -121,7 +124,7 @@ earlier layout was retired by this change.
 | `make scan-shift`, `make flat-timing`, `make clock-report`, `make gray-bus-report` | the project's own checks on the final netlists (`doc/verification.rst`) |
 | `make lane-layout-check`, `make top-layout-check` | the routed levels against the floorplan targets |
 | `make lane-eco`, `make top-eco` | one timing ECO pass on the level's routed database (`flow/scripts/eco.tcl`): parasitics from a session of their own (`flow/scripts/eco_extract.tcl`) or sign-off's (`ECO_SPEF_DIR=build/signoff/NAME/parasitics`), clock leaves over the slew limit split or moved with `ECO_CLOCK_SLEW` (`flow/scripts/eco_clock_split.tcl`), port buffers put back at their pins ahead of hold cells and port nets kept from the repairs (`flow/scripts/eco_port_buffers.tcl`), late clock leaves far from their parent moved to a copy of it (`SGR_ECO_CLOCK_LATE`, `flow/scripts/eco_clock_late.tcl`), clock gates delayed by `SGR_ECO_SKEW_PINS` and skew chain stages taken out by `SGR_ECO_SKEW_BYPASS`, SRAM clock buffers placed against their launching registers (`flow/scripts/eco_sram_clocks.tcl`), early clock leaves slowed to within `SGR_ECO_CLOCK_WINDOW` of the latest register as far as their launched setup slack allows, resized or given a buffer of their own in front or, with `SGR_ECO_CLOCK_WINDOW_AFTER=1`, after them (`flow/scripts/eco_clock_window.tcl`), repair with the flow's barred cells (HB delay cells for hold only) and design repair again after hold repair, a route of the touched nets (`ECO_REROUTE_ALL=1` routes every net again), then finish and GDS; `ECO_IN` and `ECO_OUT` name its databases; `SGR_ECO_DRY_RUN=1 make top-eco-pass` stops after the repair with a report (runs/lane_eco_01.rst, runs/top_route_08.rst, runs/top_route_09.rst) |
-| `make top-signed` | the top to GDS, then its ECO in passes on the routed database: a first pass with every clock step; a second on its routed wires that takes one stage out of the field gate's skew chain (`SGR_ECO_SKEW_BYPASS`) and runs the clock window again on the extraction; a third, with repairs only, when the second leaves a setup miss or less than 5 ps of hold after its route (`TOP_ECO_HOLD_FLOOR`), since hold across a lane's edge reads worse flat than against the lane's timing model. Each pass routes only the nets that it touched, in route sessions of their own (`flow/scripts/eco_route.tcl`) that start again with a pin's net unrouted when the router stops on a pin without access point (DRT-1231; runs/lane_eco_02.rst, runs/top_route_11.rst) |
+| `make top-signed` | the top to GDS, then its ECO in passes on the routed database: a first pass with every clock step; a second on its routed wires that takes one stage out of the field gate's skew chain (`SGR_ECO_SKEW_BYPASS`) and runs the clock window again on the extraction; a third, with repairs only, when the second leaves a setup or hold miss after its route. Each pass routes only the nets that it touched, in route sessions of their own (`flow/scripts/eco_route.tcl`) that start again with a pin's net unrouted when the router stops on a pin without access point (DRT-1231; runs/lane_eco_02.rst, runs/top_route_11.rst) |
 | `make eco-bypass-bad` | the skew bypass's guards seen to stop the ECO on a pin that matches nothing (FLW-0960) and on a pin that a logic gate drives (FLW-0961), as dry runs on the routed lane |
 | `make lane-mutants`, `make order-mutants`, `make top-mutants`, `make lane-guard-proof` | each surviving mutant applied to a copy of the RTL must fail its unit testbench; the proof that one lane survivor is equivalent |
 | `make signoff` | every level to GDS, then `signoff` and the project's own scripts |
