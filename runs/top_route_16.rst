@@ -106,6 +106,10 @@ ECO pass 2
      - +8.6 ps, +0.4 ps; SRAM clock pins -36.3 to +32.6 ps in the ECO's
        measure
 
+The skew bypass's guards were seen to stop the ECO on bad pins: ``make
+eco-bypass-bad`` (35 s, dry runs on the routed lane) stopped on FLW-0960 for
+a pin that matches nothing and on FLW-0961 for a register's data pin.
+
 The flat clock report run on pass 2's routed database and its own
 extraction, before sign-off (``make clock-report`` with that netlist and
 extraction in a scratch folder), read 85.2 ps of core_clk skew at SS and
@@ -135,8 +139,9 @@ to ``runs/signoff.csv``. The top's main figures:
 - power 86.7 mW, IR drop 1.22% (8.55 mV); drc 0 judged markers; lvs,
   routing and parasitics pass.
 
-A first ``make signoff`` in this session had stopped 10 minutes into the
-top's run, which failed ``slack`` only on the stale pending row. An earlier
+A first ``make signoff`` in this session was stopped 10 minutes into the
+top's run, once its ``slack`` check had failed only on the stale pending
+row; the run above followed it. An earlier
 ``make -n signoff``, meant as a dry run, executed its recursive lines: it
 ran the lane's sign-off (``SIGNOFF PASS sgr_lane: 28 passed``, the lane
 unchanged) and started the top's on top_route_15's finished layout, which
