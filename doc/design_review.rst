@@ -333,7 +333,7 @@ testbench, unit tests are ``make lane-test``, ``make order-test`` and
      - The timing ECO moves such late leaves to a copy of their parent fed
        from the parent's input net and placed among them
        (``flow/scripts/eco_clock_late.tcl``).
-     - top_route_15 and 16: sign-off's port skew items pass in every corner (26.3 ps at SS on top_route_16); case 33 for the flat skew
+     - top_route_15 to 17: sign-off's port skew items pass in every corner (26.3 ps at SS on top_route_17); case 33 for the flat skew
    * - 30
      - The clock window slowed a leaf without regard to the paths that its
        registers launch: top_route_13's setup miss (-29.6 ps) ran from a
@@ -342,7 +342,7 @@ testbench, unit tests are ``make lane-test``, ``make order-test`` and
      - The window slows a leaf only as far as its launched setup slack less
        20 ps allows, and only leaves that drive registers alone
        (``flow/scripts/eco_clock_window.tcl``).
-     - top_route_16: sign-off's setup +8.6 ps at SS; the ``u_fields.msg_valid`` miss of top_route_13 is gone
+     - top_route_17: sign-off's setup +8.5 ps at SS; the ``u_fields.msg_valid`` miss of top_route_13 is gone
    * - 31
      - Hold repair after the tree put delay cells on ports' own nets, ahead
        of their buffers: 174 ports of top_route_13's route database, among
@@ -350,7 +350,7 @@ testbench, unit tests are ``make lane-test``, ``make order-test`` and
      - minor
      - The ECO puts each port's buffer back at its pin and keeps the port
        nets out of its repairs (``flow/scripts/eco_port_buffers.tcl``).
-     - ``make top-layout-check`` item ``port_buffers`` on top_route_16 (28 of 28 items pass); neither ECO pass found a port net changed after its repairs
+     - ``make top-layout-check`` item ``port_buffers`` on top_route_17 (28 of 28 items pass); no ECO pass found a port net changed after its repairs
    * - 32
      - The ECO's new nets had no parasitics in its session, so its design
        repair, run before hold repair, judged no hold buffer's slew; an
@@ -361,7 +361,7 @@ testbench, unit tests are ``make lane-test``, ``make order-test`` and
        and hold repair again after the first hold repair, and routes every
        net globally after the repairs, stopping when a net to route again
        has no guide (``flow/scripts/eco.tcl``).
-     - top_route_16: sign-off's parasitics, routing, lvs, electrical and slack checks pass (hold +0.35 ps at FF)
+     - top_route_17: sign-off's parasitics, routing, lvs, electrical and slack checks pass (hold +9.2 ps at FF)
    * - 33
      - The ECO's clock steps judge the tree partly on estimates: a net that a
        step edits loses its extraction. In top_route_15's first pass the
@@ -377,4 +377,13 @@ testbench, unit tests are ``make lane-test``, ``make order-test`` and
        clock window again with each added buffer after its leaf
        (``SGR_ECO_CLOCK_WINDOW_AFTER``), so that the parent's net keeps its
        extraction.
-     - ``make clock-report`` on top_route_16: 85.2 ps at SS
+     - ``make clock-report`` on top_route_16 and 17: 85.2 ps at SS
+   * - 34
+     - Hold across a lane's edge reads worse flat than against the lane's
+       timing model: on top_route_16 the ECO's second pass left
+       ``u_merge.status_q[23]`` from ``u_lane2`` at +0.4 ps, sign-off read
+       +0.35 ps, and ``make flat-timing`` -3.7 ps.
+     - minor
+     - A third ECO pass repairs hold, with the flow's 10 ps margin, when the
+       second leaves less than 5 ps (``TOP_ECO_HOLD_FLOOR``, ``mk/flow.mk``).
+     - ``make flat-timing`` on top_route_17: hold +5.8 ps on core_clk at FF, +5.1 ps at worst; sign-off hold +9.2 ps

@@ -77,11 +77,11 @@ so the chip's own drop to them comes on top.
    * - ``sgr_top``
      - 2.5%
      - 1.222% (8.55 mV) on one rail, 0.717% (5.02 mV) on the other
-     - top_route_16
+     - top_route_17
    * - ``sgr_lane``
      - 0.5%
      - 0.179% (1.25 mV)
-     - lane_route_07, again in top_route_16
+     - lane_route_07, again in top_route_17
 
 Each SRAM is counted at 2.5 mW, so the top's figures are estimates (below).
 
@@ -91,7 +91,7 @@ Clocks
 ``core_clk`` enters on the west edge and reaches every ``core_clk`` register,
 top and lanes together, within 595 ps of the pin with no more than 100 ps of
 skew. ``make clock-report`` measured 518.5 ps of insertion and 85.2 ps of
-skew at SS on the flat top_route_16. The
+skew at SS on the flat top_route_17. The
 top's tree delivers ``core_clk`` to each lane's pin early by the lane's own
 insertion, about 150 ps at SS, which the lane's timing model carries as clock
 tree path arcs. A lane's registers therefore land with the top's. When you
@@ -100,7 +100,7 @@ registers about 519 ps (SS) after its pin.
 
 Each ``rx_clkN`` goes straight from its south pin to lane N, where it reaches
 the lane's registers within 350 ps of the lane pin and 80 ps of skew (246.6 ps
-and 24.4 ps at SS in each lane, top_route_16). ``ring_clk`` enters on the
+and 24.4 ps at SS in each lane, top_route_17). ``ring_clk`` enters on the
 west edge. All clocks are asynchronous to each other. In scan shift every
 clock runs at 100 MHz from its own pin with ``scan_en`` at 1.
 
@@ -276,7 +276,7 @@ sign-off counts each SRAM at 2.5 mW. These figures rest on that model and are es
   includes the in-flight table's read, compare and write-back, the close
   latency path and the replay banks' read and write data;
 - the SRAM clock pins against the registers around them in
-  ``make clock-report`` (33.2 ps early to 33.6 ps late at SS, top_route_16);
+  ``make clock-report`` (33.2 ps early to 33.6 ps late at SS, top_route_17);
 - the top's power and its static drop.
 
 DRC and LVS take each SRAM as its LEF pins and check nothing inside it.
@@ -285,18 +285,10 @@ What is not signed off
 ----------------------
 
 Both levels are signed off: ``SIGNOFF PASS sgr_lane: 27 passed`` and
-``SIGNOFF PASS sgr_top: 29 passed`` in top_route_16's ``make signoff``. One
-project check fails on that layout and stands in ``signoff/pending``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Figure
-   * - flat hold (``make flat-timing``)
-     - -3.7 ps at FF in func and shift at ``u_merge.status_q[23]`` from
-       ``u_lane2``, across the lane's edge; sign-off, which times the lane
-       by its timing model, reads that path at +0.35 ps
+``SIGNOFF PASS sgr_top: 29 passed`` in top_route_17's ``make signoff``.
+The project's own checks (``make flat-timing``, ``make clock-report``,
+``make scan-shift``, ``make gray-bus-report`` and the layout checks) pass on
+that layout; ``signoff/pending`` holds no row.
 
 Every top port that switches has its buffer at its pin, no pin is over the
 slew or load limits, core_clk's port registers lie within the port skew
@@ -311,7 +303,7 @@ Hand-off views
 ``make handoff`` collects the views of both levels into ``build/handoff/``
 with a manifest of the files, from the routed databases of the build at
 hand: for the top, the database after its ECO passes. ``make handoff`` was
-last run on top_route_11's build; it was not run on top_route_16's, so no
+last run on top_route_11's build; it was not run on top_route_17's, so no
 views of the signed layout have been written or read back yet. The views
 are:
 

@@ -26,23 +26,22 @@ Signed off
 ----------
 
 ``sgr_lane``: ``SIGNOFF PASS sgr_lane`` with every check (lane_route_07, and
-again on the lane built anew in top_route_10, 11 and 13, and in top_route_14's
-and top_route_16's ``make signoff``), and with the release bars: ``signoff run
+again on the lane built anew in top_route_10, 11 and 13, and in the ``make
+signoff`` of top_route_14, 16 and 17), and with the release bars: ``signoff run
 signoff/sgr_lane.toml --release`` ended ``SIGNOFF PASS sgr_lane: 28
 passed`` on top_route_10's lane and again on top_route_11's. The release run
 has not been made on the lane of the current build.
 
-``sgr_top``: ``SIGNOFF PASS sgr_top: 29 passed`` in top_route_16's ``make
+``sgr_top``: ``SIGNOFF PASS sgr_top: 29 passed`` in top_route_17's ``make
 signoff``, which wrote ``runs/signoff.csv``. ``signoff run
 signoff/sgr_top.toml --release`` has not been run on it.
 
 Open
 ----
 
-On top_route_16, ``make flat-timing`` fails on one hold path at FF (-3.7 ps
-across lane 2's edge), which stands in ``signoff/pending``; ``make
-handoff`` and the release bars have not been run on this build. The README
-lists the open items.
+On top_route_17 both levels and every project script pass. ``make handoff``
+and the release bars (``--release``) have not been run on this build, and
+no commit is the release commit yet. The README lists the open items.
 
 Release run
 -----------

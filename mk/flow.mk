@@ -221,26 +221,34 @@ $(TOP_RESULTS)/5_5_eco.odb: $(TOP_RESULTS)/5_4_eco.odb
 		ECO_ACCESS_PINS=$(TOP_ECO_ACCESS_PINS) $(TOP_ECO_PASS2)
 
 # Pass 3 runs only when pass 2, on the extraction after its route, leaves a
-# setup or hold miss ("worst slack max" or "min" below 0 after "ECO after:"
-# in its route log; a log without both lines counts as a miss). It repairs
-# on pass 2's routed wires and keeps the clock as pass 2 left it. Otherwise
-# pass 2's database is finished and signed off as it is. On top_route_16,
-# pass 2 left hold at +0.4 ps and make flat-timing read -3.7 ps on that path
-# across lane 2's edge; a pass 3 run by hand to mend it stopped in its
-# repairs three times, on the resizer working from global routes (signal 11
-# in the global router twice, RSZ-0074 once), so this rule still asks only
-# for no miss (runs/top_route_16.rst).
-eco_met = awk '/^ECO after:/ {after = 1; next} after && /^worst slack (max|min) / {count++; if ($$4 + 0 < 0) miss = 1} \
+# setup miss or less hold slack than TOP_ECO_HOLD_FLOOR ps ("worst slack
+# max" below 0 or "min" below the floor after "ECO after:" in its route log;
+# a log without both lines counts as a miss). Hold across a lane's edge
+# reads worse flat than against the lane's timing model: on top_route_16,
+# pass 2 left u_merge.status_q[23] from u_lane2 at +0.4 ps and make
+# flat-timing read -3.7 ps there. Otherwise pass 2's database is finished
+# and signed off as it is.
+#
+# Pass 3 repairs hold on pass 2's routed wires and keeps the clock as pass 2
+# left it. It runs no setup repair (margin 0, setup being met) and no design
+# repair: in a pass that edits no net before its repairs, the resizer worked
+# from global routes, and on top_route_16's pass 2 database setup repair
+# crashed twice (signal 11 in the global router) and design repair after
+# hold repair stopped on RSZ-0074 (runs/top_route_16.rst).
+TOP_ECO_HOLD_FLOOR = 5
+eco_met = awk -v floor=$(TOP_ECO_HOLD_FLOOR) '/^ECO after:/ {after = 1; next} \
+	after && /^worst slack max / {count++; if ($$4 + 0 < 0) miss = 1} \
+	after && /^worst slack min / {count++; if ($$4 + 0 < floor) miss = 1} \
 	END {exit !(count == 2 && !miss)}' $(1)
 
 $(TOP_ECO_ODB): $(TOP_RESULTS)/5_5_eco.odb
 	if $(call eco_met,$(TOP_LOGS)/5_5_eco_route.log); then \
-		echo "ECO: pass 2 meets setup and hold after its route; no third pass"; \
+		echo "ECO: pass 2 meets setup and the hold floor after its route; no third pass"; \
 		$(MAKE) --no-print-directory top-eco-finish ECO_OUT=5_5_eco && cp $(TOP_RESULTS)/5_5_eco.odb $@; \
 	else \
 		$(MAKE) --no-print-directory top-eco ECO_IN=5_5_eco ECO_OUT=5_6_eco \
 			ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_NO_DELAY_PINS=1 ECO_CLOCK_STEPS= \
-			ECO_ACCESS_PINS=$(TOP_ECO_ACCESS_PINS); \
+			ECO_ACCESS_PINS=$(TOP_ECO_ACCESS_PINS) SGR_ECO_SETUP_MARGIN=0 SGR_ECO_REPAIR_DESIGN=0; \
 	fi
 
 # Settings of pass 2. The field gate's chain of two BUFx24 (about 45 ps at

@@ -33,3 +33,4 @@ top_route_13,sgr_top,make signoff after two ECO passes on the key change and joi
 top_route_14,sgr_top,mended ECO on top_route_13's route database; 420 nets left without guide or wire,0.011,0,-0.012,0,0 judged markers; 420 opens,12738
 top_route_15,sgr_top,mended ECO with a full global route; first pass only,-0.006,-0.006,-0.006,0,0 judged markers,12720
 top_route_16,sgr_top,make signoff after ECO pass 2 (one field-gate skew stage out; clock window on the extraction),0.0086,0,0.00035,0,0 judged markers,12738
+top_route_17,sgr_top,make signoff after ECO pass 3 (hold repair only on pass 2's wires),0.0085,0,0.0092,0,0 judged markers,12739

@@ -247,6 +247,7 @@ to mend it, and stopped in its repairs three times:
 
 In each, the resizer worked from global routes. Passes 1 and 2, whose clock
 steps had edited nets before the repairs, ran the same repairs without such
-a stop. The cause was not found, and no third pass stands; the make rule runs one only on a setup or
-hold miss, as before. The database, sign-off and scripts above are pass
-2's.
+a stop. The cause was not found. A fourth attempt, with no setup repair
+(margin 0) and no design repair, repaired hold and routed: that is
+top_route_17 (runs/top_route_17.rst). The database, sign-off and scripts
+above are pass 2's.
